@@ -1,0 +1,230 @@
+Remosaic engine interface
+=========================
+
+This document gives all that is seen at the ports and registers of
+``remosaic``. It is the reference for the testbench. The function of the
+datapath, bit for bit, is in the specification (doc/spec.rst).
+
+Ports
+-----
+
+=================  =====  ======  ==========  =====================================
+port               dir    width   clock       function
+=================  =====  ======  ==========  =====================================
+``pix_clk``        in     1                   pixel clock, 82.5 MHz
+``pix_rst_n``      in     1       async       pixel domain reset, active low
+``rdo_valid``      in     1       pix_clk     readout beat valid
+``rdo_frame``      in     1       pix_clk     readout frame mark (level)
+``rdo_line``       in     1       pix_clk     readout line mark (first beat of a row)
+``rdo_data``       in     40      pix_clk     four 10-bit pixels, pixel ``i`` at
+                                              ``10i+9:10i``
+``bay_valid``      out    1       pix_clk     Bayer beat valid
+``bay_frame``      out    1       pix_clk     Bayer frame mark (level)
+``bay_line``       out    1       pix_clk     Bayer line mark (first beat of a row)
+``bay_data``       out    24      pix_clk     two 12-bit pixels, the even column at
+                                              ``11:0``
+``apb_clk``        in     1                   APB clock, 50 MHz
+``apb_rst_n``      in     1       async       APB domain reset, active low
+``apb_psel``       in     1       apb_clk     APB select
+``apb_penable``    in     1       apb_clk     APB enable
+``apb_pwrite``     in     1       apb_clk     APB write
+``apb_paddr``      in     12      apb_clk     APB byte address
+``apb_pwdata``     in     32      apb_clk     APB write data
+``apb_prdata``     out    32      apb_clk     APB read data
+``apb_pready``     out    1       apb_clk     APB ready
+``apb_pslverr``    out    1       apb_clk     APB error
+``test_mode``      in     1       static      0 in function, 1 in scan
+``scan_en``        in     1       static      scan shift enable
+``scan_in``        in     8       both        scan chain inputs (chain 7 on apb_clk)
+``scan_out``       out    8       both        scan chain outputs, 0 in function
+=================  =====  ======  ==========  =====================================
+
+All inputs are registered on their clock with no logic before the first
+flip-flop, and all outputs come straight from flip-flops.
+
+Readout protocol
+----------------
+
+The readout sends a frame as a run of rows while ``rdo_frame`` is high. Each row
+is 640 beats, 2,560 pixels, in consecutive cycles, with ``rdo_valid`` high on
+each beat and ``rdo_line`` high with the first. Beat ``b`` carries columns ``4b``
+to ``4b + 3``. Rows may follow each other with no gap. The frame height is the
+number of rows, an even number from 8 to 1,440.
+
+The engine samples the marks on every rising edge of ``pix_clk``:
+
+* A frame start is a sample of ``rdo_frame`` at 1 after a sample at 0. It is
+  accepted when the engine has sampled ``rdo_frame`` at 0 at least once since
+  its reset ended, no flush is running, and ``ENABLE`` (after the load below) is
+  1. The first row may start in the same cycle.
+* A frame end is a sample of ``rdo_frame`` at 0 after a sample at 1.
+* A row starts at a sample with ``rdo_line`` at 1 inside an accepted frame, when
+  no row slot is open and fewer than 1,440 rows have started. It opens a row
+  slot of 640 cycles, whose samples are the row's beats.
+
+The configuration is loaded at each accepted frame start (see Configuration).
+
+Minimum blanking
+~~~~~~~~~~~~~~~~
+
+Horizontal blanking may be zero. After a frame ends the engine emits its last
+two binned rows from the line buffer, which takes 1,280 cycles plus the
+pipeline. The minimum vertical blanking, from the frame end to the next frame
+start, is 1,320 cycles. A frame that starts earlier is dropped whole: none of
+its rows is taken, no configuration is loaded at its start, and FRAME_DROPPED is
+set. The flush then completes with the configuration that it started with.
+
+Malformed input
+~~~~~~~~~~~~~~~
+
+The engine keeps its own row and frame timing, so that malformed input changes
+only pixel values and sets a sticky flag. The output of a frame with any flag
+other than FRAME_DROPPED has the usual number of rows and beats, but its pixel
+values are not specified.
+
+====================  ====  ======================================================
+case                  flag  outcome
+====================  ====  ======================================================
+short row, or a gap   0     a beat of an open row slot with ``rdo_valid`` at 0 is
+                            taken as four zero pixels
+long row              1     a valid beat inside a frame after its row slot ended
+                            and before the next row start is ignored
+line mark in a row    2     the mark is ignored and the row slot goes on
+valid outside frame   3     a valid beat while ``rdo_frame`` is low, or before
+                            the frame's first row, is ignored
+line mark outside     4     a line mark while ``rdo_frame`` is low is ignored
+frame mark in a row   5     a frame end inside a row slot takes effect when the
+                            slot has ended
+missing frame end     6     row starts after the 1,440th are ignored until the
+                            frame ends
+odd row count         7     the last even row has no partner and is not binned
+short frame           8     fewer than 8 rows; ``Hb`` rows are still emitted
+frame dropped         9     a frame start inside the flush, see above
+====================  ====  ======================================================
+
+Beats of a frame that is not accepted (disabled, dropped, or started before the
+engine had sampled ``rdo_frame`` low) are ignored without a flag, except for
+FRAME_DROPPED.
+
+Bayer protocol
+--------------
+
+The engine emits binned row ``k`` as 640 beats in consecutive cycles, with
+``bay_valid`` high on each and ``bay_line`` high with the first. Beat ``j``
+carries the pixels of columns ``2j`` (bits 11:0) and ``2j + 1`` (bits 23:12).
+``bay_frame`` rises with the first beat of row 0 and falls in the cycle after
+the last beat of row ``Hb - 1``. ``bay_data`` and ``bay_line`` are 0 whenever
+``bay_valid`` is 0.
+
+Binned row ``k`` begins 28 cycles after the first beat of raw row ``2k + 5``
+reaches the pins, so in a frame whose rows follow each other with no gap, rows
+start every 1,280 cycles. The last two rows are emitted back to back after the
+frame ends.
+
+APB protocol and registers
+--------------------------
+
+The port is APB3. Every transfer has one wait state: ``apb_pready`` is high in
+the second cycle of the access phase, together with ``apb_prdata`` and
+``apb_pslverr``, and low otherwise. ``apb_paddr[1:0]`` are ignored. While the
+APB domain is in reset, ``apb_pready`` stays low and nothing is accepted. A
+transfer whose setup phase is in the first cycle after the domain leaves reset
+completes normally.
+
+==========  ==========  ====  ==============================================
+address     register    type  fields
+==========  ==========  ====  ==============================================
+0x000       ID          RO    0x524D0001
+0x004       BUILD       RO    [3:0] NEIGHBORS, [8] highlight recovery (0)
+0x008       CTRL        RW    [0] ENABLE, [1] MOTION_EN
+0x00C       COMMIT      WO    [0] 1: commit the staging set; reads 0
+0x010       STATUS      RO    [0] commit pending, [1] pixel domain loaded
+0x014       FLAGS       W1C   [9:0] sticky error flags (table above)
+0x020       GAIN_R      RW    [11:0] red gain, 4.8
+0x024       GAIN_G      RW    [11:0] green gain, 4.8
+0x028       GAIN_B      RW    [11:0] blue gain, 4.8
+0x030       NOISE       RW    [7:0] NOISE_GAIN, [27:16] NOISE_OFFSET
+0x034       BLEND       RW    [3:0] ALPHA, [10:8] WSHIFT
+0x040       WTABLE0     RW    WTABLE[q] at [4q+3:4q], q = 0 to 7
+0x044       WTABLE1     RW    WTABLE[q] at [4q-29:4q-32], q = 8 to 15
+==========  ==========  ====  ==============================================
+
+RW registers form the staging set. They read back the staging value, not the
+one the pixel domain is using. Unused bits read 0. A write to ID, BUILD or
+STATUS, and any access to an address not listed, completes with
+``apb_pslverr`` high and changes nothing (reads return 0). A write to COMMIT
+with bit 0 at 0 does nothing.
+
+The reset values of the staging set are the defaults of the specification:
+CTRL 0x3, gains 0x100, NOISE 0x00400010, BLEND 0x304, WTABLE0 0x89ABCDEF,
+WTABLE1 0x11234567. FLAGS resets to 0.
+
+Configuration
+-------------
+
+A commit copies the staging set and opens a handshake to the pixel domain. The
+pixel domain takes the set at its next accepted frame start, so a frame is
+always processed with one set. The pending bit is 1 from the commit until the
+handshake has closed, which is a few cycles of each clock after that frame
+start.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+====================================  ==============================================
+case                                  outcome
+====================================  ==============================================
+commit while pending                  PSLVERR, no effect; the open commit goes on
+write to the staging set while        accepted; it takes effect at the next commit
+pending
+commit and frame start together       a commit whose request reaches the pixel
+                                      domain after the frame start's s1 sample is
+                                      taken at the following frame start; the
+                                      order is free within two cycles of each
+                                      clock, and either way one whole set is used
+frame start inside the flush          the frame is dropped (FRAME_DROPPED)
+read and write of one SRAM word       never issued; the write trails the read by
+                                      at least four words
+APB access, pixel domain in reset     completes normally; a commit stays pending
+                                      until the pixel domain takes it
+readout beat, pixel domain in reset   ignored
+flag event during a W1C of FLAGS      the event is kept; the write clears only
+                                      the flags that it names and that were set
+                                      before it
+====================================  ==============================================
+
+Resets
+~~~~~~
+
+============================  =====================================================
+reset                         outcome
+============================  =====================================================
+``pix_rst_n`` alone           all pixel state clears, ``bay_*`` fall to 0 at once,
+                              the loaded flag clears and the defaults apply. After
+                              the reset the engine waits for ``rdo_frame`` at 0
+                              before it accepts a frame start, so a frame in
+                              progress is ignored. Once any commit has been
+                              made, the APB side grants a reload and the pixel
+                              domain takes the last committed set at its next
+                              accepted frame start. The APB registers are
+                              unchanged, and STATUS shows the commit pending
+                              until the reload is taken.
+``apb_rst_n`` alone           the staging set, FLAGS and the handshake reset. The
+                              pixel domain goes on with its shadow set. A request
+                              that was open falls, and a set already copied stays.
+                              No commit is taken until the APB side has seen the
+                              acknowledge low.
+============================  =====================================================
+
+Each domain leaves reset on the second rising edge of its clock after its reset
+pin rises. A readout beat or an APB setup phase in the cycle after that is
+taken. A frame start in the first cycle after the pixel domain leaves reset is
+not accepted, because ``rdo_frame`` has not been sampled low yet.
+
+Test mode
+---------
+
+``test_mode`` and ``scan_en`` are 0 in function. In shift (both 1), the reset
+synchronizers are bypassed, every clock gate is open and ``scan_in[i]`` shifts
+to ``scan_out[i]`` through chain ``i``. Chain 7 holds the ``apb_clk``
+flip-flops.
