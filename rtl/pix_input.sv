@@ -177,7 +177,7 @@ module pix_input
 
   // a frame ends when its mark falls and its last row slot has closed
   always_comb begin
-    frame_active = in_frame;
+    frame_active = in_frame || start_ok2;
     frame_ending = (end2 && in_frame) || end_pending;
     frame_done = (end2 && in_frame && !(slot_open && !last_beat)) || (end_pending && last_beat);
     frame_rows = rows;

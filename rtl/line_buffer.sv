@@ -1,0 +1,190 @@
+module line_buffer (
+  input  logic           wr_clk,
+  input  logic           rd_clk,
+  input  logic           rst_n,
+  input  logic           wr_valid,
+  input  logic [9:0]     wr_pair,
+  input  logic [1:0]     wr_slot,
+  input  logic [47:0]    wr_bins,
+  input  logic           rd_valid,
+  input  logic [9:0]     rd_pair,
+  output logic [4*48-1:0] rd_bins
+);
+
+  logic [9:0]  wr_word;
+  logic [8:0]  wr_addr_even;
+  logic [8:0]  wr_addr_odd;
+  logic [15:0] wr_held;
+  logic [31:0] wr_low;
+  logic [31:0] wr_high;
+  logic [1:0]  macro_wr_en;
+  logic [3:0]  slot_wr_en;
+  logic [31:0] mem_wr_data [2];
+
+  logic [9:0]  rd_word;
+  logic [8:0]  rd_addr_even;
+  logic [8:0]  rd_addr_odd;
+  logic [1:0]  rd_valid_pipe;
+  logic [1:0]  rd_select_1;
+  logic [1:0]  rd_select_2;
+  logic [31:0] mem_rd_data [4][2];
+  logic [63:0] rd_bits [4];
+
+  // first word touched by a pair is floor(3p/2)
+  assign wr_word = wr_pair + {1'b0, wr_pair[9:1]};
+  assign wr_addr_even = wr_word[9:1] + {8'd0, wr_word[0]};
+  assign wr_addr_odd = wr_word[9:1];
+
+  // top 16 bits of an even pair wait for the next pair
+  always_ff @(posedge wr_clk) begin
+    if (wr_valid && !wr_pair[0]) begin
+      wr_held <= wr_bins[47:32];
+    end
+  end
+
+  // write word assembly
+  assign wr_low = wr_pair[0] ? {wr_bins[15:0], wr_held} : wr_bins[31:0];
+  assign wr_high = wr_bins[47:16];
+
+  // an even pair completes one word, an odd pair two
+  assign macro_wr_en[0] = wr_pair[0] || !wr_word[0];
+  assign macro_wr_en[1] = wr_pair[0] || wr_word[0];
+  assign mem_wr_data[0] = wr_word[0] ? wr_high : wr_low;
+  assign mem_wr_data[1] = wr_word[0] ? wr_low : wr_high;
+
+  always_comb begin
+    slot_wr_en = '0;
+    slot_wr_en[wr_slot] = wr_valid;
+  end
+
+  // read addresses
+  assign rd_word = rd_pair + {1'b0, rd_pair[9:1]};
+  assign rd_addr_even = rd_word[9:1] + {8'd0, rd_word[0]};
+  assign rd_addr_odd = rd_word[9:1];
+
+  // slot 0
+  sram_512x32 u_lb_mem0_0 (
+    .wr_clk  (wr_clk),
+    .rd_clk  (rd_clk),
+    .wr_en   (slot_wr_en[0] && macro_wr_en[0]),
+    .wr_addr (wr_addr_even),
+    .wr_data (mem_wr_data[0]),
+    .rd_en   (rd_valid),
+    .rd_addr (rd_addr_even),
+    .rd_data (mem_rd_data[0][0])
+  );
+
+  sram_512x32 u_lb_mem0_1 (
+    .wr_clk  (wr_clk),
+    .rd_clk  (rd_clk),
+    .wr_en   (slot_wr_en[0] && macro_wr_en[1]),
+    .wr_addr (wr_addr_odd),
+    .wr_data (mem_wr_data[1]),
+    .rd_en   (rd_valid),
+    .rd_addr (rd_addr_odd),
+    .rd_data (mem_rd_data[0][1])
+  );
+
+  // slot 1
+  sram_512x32 u_lb_mem1_0 (
+    .wr_clk  (wr_clk),
+    .rd_clk  (rd_clk),
+    .wr_en   (slot_wr_en[1] && macro_wr_en[0]),
+    .wr_addr (wr_addr_even),
+    .wr_data (mem_wr_data[0]),
+    .rd_en   (rd_valid),
+    .rd_addr (rd_addr_even),
+    .rd_data (mem_rd_data[1][0])
+  );
+
+  sram_512x32 u_lb_mem1_1 (
+    .wr_clk  (wr_clk),
+    .rd_clk  (rd_clk),
+    .wr_en   (slot_wr_en[1] && macro_wr_en[1]),
+    .wr_addr (wr_addr_odd),
+    .wr_data (mem_wr_data[1]),
+    .rd_en   (rd_valid),
+    .rd_addr (rd_addr_odd),
+    .rd_data (mem_rd_data[1][1])
+  );
+
+  // slot 2
+  sram_512x32 u_lb_mem2_0 (
+    .wr_clk  (wr_clk),
+    .rd_clk  (rd_clk),
+    .wr_en   (slot_wr_en[2] && macro_wr_en[0]),
+    .wr_addr (wr_addr_even),
+    .wr_data (mem_wr_data[0]),
+    .rd_en   (rd_valid),
+    .rd_addr (rd_addr_even),
+    .rd_data (mem_rd_data[2][0])
+  );
+
+  sram_512x32 u_lb_mem2_1 (
+    .wr_clk  (wr_clk),
+    .rd_clk  (rd_clk),
+    .wr_en   (slot_wr_en[2] && macro_wr_en[1]),
+    .wr_addr (wr_addr_odd),
+    .wr_data (mem_wr_data[1]),
+    .rd_en   (rd_valid),
+    .rd_addr (rd_addr_odd),
+    .rd_data (mem_rd_data[2][1])
+  );
+
+  // slot 3
+  sram_512x32 u_lb_mem3_0 (
+    .wr_clk  (wr_clk),
+    .rd_clk  (rd_clk),
+    .wr_en   (slot_wr_en[3] && macro_wr_en[0]),
+    .wr_addr (wr_addr_even),
+    .wr_data (mem_wr_data[0]),
+    .rd_en   (rd_valid),
+    .rd_addr (rd_addr_even),
+    .rd_data (mem_rd_data[3][0])
+  );
+
+  sram_512x32 u_lb_mem3_1 (
+    .wr_clk  (wr_clk),
+    .rd_clk  (rd_clk),
+    .wr_en   (slot_wr_en[3] && macro_wr_en[1]),
+    .wr_addr (wr_addr_odd),
+    .wr_data (mem_wr_data[1]),
+    .rd_en   (rd_valid),
+    .rd_addr (rd_addr_odd),
+    .rd_data (mem_rd_data[3][1])
+  );
+
+  // read pipeline
+  always_ff @(posedge rd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid_pipe <= '0;
+    end else begin
+      rd_valid_pipe <= {rd_valid_pipe[0], rd_valid};
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_select_1 <= {rd_word[0], rd_pair[0]};
+    rd_select_2 <= rd_select_1;
+  end
+
+  // unpack
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (rd_select_2[1]) begin
+        rd_bits[slot] = {mem_rd_data[slot][0], mem_rd_data[slot][1]};
+      end else begin
+        rd_bits[slot] = {mem_rd_data[slot][1], mem_rd_data[slot][0]};
+      end
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_valid_pipe[1]) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        rd_bins[slot*48 +: 48] <= rd_select_2[0] ? rd_bits[slot][63:16] : rd_bits[slot][47:0];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,107 @@
+module raw_row_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        wr_valid,
+  input  logic [9:0]  wr_beat,
+  input  logic [39:0] wr_data,
+  input  logic        rd_valid,
+  input  logic [9:0]  rd_beat,
+  output logic [39:0] rd_data
+);
+
+  logic [9:0]  wr_word;
+  logic [8:0]  wr_addr_even;
+  logic [8:0]  wr_addr_odd;
+  logic        wr_last;
+  logic [23:0] wr_held;
+  logic [63:0] wr_bits;
+  logic [31:0] wr_low;
+  logic [31:0] wr_high;
+  logic [1:0]  mem_wr_en;
+  logic [31:0] mem_wr_data [2];
+
+  logic [9:0]  rd_word;
+  logic [8:0]  rd_addr_even;
+  logic [8:0]  rd_addr_odd;
+  logic [1:0]  rd_valid_pipe;
+  logic [2:0]  rd_select_1;
+  logic [2:0]  rd_select_2;
+  logic [31:0] mem_rd_data [2];
+  logic [63:0] rd_bits;
+
+  // first word touched by a beat is floor(5b/4)
+  assign wr_word = wr_beat + {2'b00, wr_beat[9:2]};
+  assign wr_addr_even = wr_word[9:1] + {8'd0, wr_word[0]};
+  assign wr_addr_odd = wr_word[9:1];
+
+  // bits of the previous beat that spill into the next word
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      wr_held <= wr_data[39:16];
+    end
+  end
+
+  // write word assembly
+  assign wr_last = &wr_beat[1:0];
+  assign wr_bits = {wr_data, wr_held};
+  assign wr_low = wr_bits[{1'b0, ~wr_beat[1:0], 3'b000} +: 32];
+  assign wr_high = wr_data[39:8];
+
+  // the last beat of a group completes two words
+  assign mem_wr_en[0] = wr_valid && (wr_last || !wr_word[0]);
+  assign mem_wr_en[1] = wr_valid && (wr_last || wr_word[0]);
+  assign mem_wr_data[0] = wr_word[0] ? wr_high : wr_low;
+  assign mem_wr_data[1] = wr_word[0] ? wr_low : wr_high;
+
+  // read addresses
+  assign rd_word = rd_beat + {2'b00, rd_beat[9:2]};
+  assign rd_addr_even = rd_word[9:1] + {8'd0, rd_word[0]};
+  assign rd_addr_odd = rd_word[9:1];
+
+  // macros
+  sram_512x32 u_raw_mem0 (
+    .wr_clk  (clk),
+    .rd_clk  (clk),
+    .wr_en   (mem_wr_en[0]),
+    .wr_addr (wr_addr_even),
+    .wr_data (mem_wr_data[0]),
+    .rd_en   (rd_valid),
+    .rd_addr (rd_addr_even),
+    .rd_data (mem_rd_data[0])
+  );
+
+  sram_512x32 u_raw_mem1 (
+    .wr_clk  (clk),
+    .rd_clk  (clk),
+    .wr_en   (mem_wr_en[1]),
+    .wr_addr (wr_addr_odd),
+    .wr_data (mem_wr_data[1]),
+    .rd_en   (rd_valid),
+    .rd_addr (rd_addr_odd),
+    .rd_data (mem_rd_data[1])
+  );
+
+  // read pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid_pipe <= '0;
+    end else begin
+      rd_valid_pipe <= {rd_valid_pipe[0], rd_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_select_1 <= {rd_word[0], rd_beat[1:0]};
+    rd_select_2 <= rd_select_1;
+  end
+
+  // unpack
+  assign rd_bits = rd_select_2[2] ? {mem_rd_data[0], mem_rd_data[1]} : {mem_rd_data[1], mem_rd_data[0]};
+
+  always_ff @(posedge clk) begin
+    if (rd_valid_pipe[1]) begin
+      rd_data <= rd_bits[{1'b0, rd_select_2[1:0], 3'b000} +: 40];
+    end
+  end
+
+endmodule
