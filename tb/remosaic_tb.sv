@@ -1,0 +1,1934 @@
+`timescale 1ns/1ps
+
+interface remosaic_tb_if;
+  logic pix_clk = 1'b0;
+  logic pix_rst_n = 1'b0;
+  logic rdo_valid = 1'b0;
+  logic rdo_frame = 1'b0;
+  logic rdo_line = 1'b0;
+  logic [39:0] rdo_data = '0;
+  logic bay_valid;
+  logic bay_frame;
+  logic bay_line;
+  logic [23:0] bay_data;
+  logic apb_clk = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  int pix_cycle = 0;
+
+  always @(posedge pix_clk)
+    pix_cycle <= pix_cycle + 1;
+
+  // expected pready, one wait state, held low through reset and its two release edges
+  int apb_release_edges = 0;
+  bit expect_ready = 1'b0;
+
+  always @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_release_edges <= 0;
+      expect_ready <= 1'b0;
+    end else if (apb_release_edges < 2) begin
+      apb_release_edges <= apb_release_edges + 1;
+      expect_ready <= 1'b0;
+    end else begin
+      expect_ready <= apb_psel && apb_penable && !expect_ready;
+    end
+  end
+endinterface
+
+package remosaic_tb_pkg;
+  import remosaic_model_pkg::*;
+
+  localparam int RAW_COLUMNS = 2560;
+  localparam int BIN_COLUMNS = 1280;
+  localparam int ROW_BEATS = 640;
+  localparam int LATENCY = 28;
+  localparam int MIN_BLANKING = 1320;
+  localparam int MAX_ROWS = 1440;
+
+  // the flush must be out within the minimum blanking plus the pipeline
+  localparam int FLUSH_START_LIMIT = MIN_BLANKING - 2 * ROW_BEATS + LATENCY;
+
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_BUILD = 12'h004;
+  localparam bit [11:0] ADDR_CTRL = 12'h008;
+  localparam bit [11:0] ADDR_COMMIT = 12'h00C;
+  localparam bit [11:0] ADDR_STATUS = 12'h010;
+  localparam bit [11:0] ADDR_FLAGS = 12'h014;
+  localparam bit [11:0] ADDR_GAIN_R = 12'h020;
+  localparam bit [11:0] ADDR_GAIN_G = 12'h024;
+  localparam bit [11:0] ADDR_GAIN_B = 12'h028;
+  localparam bit [11:0] ADDR_NOISE = 12'h030;
+  localparam bit [11:0] ADDR_BLEND = 12'h034;
+  localparam bit [11:0] ADDR_WTABLE0 = 12'h040;
+  localparam bit [11:0] ADDR_WTABLE1 = 12'h044;
+  localparam bit [31:0] ID_VALUE = 32'h524D0001;
+
+  localparam int FLAG_SHORT_ROW = 0;
+  localparam int FLAG_LONG_ROW = 1;
+  localparam int FLAG_LINE_IN_ROW = 2;
+  localparam int FLAG_VALID_OUTSIDE = 3;
+  localparam int FLAG_LINE_OUTSIDE = 4;
+  localparam int FLAG_FRAME_IN_ROW = 5;
+  localparam int FLAG_MISSING_END = 6;
+  localparam int FLAG_ODD_ROWS = 7;
+  localparam int FLAG_SHORT_FRAME = 8;
+  localparam int FLAG_FRAME_DROPPED = 9;
+
+  localparam bit [1:0] STATUS_IDLE = 2'b00;
+  localparam bit [1:0] STATUS_PENDING = 2'b01;
+  localparam bit [1:0] STATUS_LOADED = 2'b10;
+  localparam bit [1:0] STATUS_BOTH = 2'b11;
+
+  // one frame of readout and the Bayer output it should give
+  class frame_rec;
+    string name;
+    int rows;
+    int hb;
+    int lead;
+    int gap;
+    int tail;
+    bit accept;
+    bit check_values;
+    bit check_latency;
+    bit has_b;
+    int defect;
+    int defect_row;
+    int defect_beat;
+    int pixels[];
+    int expect_a[];
+    int expect_b[];
+    int start_pin;
+    int end_pin;
+    real start_time;
+    int row_pin[$];
+    real row_time[$];
+    int out_start[$];
+    bit match_a;
+    bit match_b;
+    string miss_a;
+    string miss_b;
+
+    function new(string frame_name, int raw_rows);
+      name = frame_name;
+      rows = raw_rows;
+      hb = raw_rows / 2;
+      lead = 4;
+      gap = 0;
+      tail = 0;
+      accept = 1'b1;
+      check_values = 1'b0;
+      check_latency = 1'b1;
+      has_b = 1'b0;
+      defect = -1;
+      defect_row = 0;
+      defect_beat = 0;
+      pixels = new[raw_rows * RAW_COLUMNS];
+      start_pin = -1;
+      end_pin = -1;
+      start_time = 0.0;
+      match_a = 1'b1;
+      match_b = 1'b1;
+      miss_a = "";
+      miss_b = "";
+    endfunction
+  endclass
+
+  // Tasks are kept in a class because Verilator inlines module tasks with timing at every call, which made the
+  // bench take half an hour to compile.
+  class remosaic_bench;
+    virtual remosaic_tb_if vif;
+
+    // run state
+    real pix_period = 12.121;
+    string test_name = "";
+    int seed = 1;
+    int max_errors = 10;
+    int errors = 0;
+    int neighbors = 8;
+    bit idle_junk = 1'b1;
+    bit monitor_on = 1'b0;
+    bit [31:0] rng = 32'h2545F491;
+
+    // reporting
+    function void fail(string message);
+      errors++;
+      if (errors <= max_errors)
+        $display("ERROR at %0.1f ns (pixel cycle %0d): %s", $realtime, vif.pix_cycle, message);
+      if (errors >= max_errors) begin
+        $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+        $finish;
+      end
+    endfunction
+
+    function int unsigned rand32();
+      rng ^= rng << 13;
+      rng ^= rng >> 17;
+      rng ^= rng << 5;
+      return rng;
+    endfunction
+
+    function int rand_range(int low, int high);
+      return low + int'(rand32() % (high - low + 1));
+    endfunction
+
+    function int clip10(int value);
+      if (value < 0)
+        return 0;
+      if (value > 1023)
+        return 1023;
+      return value;
+    endfunction
+
+    // Bayer monitor
+    frame_rec monitor_queue[$];
+    frame_rec monitor_frame = null;
+    bit monitor_previous_frame = 1'b0;
+    bit monitor_in_row = 1'b0;
+    bit monitor_stray = 1'b0;
+    int monitor_row = 0;
+    int monitor_beat = 0;
+    int monitor_last_beat = -1;
+
+    function void monitor_clear();
+      monitor_queue.delete();
+      monitor_frame = null;
+      monitor_previous_frame = 1'b0;
+      monitor_in_row = 1'b0;
+      monitor_stray = 1'b0;
+      monitor_row = 0;
+      monitor_beat = 0;
+    endfunction
+
+    function void compare_pixel(frame_rec f, int column, int seen);
+      int index;
+      index = monitor_row * BIN_COLUMNS + column;
+      if (!f.has_b) begin
+        if (seen != f.expect_a[index])
+          fail($sformatf("%s: row %0d column %0d is %0d, expected %0d", f.name, monitor_row, column, seen,
+                         f.expect_a[index]));
+      end else begin
+        if (f.match_a && seen != f.expect_a[index]) begin
+          f.match_a = 1'b0;
+          f.miss_a = $sformatf("row %0d column %0d is %0d, old set gives %0d", monitor_row, column, seen,
+                               f.expect_a[index]);
+        end
+        if (f.match_b && seen != f.expect_b[index]) begin
+          f.match_b = 1'b0;
+          f.miss_b = $sformatf("row %0d column %0d is %0d, new set gives %0d", monitor_row, column, seen,
+                               f.expect_b[index]);
+        end
+      end
+    endfunction
+
+    function void row_start_check(frame_rec f);
+      int expected;
+      f.out_start.push_back(vif.pix_cycle);
+      if (!f.check_latency)
+        return;
+      if (monitor_row <= f.hb - 3) begin
+        if (f.row_pin.size() <= 2 * monitor_row + 5)
+          fail($sformatf("%s: output row %0d starts before raw row %0d", f.name, monitor_row, 2 * monitor_row + 5));
+        else begin
+          expected = f.row_pin[2 * monitor_row + 5] + LATENCY;
+          if (vif.pix_cycle != expected)
+            fail($sformatf("%s: output row %0d starts in cycle %0d, expected %0d", f.name, monitor_row, vif.pix_cycle,
+                           expected));
+        end
+      end else if (monitor_row == f.hb - 2) begin
+        if (f.end_pin < 0)
+          fail($sformatf("%s: flush row %0d starts before the frame end", f.name, monitor_row));
+        else if (vif.pix_cycle <= f.end_pin || vif.pix_cycle > f.end_pin + FLUSH_START_LIMIT)
+          fail($sformatf("%s: flush row %0d starts %0d cycles after the frame end", f.name, monitor_row,
+                         vif.pix_cycle - f.end_pin));
+      end else if (monitor_row == f.hb - 1) begin
+        if (vif.pix_cycle != f.out_start[monitor_row - 1] + ROW_BEATS)
+          fail($sformatf("%s: last row starts %0d cycles after the one before", f.name,
+                         vif.pix_cycle - f.out_start[monitor_row - 1]));
+      end
+    endfunction
+
+    function void frame_end_check(frame_rec f);
+      if (monitor_row != f.hb || monitor_in_row)
+        fail($sformatf("%s: bay_frame fell after %0d rows and %0d beats, expected %0d rows", f.name, monitor_row,
+                       monitor_beat, f.hb));
+      else if (monitor_last_beat != vif.pix_cycle - 1)
+        fail($sformatf("%s: bay_frame fell %0d cycles after the last beat", f.name, vif.pix_cycle - monitor_last_beat));
+      if (f.has_b && !f.match_a && !f.match_b)
+        fail($sformatf("%s: matches neither set (%s; %s)", f.name, f.miss_a, f.miss_b));
+    endfunction
+
+    function void bayer_cycle();
+      if (!vif.pix_rst_n) begin
+        if (vif.bay_valid !== 1'b0 || vif.bay_frame !== 1'b0 || vif.bay_line !== 1'b0 || vif.bay_data !== 24'd0)
+          fail("bay outputs not 0 in pixel reset");
+        monitor_clear();
+        return;
+      end
+
+      if (!vif.bay_valid && (vif.bay_line !== 1'b0 || vif.bay_data !== 24'd0))
+        fail($sformatf("bay_line %b, bay_data 0x%06h without bay_valid", vif.bay_line, vif.bay_data));
+      if (vif.bay_valid && !vif.bay_frame)
+        fail("bay_valid outside bay_frame");
+
+      if (vif.bay_frame && !monitor_previous_frame) begin
+        if (monitor_queue.size() == 0) begin
+          fail("bay_frame rose with no frame expected");
+          monitor_stray = 1'b1;
+        end else begin
+          monitor_frame = monitor_queue.pop_front();
+          monitor_row = 0;
+          monitor_in_row = 1'b0;
+        end
+        if (!(vif.bay_valid && vif.bay_line))
+          fail("bay_frame rose without the first beat");
+      end
+
+      if (!vif.bay_frame && monitor_previous_frame) begin
+        if (monitor_frame != null)
+          frame_end_check(monitor_frame);
+        monitor_frame = null;
+        monitor_stray = 1'b0;
+        monitor_in_row = 1'b0;
+      end
+
+      monitor_previous_frame = vif.bay_frame;
+      if (monitor_stray || monitor_frame == null)
+        return;
+
+      if (vif.bay_line && vif.bay_valid) begin
+        if (monitor_in_row)
+          fail($sformatf("%s: bay_line at beat %0d of row %0d", monitor_frame.name, monitor_beat, monitor_row));
+        if (monitor_row >= monitor_frame.hb)
+          fail($sformatf("%s: row %0d beyond the %0d rows of the frame", monitor_frame.name, monitor_row,
+                         monitor_frame.hb));
+        monitor_in_row = 1'b1;
+        monitor_beat = 0;
+        row_start_check(monitor_frame);
+      end
+
+      if (monitor_in_row) begin
+        if (!vif.bay_valid) begin
+          fail($sformatf("%s: gap at beat %0d of row %0d", monitor_frame.name, monitor_beat, monitor_row));
+          monitor_in_row = 1'b0;
+          monitor_row++;
+          return;
+        end
+        if (monitor_frame.check_values && monitor_row < monitor_frame.hb) begin
+          compare_pixel(monitor_frame, 2 * monitor_beat, int'(vif.bay_data[11:0]));
+          compare_pixel(monitor_frame, 2 * monitor_beat + 1, int'(vif.bay_data[23:12]));
+        end
+        monitor_beat++;
+        if (monitor_beat == ROW_BEATS) begin
+          monitor_in_row = 1'b0;
+          monitor_row++;
+          monitor_last_beat = vif.pix_cycle;
+        end
+      end else if (vif.bay_valid) begin
+        fail($sformatf("%s: bay_valid between rows after row %0d", monitor_frame.name, monitor_row));
+      end else if (vif.bay_frame && monitor_row >= monitor_frame.hb && vif.pix_cycle > monitor_last_beat + 1) begin
+        fail($sformatf("%s: bay_frame still high after the last row", monitor_frame.name));
+        monitor_stray = 1'b1;
+      end
+    endfunction
+
+    // readout driver
+    function logic [39:0] idle_word();
+      return idle_junk ? {8'(rand32()), rand32()} : 40'd0;
+    endfunction
+
+    function logic [39:0] beat_data(frame_rec f, int row, int beat);
+      int base;
+      base = row * RAW_COLUMNS + 4 * beat;
+      return {f.pixels[base + 3][9:0], f.pixels[base + 2][9:0], f.pixels[base + 1][9:0], f.pixels[base][9:0]};
+    endfunction
+
+    task pix_step(bit frame, bit line, bit valid, logic [39:0] data);
+      @(negedge vif.pix_clk);
+      vif.rdo_frame = frame;
+      vif.rdo_line = line;
+      vif.rdo_valid = valid;
+      vif.rdo_data = data;
+    endtask
+
+    task blank(int cycles);
+      repeat (cycles)
+        pix_step(1'b0, 1'b0, 1'b0, idle_word());
+    endtask
+
+    task play_frame(frame_rec f, int blanking);
+      bit frame;
+      bit line;
+      bit valid;
+      logic [39:0] data;
+
+      if (f.accept)
+        monitor_queue.push_back(f);
+
+      for (int i = 0; i < f.lead; i++) begin
+        valid = (f.defect == FLAG_VALID_OUTSIDE && i == f.defect_beat);
+        pix_step(1'b1, 1'b0, valid, idle_word());
+        if (i == 0) begin
+          f.start_pin = vif.pix_cycle;
+          f.start_time = $realtime;
+        end
+      end
+
+      for (int r = 0; r < f.rows; r++) begin
+        for (int b = 0; b < ROW_BEATS; b++) begin
+          frame = 1'b1;
+          line = (b == 0);
+          valid = 1'b1;
+          data = beat_data(f, r, b);
+          if (f.defect == FLAG_SHORT_ROW && r == f.defect_row && b >= f.defect_beat) begin
+            valid = 1'b0;
+            data = idle_word();
+          end
+          if (f.defect == FLAG_LINE_IN_ROW && r == f.defect_row && b == f.defect_beat)
+            line = 1'b1;
+          if (f.defect == FLAG_FRAME_IN_ROW && r == f.rows - 1 && b >= f.defect_beat)
+            frame = 1'b0;
+          pix_step(frame, line, valid, data);
+          if (b == 0) begin
+            f.row_pin.push_back(vif.pix_cycle);
+            f.row_time.push_back($realtime);
+            if (r == 0 && f.lead == 0) begin
+              f.start_pin = vif.pix_cycle;
+              f.start_time = $realtime;
+            end
+          end
+        end
+        if (f.defect == FLAG_LONG_ROW && r == f.defect_row)
+          pix_step(1'b1, 1'b0, 1'b1, idle_word());
+        if (r < f.rows - 1)
+          repeat (f.gap)
+            pix_step(1'b1, 1'b0, 1'b0, idle_word());
+      end
+
+      // a row start beyond the 1,440th, without data
+      if (f.defect == FLAG_MISSING_END)
+        pix_step(1'b1, 1'b1, 1'b0, idle_word());
+      repeat (f.tail)
+        pix_step(1'b1, 1'b0, 1'b0, idle_word());
+
+      pix_step(1'b0, 1'b0, 1'b0, idle_word());
+      f.end_pin = vif.pix_cycle;
+      blank(blanking - 1);
+    endtask
+
+    task wait_rows(frame_rec f, int count);
+      int guard;
+      guard = 0;
+      while (f.row_pin.size() < count && guard < 2000000) begin
+        @(negedge vif.pix_clk);
+        guard++;
+      end
+    endtask
+
+    task wait_frame_end(frame_rec f);
+      int guard;
+      guard = 0;
+      while (f.end_pin < 0 && guard < 2000000) begin
+        @(negedge vif.pix_clk);
+        guard++;
+      end
+    endtask
+
+    task wait_frame_start(frame_rec f);
+      int guard;
+      guard = 0;
+      while (f.start_pin < 0 && guard < 2000000) begin
+        @(negedge vif.pix_clk);
+        guard++;
+      end
+    endtask
+
+    task wait_pix_cycle(int cycle);
+      while (vif.pix_cycle < cycle)
+        @(negedge vif.pix_clk);
+    endtask
+
+    task wait_output_done();
+      int guard;
+      guard = 0;
+      while ((monitor_frame != null || monitor_queue.size() != 0) && guard < 8000) begin
+        @(negedge vif.pix_clk);
+        guard++;
+      end
+      if (guard >= 8000)
+        fail($sformatf("output frame not finished (%0d rows of %s out, %0d frames queued)", monitor_row,
+                       monitor_frame == null ? "none" : monitor_frame.name, monitor_queue.size()));
+    endtask
+
+    // APB master
+    task apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                                output bit [31:0] rdata, output bit slverr, input bit hold = 1'b0);
+      @(negedge vif.apb_clk);
+      vif.apb_psel = 1'b1;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite = write;
+      vif.apb_paddr = addr;
+      vif.apb_pwdata = write ? wdata : rand32();
+      @(negedge vif.apb_clk);
+      vif.apb_penable = 1'b1;
+      @(negedge vif.apb_clk);
+      rdata = vif.apb_prdata;
+      slverr = vif.apb_pslverr;
+      if (vif.apb_pready !== 1'b1) begin
+        fail($sformatf("no pready for %s of 0x%03h", write ? "write" : "read", addr));
+        rdata = '0;
+        slverr = 1'b0;
+      end
+      if (!hold) begin
+        @(negedge vif.apb_clk);
+        vif.apb_psel = 1'b0;
+        vif.apb_penable = 1'b0;
+        vif.apb_pwrite = rand32() % 2 == 1;
+        vif.apb_paddr = 12'(rand32());
+        vif.apb_pwdata = rand32();
+      end
+    endtask
+
+    task reg_read(bit [11:0] addr, output bit [31:0] data, input bit expect_error = 1'b0);
+      bit error;
+      apb_transfer(1'b0, addr, 32'd0, data, error);
+      if (error !== expect_error)
+        fail($sformatf("read of 0x%03h: pslverr %b, expected %b", addr, error, expect_error));
+    endtask
+
+    task reg_check(bit [11:0] addr, bit [31:0] expected, input bit expect_error = 1'b0);
+      bit [31:0] data;
+      reg_read(addr, data, expect_error);
+      if (data !== expected)
+        fail($sformatf("read of 0x%03h gives 0x%08h, expected 0x%08h", addr, data, expected));
+    endtask
+
+    task reg_write(bit [11:0] addr, bit [31:0] data, input bit expect_error = 1'b0);
+      bit [31:0] unused;
+      bit error;
+      apb_transfer(1'b1, addr, data, unused, error);
+      if (error !== expect_error)
+        fail($sformatf("write of 0x%08h to 0x%03h: pslverr %b, expected %b", data, addr, error, expect_error));
+    endtask
+
+    task status_read(output bit [31:0] data);
+      reg_read(ADDR_STATUS, data);
+      if (data[31:2] != 0)
+        fail($sformatf("STATUS 0x%08h has unused bits set", data));
+    endtask
+
+    task status_check(bit [1:0] expected, string when);
+      bit [31:0] data;
+      status_read(data);
+      if (data[1:0] != expected)
+        fail($sformatf("STATUS %02b %s, expected %02b", data[1:0], when, expected));
+    endtask
+
+    // poll until STATUS reads the value, within the time given
+    task status_wait(bit [1:0] expected, real limit_ns, string when);
+      bit [31:0] data;
+      real deadline;
+      deadline = $realtime + limit_ns;
+      status_read(data);
+      while (data[1:0] != expected && $realtime < deadline)
+        status_read(data);
+      if (data[1:0] != expected)
+        fail($sformatf("STATUS %02b %s, expected %02b within %0.0f ns", data[1:0], when, expected, limit_ns));
+    endtask
+
+    task flags_check(bit [9:0] expected, string when);
+      bit [31:0] data;
+      reg_read(ADDR_FLAGS, data);
+      if (data !== {22'd0, expected})
+        fail($sformatf("FLAGS 0x%03h %s, expected 0x%03h", data, when, expected));
+    endtask
+
+    task flags_clear(bit [9:0] flags);
+      reg_write(ADDR_FLAGS, {22'd0, flags});
+      flags_check(10'd0, "after the clear");
+    endtask
+
+    task apb_wait(int cycles);
+      repeat (cycles)
+        @(negedge vif.apb_clk);
+    endtask
+
+    // configuration
+    function bit [31:0] ctrl_word(model_cfg_t c);
+      return {30'd0, c.motion_en, c.enable};
+    endfunction
+
+    function bit [31:0] noise_word(model_cfg_t c);
+      return {4'd0, 12'(c.noise_offset), 8'd0, 8'(c.noise_gain)};
+    endfunction
+
+    function bit [31:0] blend_word(model_cfg_t c);
+      return {21'd0, 3'(c.wshift), 4'd0, 4'(c.alpha)};
+    endfunction
+
+    function bit [31:0] wtable_word(model_cfg_t c, int half);
+      bit [31:0] word;
+      word = '0;
+      for (int q = 0; q < 8; q++)
+        word[4 * q +: 4] = 4'(c.wtable[8 * half + q]);
+      return word;
+    endfunction
+
+    task write_config(model_cfg_t c);
+      reg_write(ADDR_CTRL, ctrl_word(c));
+      reg_write(ADDR_GAIN_R, 32'(c.gain_r));
+      reg_write(ADDR_GAIN_G, 32'(c.gain_g));
+      reg_write(ADDR_GAIN_B, 32'(c.gain_b));
+      reg_write(ADDR_NOISE, noise_word(c));
+      reg_write(ADDR_BLEND, blend_word(c));
+      reg_write(ADDR_WTABLE0, wtable_word(c, 0));
+      reg_write(ADDR_WTABLE1, wtable_word(c, 1));
+      reg_check(ADDR_CTRL, ctrl_word(c));
+      reg_check(ADDR_GAIN_R, 32'(c.gain_r));
+      reg_check(ADDR_GAIN_G, 32'(c.gain_g));
+      reg_check(ADDR_GAIN_B, 32'(c.gain_b));
+      reg_check(ADDR_NOISE, noise_word(c));
+      reg_check(ADDR_BLEND, blend_word(c));
+      reg_check(ADDR_WTABLE0, wtable_word(c, 0));
+      reg_check(ADDR_WTABLE1, wtable_word(c, 1));
+    endtask
+
+    task commit(input bit expect_error = 1'b0);
+      reg_write(ADDR_COMMIT, 32'd1, expect_error);
+    endtask
+
+    task pending_check(string when);
+      bit [31:0] data;
+      status_read(data);
+      if (!data[0])
+        fail($sformatf("commit not pending %s", when));
+    endtask
+
+    task stage_and_commit(model_cfg_t c);
+      write_config(c);
+      commit();
+      pending_check("right after a commit");
+    endtask
+
+    function model_cfg_t random_cfg();
+      model_cfg_t c;
+      int kind;
+      c = model_default_cfg();
+      c.motion_en = rand32() % 2 == 1;
+      kind = rand_range(0, 3);
+      c.gain_r = (kind == 0) ? rand_range(0, 4095) : rand_range(128, 640);
+      c.gain_g = (kind == 0) ? rand_range(0, 4095) : rand_range(128, 640);
+      c.gain_b = (kind == 0) ? rand_range(0, 4095) : rand_range(128, 640);
+      c.noise_gain = rand_range(0, 255);
+      c.noise_offset = (rand32() % 2 == 1) ? rand_range(0, 4095) : rand_range(0, 200);
+      c.alpha = rand_range(0, 15);
+      c.wshift = rand_range(0, 7);
+      kind = rand_range(0, 3);
+      for (int q = 0; q < 16; q++) begin
+        case (kind)
+          0: c.wtable[q] = rand_range(0, 15);
+          1: c.wtable[q] = (q < 8) ? 15 - 2 * q : 0;
+          2: c.wtable[q] = (rand32() % 3 == 0) ? 0 : rand_range(1, 15);
+          default: c.wtable[q] = (q < 6) ? 15 - q : 1;
+        endcase
+      end
+      return c;
+    endfunction
+
+    // expected output
+    function void expect_frame(frame_rec f, model_cfg_t c);
+      model_frame(neighbors, c, f.rows, f.pixels, f.expect_a);
+      f.check_values = 1'b1;
+      f.has_b = 1'b0;
+    endfunction
+
+    function void expect_either(frame_rec f, model_cfg_t old_set, model_cfg_t new_set);
+      model_frame(neighbors, old_set, f.rows, f.pixels, f.expect_a);
+      model_frame(neighbors, new_set, f.rows, f.pixels, f.expect_b);
+      f.check_values = 1'b1;
+      f.has_b = 1'b1;
+    endfunction
+
+    // content
+    function void set_bin(frame_rec f, int k, int c, int we, int ce, int co, int wo);
+      int even;
+      even = 2 * k * RAW_COLUMNS + 2 * c;
+      f.pixels[even] = clip10(we);
+      f.pixels[even + 1] = clip10(ce);
+      f.pixels[even + RAW_COLUMNS] = clip10(co);
+      f.pixels[even + RAW_COLUMNS + 1] = clip10(wo);
+    endfunction
+
+    function int site_colour(int k, int c);
+      if (((k ^ c) & 1) == 0)
+        return 1;
+      return (k % 2 == 0) ? 0 : 2;
+    endfunction
+
+    // gradients, noise, edges and blocks of moving bins
+    function void fill_scene(frame_rec f, int noise, int motion_period);
+      int white;
+      int colour;
+      int ratio;
+      for (int k = 0; k < f.hb; k++) begin
+        for (int c = 0; c < BIN_COLUMNS; c++) begin
+          white = 60 + (c * 700) / BIN_COLUMNS + (k * 180) / 720;
+          if ((c / 160) % 2 == 1 && (k % 90) < 45)
+            white = white * 3 / 5;
+          case (site_colour(k, c))
+            0: ratio = 5 + (c * 14) / BIN_COLUMNS;
+            1: ratio = 10;
+            default: ratio = 17 - (k * 12) / 720;
+          endcase
+          colour = white * ratio / 16;
+          if (motion_period > 0 && (c % motion_period) < 6 && (k % 53) < 4)
+            set_bin(f, k, c, white + rand_range(-noise, noise), colour + rand_range(-noise, noise),
+                    colour + 220 + rand_range(-noise, noise), white + 380 + rand_range(-noise, noise));
+          else
+            set_bin(f, k, c, white + rand_range(-noise, noise), colour + rand_range(-noise, noise),
+                    colour + rand_range(-noise, noise), white + rand_range(-noise, noise));
+        end
+      end
+    endfunction
+
+    function void fill_random(frame_rec f);
+      for (int i = 0; i < f.rows * RAW_COLUMNS; i++)
+        f.pixels[i] = rand32() % 1024;
+    endfunction
+
+    // border bins carry three times the interior colour ratio
+    function void fill_borders(frame_rec f, int noise);
+      int white;
+      int colour;
+      bit border;
+      for (int k = 0; k < f.hb; k++) begin
+        for (int c = 0; c < BIN_COLUMNS; c++) begin
+          border = k < 2 || k >= f.hb - 2 || c < 2 || c >= BIN_COLUMNS - 2;
+          white = 300 + ((k * 37 + c * 11) % 200);
+          colour = border ? white * 3 / 2 : white / 2;
+          set_bin(f, k, c, white + rand_range(-noise, noise), colour + rand_range(-noise, noise),
+                  colour + rand_range(-noise, noise), white + rand_range(-noise, noise));
+        end
+      end
+    endfunction
+
+    // dark field with isolated bright bins, also at the borders
+    function void fill_isolated(frame_rec f, int noise);
+      int level;
+      for (int k = 0; k < f.hb; k++)
+        for (int c = 0; c < BIN_COLUMNS; c++) begin
+          level = 20 + ((noise > 0 && (c / 64) % 2 == 1) ? rand_range(0, noise) : 0);
+          set_bin(f, k, c, level, 12, 12, level);
+        end
+      for (int c = 0; c < BIN_COLUMNS; c += 37) begin
+        set_bin(f, (c / 37) % f.hb, c, 900, 500, 500, 900);
+        set_bin(f, 0, c + 11, 850, 300, 300, 850);
+        set_bin(f, f.hb - 1, c + 17, 950, 700, 700, 950);
+      end
+      set_bin(f, 2, 0, 1000, 800, 800, 1000);
+      set_bin(f, 3, BIN_COLUMNS - 1, 1000, 900, 900, 1000);
+    endfunction
+
+    // full-scale and zero samples, bright bins beside dark ones with full colour
+    function void fill_extremes(frame_rec f, int kind);
+      int white;
+      int colour;
+      for (int k = 0; k < f.hb; k++)
+        for (int c = 0; c < BIN_COLUMNS; c++) begin
+          case (kind)
+            0: begin
+              white = 1023;
+              colour = 1023;
+            end
+            1: begin
+              white = ((k + c) % 3 == 0) ? 1023 : 40;
+              colour = 1023;
+            end
+            default: begin
+              case (rand32() % 4)
+                0: white = 0;
+                1: white = 1;
+                2: white = 1023;
+                default: white = rand_range(0, 1023);
+              endcase
+              case (rand32() % 3)
+                0: colour = 0;
+                1: colour = 1023;
+                default: colour = rand_range(0, 1023);
+              endcase
+            end
+          endcase
+          set_bin(f, k, c, white, colour, colour, white);
+        end
+    endfunction
+
+    function frame_rec scene_frame(string name, int rows);
+      frame_rec f;
+      f = new(name, rows);
+      fill_scene(f, 10, 41);
+      return f;
+    endfunction
+
+    // resets
+    task pix_reset_assert();
+      @(negedge vif.pix_clk);
+      #2 vif.pix_rst_n = 1'b0;
+      #1;
+      if (vif.bay_valid !== 1'b0 || vif.bay_frame !== 1'b0 || vif.bay_line !== 1'b0 || vif.bay_data !== 24'd0)
+        fail("bay outputs did not fall at once with pix_rst_n");
+    endtask
+
+    // the step after these drives the first cycle after the domain leaves reset
+    task pix_reset_release();
+      @(negedge vif.pix_clk);
+      #2 vif.pix_rst_n = 1'b1;
+      @(negedge vif.pix_clk);
+    endtask
+
+    task apb_reset_assert();
+      @(negedge vif.apb_clk);
+      #2 vif.apb_rst_n = 1'b0;
+      #1;
+      if (vif.apb_pready !== 1'b0)
+        fail("apb_pready did not fall at once with apb_rst_n");
+    endtask
+
+    task apb_reset_release();
+      @(negedge vif.apb_clk);
+      #2 vif.apb_rst_n = 1'b1;
+      @(negedge vif.apb_clk);
+    endtask
+
+    task start_up();
+      bit [31:0] build;
+      vif.pix_rst_n = 1'b0;
+      vif.apb_rst_n = 1'b0;
+      #2 monitor_on = 1'b1;
+      repeat (6)
+        @(negedge vif.pix_clk);
+      #2 vif.pix_rst_n = 1'b1;
+      repeat (3)
+        @(negedge vif.apb_clk);
+      #2 vif.apb_rst_n = 1'b1;
+      apb_wait(6);
+      reg_check(ADDR_ID, ID_VALUE);
+      reg_read(ADDR_BUILD, build);
+      neighbors = int'(build[3:0]);
+      if (build[31:4] != 0 || neighbors < 6 || neighbors > 12) begin
+        fail($sformatf("BUILD 0x%08h", build));
+        neighbors = 8;
+      end
+      $display("NEIGHBORS %0d", neighbors);
+      blank(16);
+    endtask
+
+    task finish_run(bit [9:0] expected_flags);
+      wait_output_done();
+      apb_wait(20);
+      flags_check(expected_flags, "at the end of the run");
+      blank(8);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $finish;
+    endtask
+
+    // a frame with its expectation, then blanking
+    task run_frame(frame_rec f, model_cfg_t c, int blanking = MIN_BLANKING);
+      if (f.accept)
+        expect_frame(f, c);
+      play_frame(f, blanking);
+    endtask
+
+    // tests
+
+    task test_workload();
+      frame_rec f;
+      model_cfg_t c;
+      int largest;
+      real idle_start;
+      real idle_end;
+
+      idle_junk = 1'b0;
+      c = model_default_cfg();
+      f = new("workload", MAX_ROWS);
+      fill_scene(f, 12, 97);
+      expect_frame(f, c);
+      f.lead = 12;
+      play_frame(f, 64);
+      wait_output_done();
+
+      largest = 0;
+      for (int k = 1; k <= 717 && k < f.out_start.size(); k++)
+        if (f.out_start[k] - f.out_start[k - 1] > largest)
+          largest = f.out_start[k] - f.out_start[k - 1];
+      if (f.out_start.size() != f.hb)
+        fail($sformatf("workload gave %0d rows", f.out_start.size()));
+
+      blank(400);
+      idle_start = $realtime;
+      blank(20000);
+      idle_end = $realtime;
+      blank(100);
+
+      $display("FIGURE row_pair_cycles %0d", largest);
+      $display("FIGURE active_start_ns %0d", longint'(f.row_time[8]));
+      $display("FIGURE active_end_ns %0d", longint'(f.row_time[MAX_ROWS - 2]));
+      $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+      $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+      finish_run(10'd0);
+    endtask
+
+    task check_all_staging(model_cfg_t c, string when);
+      bit [31:0] data;
+      reg_read(ADDR_CTRL, data);
+      if (data !== ctrl_word(c)) fail($sformatf("CTRL 0x%08h %s", data, when));
+      reg_read(ADDR_GAIN_R, data);
+      if (data !== 32'(c.gain_r)) fail($sformatf("GAIN_R 0x%08h %s", data, when));
+      reg_read(ADDR_GAIN_G, data);
+      if (data !== 32'(c.gain_g)) fail($sformatf("GAIN_G 0x%08h %s", data, when));
+      reg_read(ADDR_GAIN_B, data);
+      if (data !== 32'(c.gain_b)) fail($sformatf("GAIN_B 0x%08h %s", data, when));
+      reg_read(ADDR_NOISE, data);
+      if (data !== noise_word(c)) fail($sformatf("NOISE 0x%08h %s", data, when));
+      reg_read(ADDR_BLEND, data);
+      if (data !== blend_word(c)) fail($sformatf("BLEND 0x%08h %s", data, when));
+      reg_read(ADDR_WTABLE0, data);
+      if (data !== wtable_word(c, 0)) fail($sformatf("WTABLE0 0x%08h %s", data, when));
+      reg_read(ADDR_WTABLE1, data);
+      if (data !== wtable_word(c, 1)) fail($sformatf("WTABLE1 0x%08h %s", data, when));
+    endtask
+
+    function bit mapped(bit [11:0] addr);
+      case ({addr[11:2], 2'b00})
+        ADDR_ID, ADDR_BUILD, ADDR_CTRL, ADDR_COMMIT, ADDR_STATUS, ADDR_FLAGS, ADDR_GAIN_R, ADDR_GAIN_G, ADDR_GAIN_B,
+        ADDR_NOISE, ADDR_BLEND, ADDR_WTABLE0, ADDR_WTABLE1:
+          return 1'b1;
+        default:
+          return 1'b0;
+      endcase
+    endfunction
+
+    task test_registers();
+      bit [11:0] rw_addr[8];
+      bit [31:0] rw_mask[8];
+      bit [31:0] rw_reset[8];
+      bit [11:0] all_addr[13];
+      bit [31:0] data;
+      bit [31:0] pattern;
+      bit error;
+      model_cfg_t c;
+      frame_rec f;
+
+      rw_addr = '{ADDR_CTRL, ADDR_GAIN_R, ADDR_GAIN_G, ADDR_GAIN_B, ADDR_NOISE, ADDR_BLEND, ADDR_WTABLE0, ADDR_WTABLE1};
+      rw_mask = '{32'h3, 32'hfff, 32'hfff, 32'hfff, 32'h0fff00ff, 32'h70f, 32'hffffffff, 32'hffffffff};
+      rw_reset = '{32'h3, 32'h100, 32'h100, 32'h100, 32'h00400010, 32'h304, 32'h89ABCDEF, 32'h11234567};
+      all_addr = '{ADDR_ID, ADDR_BUILD, ADDR_CTRL, ADDR_COMMIT, ADDR_STATUS, ADDR_FLAGS, ADDR_GAIN_R, ADDR_GAIN_G,
+                   ADDR_GAIN_B, ADDR_NOISE, ADDR_BLEND, ADDR_WTABLE0, ADDR_WTABLE1};
+
+      // reset values
+      reg_check(ADDR_ID, ID_VALUE);
+      reg_check(ADDR_BUILD, 32'(neighbors));
+      reg_check(ADDR_COMMIT, 32'd0);
+      reg_check(ADDR_STATUS, 32'd0);
+      reg_check(ADDR_FLAGS, 32'd0);
+      for (int i = 0; i < 8; i++)
+        reg_check(rw_addr[i], rw_reset[i]);
+
+      // byte lanes of the address are ignored
+      reg_check(ADDR_ID | 12'h1, ID_VALUE);
+      reg_check(ADDR_ID | 12'h3, ID_VALUE);
+      reg_check(ADDR_WTABLE1 | 12'h2, rw_reset[7]);
+
+      // walking ones and zeros
+      for (int i = 0; i < 8; i++) begin
+        for (int b = 0; b < 32; b++) begin
+          pattern = 32'd1 << b;
+          reg_write(rw_addr[i] | 12'(b % 4), pattern);
+          reg_check(rw_addr[i], pattern & rw_mask[i]);
+          reg_write(rw_addr[i], ~pattern);
+          reg_check(rw_addr[i] | 12'(3 - b % 4), ~pattern & rw_mask[i]);
+        end
+        reg_write(rw_addr[i], 32'hA5A5A5A5 ^ rw_reset[i]);
+      end
+      for (int i = 0; i < 8; i++)
+        reg_check(rw_addr[i], (32'hA5A5A5A5 ^ rw_reset[i]) & rw_mask[i]);
+      for (int i = 0; i < 8; i++)
+        reg_write(rw_addr[i], rw_reset[i]);
+
+      // read-only registers refuse writes and keep their value
+      reg_write(ADDR_ID, 32'hFFFFFFFF, 1'b1);
+      reg_write(ADDR_BUILD, 32'hFFFFFFFF, 1'b1);
+      reg_write(ADDR_STATUS, 32'hFFFFFFFF, 1'b1);
+      reg_check(ADDR_ID, ID_VALUE);
+      reg_check(ADDR_BUILD, 32'(neighbors));
+      reg_check(ADDR_STATUS, 32'd0);
+
+      // a commit write without bit 0 does nothing
+      reg_write(ADDR_COMMIT, 32'hFFFFFFFE);
+      reg_check(ADDR_COMMIT, 32'd0);
+      reg_check(ADDR_STATUS, 32'd0);
+
+      // unmapped neighbours of every register, one address bit away
+      foreach (all_addr[i])
+        for (int b = 2; b < 12; b++) begin
+          bit [11:0] other;
+          other = all_addr[i] ^ (12'd1 << b);
+          if (!mapped(other)) begin
+            reg_check(other, 32'd0, 1'b1);
+            reg_write(other, 32'hFFFFFFFF, 1'b1);
+          end
+        end
+      reg_check(12'hFFC, 32'd0, 1'b1);
+      reg_write(12'hFFD, 32'h0, 1'b1);
+      for (int i = 0; i < 8; i++)
+        reg_check(rw_addr[i], rw_reset[i]);
+      reg_check(ADDR_STATUS, 32'd0);
+      reg_check(ADDR_FLAGS, 32'd0);
+
+      // back-to-back transfers
+      apb_transfer(1'b1, ADDR_GAIN_R, 32'h0ABC, data, error, 1'b1);
+      apb_transfer(1'b0, ADDR_GAIN_R, 32'd0, data, error, 1'b1);
+      if (data !== 32'h0ABC || error) fail($sformatf("back-to-back read 0x%08h", data));
+      apb_transfer(1'b0, ADDR_ID, 32'd0, data, error, 1'b1);
+      if (data !== ID_VALUE || error) fail($sformatf("back-to-back read of ID 0x%08h", data));
+      apb_transfer(1'b0, 12'h018, 32'd0, data, error, 1'b1);
+      if (data !== 32'd0 || !error) fail("back-to-back unmapped read");
+      apb_transfer(1'b1, ADDR_GAIN_R, 32'h0100, data, error);
+      if (error) fail("back-to-back write");
+      reg_check(ADDR_GAIN_R, 32'h100);
+
+      // sticky flags and write one to clear
+      pix_step(1'b0, 1'b0, 1'b1, idle_word());
+      blank(40);
+      pix_step(1'b0, 1'b1, 1'b0, idle_word());
+      blank(80);
+      apb_wait(10);
+      flags_check(10'h018, "after a valid beat and a line mark outside a frame");
+      reg_write(ADDR_FLAGS, 32'hFFFFFFE7);
+      flags_check(10'h018, "after clearing other flags");
+      reg_write(ADDR_FLAGS, 32'h00000008);
+      flags_check(10'h010, "after clearing flag 3");
+      reg_write(ADDR_FLAGS, 32'hFFFFFFFF);
+      flags_check(10'h000, "after clearing all");
+      pix_step(1'b0, 1'b1, 1'b0, idle_word());
+      blank(80);
+      apb_wait(10);
+      flags_check(10'h010, "after a second line mark outside a frame");
+      reg_write(ADDR_FLAGS, 32'h00000010);
+      flags_check(10'h000, "after clearing flag 4");
+
+      // an event of another flag beside a clear is kept
+      for (int delay = 0; delay < 14; delay++) begin
+        pix_step(1'b0, 1'b0, 1'b1, idle_word());
+        blank(60);
+        apb_wait(10);
+        flags_check(10'h008, "before the clear");
+        fork
+          pix_step(1'b0, 1'b1, 1'b0, idle_word());
+          begin
+            apb_wait(delay);
+            reg_write(ADDR_FLAGS, 32'h00000008);
+          end
+        join
+        blank(60);
+        apb_wait(10);
+        flags_check(10'h010, $sformatf("after a clear %0d cycles after another flag event", delay));
+        reg_write(ADDR_FLAGS, 32'h00000010);
+      end
+      flags_check(10'h000, "after the clears");
+
+      // staging alone does not reach the pixel domain
+      c = random_cfg();
+      write_config(c);
+      f = scene_frame("defaults with uncommitted staging", 8);
+      run_frame(f, model_default_cfg());
+      reg_check(ADDR_STATUS, 32'd0);
+      finish_run(10'd0);
+    endtask
+
+    // reads STATUS around a frame start: pending up to it, cleared a few cycles of each clock after it
+    task pending_around_start(frame_rec previous, frame_rec f, bit [1:0] value_before, bit [1:0] value_after);
+      real begin_time[$];
+      real end_time[$];
+      bit [1:0] value[$];
+      bit [31:0] data;
+      bit seen_after;
+      real read_start;
+
+      wait_frame_end(previous);
+      wait_pix_cycle(previous.end_pin + MIN_BLANKING - 30);
+      repeat (30) begin
+        read_start = $realtime;
+        status_read(data);
+        begin_time.push_back(read_start);
+        end_time.push_back($realtime);
+        value.push_back(data[1:0]);
+      end
+      seen_after = 1'b0;
+      foreach (value[i]) begin
+        if (end_time[i] < f.start_time && value[i] != value_before)
+          fail($sformatf("STATUS %02b before the frame start, expected %02b", value[i], value_before));
+        if (begin_time[i] > f.start_time + 1000.0) begin
+          seen_after = 1'b1;
+          if (value[i] != value_after)
+            fail($sformatf("STATUS %02b %0.0f ns after the frame start, expected %02b", value[i],
+                           begin_time[i] - f.start_time, value_after));
+        end
+        if (i > 0 && value[i - 1] == value_after && value[i] != value_after)
+          fail("STATUS went back after the load");
+      end
+      if (!seen_after)
+        fail("STATUS poll ended too early");
+    endtask
+
+    task test_commit();
+      model_cfg_t defaults;
+      model_cfg_t set_x;
+      model_cfg_t set_y;
+      model_cfg_t set_z;
+      model_cfg_t set_w;
+      model_cfg_t off;
+      frame_rec f0;
+      frame_rec f1;
+      frame_rec f2;
+      frame_rec f3;
+      frame_rec f4;
+      frame_rec f5;
+      frame_rec f6;
+      frame_rec f7;
+      frame_rec f8;
+      frame_rec f9;
+
+      defaults = model_default_cfg();
+      set_x = defaults;
+      set_x.gain_r = 'h1c0;
+      set_x.gain_g = 'h0e0;
+      set_x.gain_b = 'h240;
+      set_x.alpha = 9;
+      set_x.wshift = 2;
+      set_y = random_cfg();
+      set_z = random_cfg();
+      set_w = random_cfg();
+
+      // no commit: defaults, nothing loaded
+      f0 = scene_frame("defaults", 8);
+      run_frame(f0, defaults);
+      reg_check(ADDR_STATUS, 32'd0);
+
+      // commit during a frame, taken at the next start
+      write_config(set_x);
+      f1 = scene_frame("frame of the commit", 10);
+      f2 = scene_frame("first frame after the commit", 8);
+      expect_frame(f1, defaults);
+      expect_frame(f2, set_x);
+      fork
+        begin
+          play_frame(f1, MIN_BLANKING);
+          play_frame(f2, MIN_BLANKING);
+        end
+        begin
+          wait_rows(f1, 3);
+          commit();
+          status_check(STATUS_PENDING, "right after the commit");
+          wait_rows(f1, 9);
+          status_check(STATUS_PENDING, "during the frame of the commit");
+          pending_around_start(f1, f2, STATUS_PENDING, STATUS_LOADED);
+        end
+      join
+
+      // a second commit is refused, staging writes are not
+      write_config(set_y);
+      commit();
+      commit(1'b1);
+      status_check(STATUS_BOTH, "after a refused commit");
+      write_config(set_z);
+      check_all_staging(set_z, "after staging during an open commit");
+      f3 = scene_frame("set of the first commit", 8);
+      run_frame(f3, set_y);
+      status_wait(STATUS_LOADED, 2000.0, "after the frame start");
+      commit();
+      f4 = scene_frame("staging written while pending", 8);
+      run_frame(f4, set_z);
+      status_check(STATUS_LOADED, "after the load");
+
+      // no commit without bit 0
+      reg_write(ADDR_COMMIT, 32'h0000FFFE);
+      status_check(STATUS_LOADED, "after a commit write without bit 0");
+      write_config(set_w);
+      f5 = scene_frame("shadow kept", 8);
+      run_frame(f5, set_z);
+
+      // commit next to a frame start: one whole set, either way
+      for (int lag = 4; lag <= 12; lag += 4) begin
+        f6 = new($sformatf("commit %0d cycles before the frame start", lag), 8);
+        fill_random(f6);
+        f7 = scene_frame("after the commit at the frame start", 8);
+        expect_either(f6, set_z, set_w);
+        expect_frame(f7, set_w);
+        fork
+          begin
+            blank(lag);
+            play_frame(f6, MIN_BLANKING);
+            play_frame(f7, MIN_BLANKING);
+          end
+          commit();
+        join
+        status_wait(STATUS_LOADED, 2000.0, "after the second frame");
+        set_z = set_w;
+        set_w = random_cfg();
+        write_config(set_w);
+      end
+      set_w = set_z;
+
+      // a disabled set is loaded and the frame is not accepted
+      off = set_w;
+      off.enable = 1'b0;
+      write_config(off);
+      commit();
+      f8 = scene_frame("disabled", 8);
+      f8.accept = 1'b0;
+      play_frame(f8, MIN_BLANKING);
+      status_wait(STATUS_LOADED, 2000.0, "after loading a disabled set");
+      write_config(set_x);
+      commit();
+      f9 = scene_frame("enabled again", 8);
+      run_frame(f9, set_x);
+      status_wait(STATUS_LOADED, 2000.0, "after enabling");
+      finish_run(10'd0);
+    endtask
+
+    task test_pix_reset();
+      model_cfg_t defaults;
+      model_cfg_t set_x;
+      model_cfg_t set_y;
+      model_cfg_t set_z;
+      frame_rec f;
+      frame_rec g;
+      int offsets[2];
+
+      defaults = model_default_cfg();
+      set_x = random_cfg();
+      set_y = random_cfg();
+      set_z = random_cfg();
+      offsets = '{3, 9};
+
+      f = scene_frame("before any reset", 8);
+      run_frame(f, defaults);
+
+      // reset mid-frame with output running, released while the frame goes on
+      f = scene_frame("reset mid-frame", 12);
+      f.lead = 5;
+      expect_frame(f, defaults);
+      fork
+        play_frame(f, MIN_BLANKING);
+        begin
+          wait_rows(f, 7);
+          wait_pix_cycle(vif.pix_cycle + 100);
+          pix_reset_assert();
+          repeat (4)
+            @(negedge vif.pix_clk);
+          pix_reset_release();
+        end
+      join
+      status_check(STATUS_IDLE, "after a pixel reset with no commit");
+      f = scene_frame("after the reset", 8);
+      run_frame(f, defaults);
+
+      // a frame start in the first cycle after the reset is not accepted
+      pix_reset_assert();
+      repeat (3)
+        @(negedge vif.pix_clk);
+      pix_reset_release();
+      f = scene_frame("start in the first cycle", 8);
+      f.accept = 1'b0;
+      f.lead = 0;
+      play_frame(f, MIN_BLANKING);
+
+      // the second cycle is, with the row in it
+      pix_reset_assert();
+      repeat (3)
+        @(negedge vif.pix_clk);
+      pix_reset_release();
+      blank(1);
+      f = scene_frame("start in the second cycle", 8);
+      f.lead = 0;
+      run_frame(f, defaults);
+      status_check(STATUS_IDLE, "with no commit");
+
+      // reload of the last committed set
+      stage_and_commit(set_x);
+      f = scene_frame("committed set", 8);
+      run_frame(f, set_x);
+      status_wait(STATUS_LOADED, 2000.0, "after the load");
+      f = scene_frame("reset mid-frame after a commit", 10);
+      expect_frame(f, set_x);
+      fork
+        play_frame(f, MIN_BLANKING);
+        begin
+          wait_rows(f, 6);
+          pix_reset_assert();
+          repeat (2)
+            @(negedge vif.pix_clk);
+          pix_reset_release();
+          apb_wait(40);
+          status_check(STATUS_PENDING, "while the reload waits");
+        end
+      join
+      f = scene_frame("reloaded set", 8);
+      run_frame(f, set_x);
+      status_wait(STATUS_LOADED, 2000.0, "after the reload");
+      f = scene_frame("reloaded set kept", 8);
+      run_frame(f, set_x);
+
+      // reset with a commit open, frame in the first acceptable cycle
+      stage_and_commit(set_y);
+      pix_reset_assert();
+      repeat (2)
+        @(negedge vif.pix_clk);
+      pix_reset_release();
+      blank(1);
+      f = scene_frame("open commit across the reset", 8);
+      f.lead = 0;
+      run_frame(f, set_y);
+      status_wait(STATUS_LOADED, 2000.0, "after the open commit was taken");
+
+      // reset while the handshake of a load is open
+      foreach (offsets[i]) begin
+        set_z = random_cfg();
+        stage_and_commit(set_z);
+        f = scene_frame("reset in the handshake", 8);
+        f.accept = 1'b1;
+        expect_frame(f, set_z);
+        fork
+          play_frame(f, MIN_BLANKING);
+          begin
+            wait_frame_start(f);
+            wait_pix_cycle(f.start_pin + offsets[i]);
+            pix_reset_assert();
+            @(negedge vif.pix_clk);
+            pix_reset_release();
+          end
+        join
+        g = scene_frame("after the reset in the handshake", 8);
+        run_frame(g, set_z);
+        status_wait(STATUS_LOADED, 2000.0, "after the reset in the handshake");
+      end
+
+      // the reload is an open commit, so a commit beside it is refused
+      pix_reset_assert();
+      apb_wait(20);
+      status_check(STATUS_PENDING, "with the reload open");
+      write_config(set_x);
+      commit(1'b1);
+      pix_reset_release();
+      blank(40);
+      f = scene_frame("reload beside a refused commit", 8);
+      run_frame(f, set_z);
+      status_wait(STATUS_LOADED, 2000.0, "after the reload");
+
+      // no reload without a commit since the APB reset, and a commit made in the pixel reset waits for it
+      apb_reset_assert();
+      apb_wait(2);
+      apb_reset_release();
+      apb_wait(10);
+      pix_reset_assert();
+      apb_wait(20);
+      status_check(STATUS_IDLE, "in the pixel reset with no commit since the APB reset");
+      stage_and_commit(set_x);
+      apb_wait(20);
+      status_check(STATUS_PENDING, "with the pixel domain in reset");
+      pix_reset_release();
+      blank(40);
+      f = scene_frame("commit made in the pixel reset", 8);
+      run_frame(f, set_x);
+      status_wait(STATUS_LOADED, 2000.0, "after the commit made in the pixel reset");
+      finish_run(10'd0);
+    endtask
+
+    task test_apb_reset();
+      model_cfg_t defaults;
+      model_cfg_t set_x;
+      model_cfg_t set_y;
+      model_cfg_t set_z;
+      frame_rec f;
+      bit [31:0] data;
+      bit error;
+
+      defaults = model_default_cfg();
+      set_x = random_cfg();
+      set_y = random_cfg();
+      set_z = random_cfg();
+
+      stage_and_commit(set_x);
+      f = scene_frame("committed set", 8);
+      run_frame(f, set_x);
+      status_wait(STATUS_LOADED, 2000.0, "after the load");
+
+      // reset in the access phase of a write, bus held through the reset
+      write_config(set_y);
+      @(negedge vif.apb_clk);
+      vif.apb_psel = 1'b1;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite = 1'b1;
+      vif.apb_paddr = ADDR_GAIN_R;
+      vif.apb_pwdata = 32'h00000555;
+      @(negedge vif.apb_clk);
+      vif.apb_penable = 1'b1;
+      #2 vif.apb_rst_n = 1'b0;
+      #1;
+      if (vif.apb_pready !== 1'b0)
+        fail("apb_pready high in reset");
+      apb_wait(4);
+      vif.apb_psel = 1'b0;
+      vif.apb_penable = 1'b0;
+      apb_reset_release();
+      reg_check(ADDR_GAIN_R, 32'h100);
+      check_all_staging(defaults, "after the APB reset");
+      status_check(STATUS_LOADED, "after the APB reset");
+      reg_check(ADDR_FLAGS, 32'd0);
+
+      // reset with pready up, then an access in the first cycle after it
+      @(negedge vif.apb_clk);
+      vif.apb_psel = 1'b1;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite = 1'b1;
+      vif.apb_paddr = ADDR_BLEND;
+      vif.apb_pwdata = 32'h00000102;
+      @(negedge vif.apb_clk);
+      vif.apb_penable = 1'b1;
+      @(negedge vif.apb_clk);
+      if (vif.apb_pready !== 1'b1)
+        fail("no pready before the reset");
+      #2 vif.apb_rst_n = 1'b0;
+      #1;
+      if (vif.apb_pready !== 1'b0)
+        fail("apb_pready did not fall at once with apb_rst_n");
+      vif.apb_psel = 1'b0;
+      vif.apb_penable = 1'b0;
+      apb_wait(3);
+      apb_reset_release();
+      apb_transfer(1'b0, ADDR_ID, 32'd0, data, error);
+      if (data !== ID_VALUE || error)
+        fail($sformatf("first access after the APB reset: 0x%08h, pslverr %b", data, error));
+      reg_check(ADDR_BLEND, 32'h304);
+
+      f = scene_frame("shadow kept across the APB reset", 8);
+      run_frame(f, set_x);
+
+      // reset with the request open, before any frame start
+      stage_and_commit(set_y);
+      apb_reset_assert();
+      apb_wait(3);
+      apb_reset_release();
+      status_wait(STATUS_LOADED, 1000.0, "after the request fell");
+      f = scene_frame("request dropped by the APB reset", 8);
+      run_frame(f, set_x);
+      status_check(STATUS_LOADED, "with no commit since the APB reset");
+      f = scene_frame("no reload after the APB reset", 8);
+      run_frame(f, set_x);
+
+      // reset just after the load: the copied set stays
+      stage_and_commit(set_y);
+      f = scene_frame("load before the APB reset", 8);
+      expect_frame(f, set_y);
+      fork
+        play_frame(f, MIN_BLANKING);
+        begin
+          wait_frame_start(f);
+          wait_pix_cycle(f.start_pin + 4);
+          apb_reset_assert();
+          apb_wait(2);
+          apb_reset_release();
+          status_wait(STATUS_LOADED, 1000.0, "after the APB reset in the handshake");
+        end
+      join
+      f = scene_frame("copied set kept", 8);
+      run_frame(f, set_y);
+      check_all_staging(defaults, "after the second APB reset");
+      stage_and_commit(set_z);
+      f = scene_frame("commit after the APB reset", 8);
+      run_frame(f, set_z);
+      status_wait(STATUS_LOADED, 2000.0, "after the last load");
+
+      // flags reset with the APB domain
+      pix_step(1'b0, 1'b1, 1'b0, idle_word());
+      blank(60);
+      apb_wait(10);
+      flags_check(10'h010, "after a line mark outside a frame");
+      apb_reset_assert();
+      apb_wait(2);
+      apb_reset_release();
+      apb_wait(4);
+      flags_check(10'h000, "after the APB reset");
+      finish_run(10'd0);
+    endtask
+
+    task test_borders();
+      model_cfg_t c;
+      frame_rec f;
+      int heights[5];
+
+      heights = '{8, 10, 12, 16, 14};
+      c = model_default_cfg();
+      foreach (heights[i]) begin
+        if (i == 2) begin
+          c.wshift = 7;
+          c.alpha = 15;
+          stage_and_commit(c);
+        end
+        if (i == 4) begin
+          c = random_cfg();
+          stage_and_commit(c);
+        end
+        f = new($sformatf("borders %0d rows", heights[i]), heights[i]);
+        fill_borders(f, i == 0 ? 0 : 6);
+        f.lead = rand_range(0, 6);
+        f.tail = rand_range(0, 4);
+        run_frame(f, c);
+      end
+      finish_run(10'd0);
+    endtask
+
+    task test_no_lead_in();
+      model_cfg_t c;
+      model_cfg_t next;
+      frame_rec f;
+      frame_rec g;
+      frame_rec h;
+
+      c = model_default_cfg();
+      next = random_cfg();
+      f = scene_frame("no lead-in 8 rows", 8);
+      g = scene_frame("no lead-in 10 rows", 10);
+      h = new("no lead-in 16 rows", 16);
+      fill_random(h);
+      foreach (f.pixels[i])
+        if (i >= 5 * RAW_COLUMNS)
+          f.pixels[i] = rand32() % 1024;
+      f.lead = 0;
+      g.lead = 0;
+      h.lead = 0;
+      expect_frame(f, c);
+      expect_frame(g, next);
+      expect_frame(h, next);
+      fork
+        begin
+          play_frame(f, MIN_BLANKING);
+          play_frame(g, MIN_BLANKING);
+          play_frame(h, MIN_BLANKING);
+        end
+        begin
+          wait_rows(f, 2);
+          write_config(next);
+          commit();
+        end
+      join
+      finish_run(10'd0);
+    endtask
+
+    task test_zero_weight();
+      model_cfg_t c;
+      frame_rec f;
+
+      c = model_default_cfg();
+      c.wshift = 0;
+      for (int q = 0; q < 16; q++)
+        c.wtable[q] = (q == 0) ? 15 : 0;
+      stage_and_commit(c);
+      f = new("edge-preserving table", 8);
+      fill_isolated(f, 0);
+      run_frame(f, c);
+
+      for (int q = 0; q < 16; q++)
+        c.wtable[q] = 0;
+      c.alpha = 11;
+      stage_and_commit(c);
+      f = new("table of zeros", 10);
+      fill_isolated(f, 3);
+      run_frame(f, c);
+
+      c.wshift = 1;
+      for (int q = 0; q < 16; q++)
+        c.wtable[q] = (q == 0) ? 9 : 0;
+      stage_and_commit(c);
+      f = new("edge-preserving table, noisy field", 8);
+      fill_isolated(f, 5);
+      run_frame(f, c);
+      finish_run(10'd0);
+    endtask
+
+    task test_clamp();
+      model_cfg_t c;
+      frame_rec f;
+
+      c = model_default_cfg();
+      c.gain_r = 'hfff;
+      c.gain_g = 'hfff;
+      c.gain_b = 'hfff;
+      stage_and_commit(c);
+      f = new("full scale", 8);
+      fill_extremes(f, 0);
+      run_frame(f, c);
+
+      c.wshift = 7;
+      c.alpha = 15;
+      c.gain_g = 'h100;
+      c.gain_b = 'h800;
+      stage_and_commit(c);
+      f = new("bright beside full colour", 8);
+      fill_extremes(f, 1);
+      run_frame(f, c);
+
+      c = model_default_cfg();
+      c.noise_gain = 0;
+      c.noise_offset = 0;
+      c.gain_r = 0;
+      c.gain_g = 1;
+      c.gain_b = 'hfff;
+      c.alpha = 0;
+      stage_and_commit(c);
+      f = new("extremes, every pair moving", 10);
+      fill_extremes(f, 2);
+      run_frame(f, c);
+
+      c.noise_gain = 255;
+      c.noise_offset = 4095;
+      c.gain_r = 'hfff;
+      c.gain_g = 'hfff;
+      c.alpha = 15;
+      c.wshift = 0;
+      for (int q = 0; q < 16; q++)
+        c.wtable[q] = 15;
+      stage_and_commit(c);
+      f = new("extremes, largest threshold", 8);
+      fill_extremes(f, 2);
+      run_frame(f, c);
+      finish_run(10'd0);
+    endtask
+
+    task malformed_case(int flag, frame_rec f, int blanking = MIN_BLANKING);
+      model_cfg_t defaults;
+      frame_rec check;
+      defaults = model_default_cfg();
+      f.check_values = 1'b0;
+      play_frame(f, blanking);
+      wait_output_done();
+      apb_wait(20);
+      flags_check(10'd1 << flag, $sformatf("after the case of flag %0d", flag));
+      flags_clear(10'd1 << flag);
+      check = scene_frame($sformatf("well-formed after flag %0d", flag), 8);
+      run_frame(check, defaults);
+    endtask
+
+    task test_malformed();
+      model_cfg_t defaults;
+      frame_rec f;
+      frame_rec g;
+      frame_rec check;
+
+      defaults = model_default_cfg();
+
+      f = scene_frame("short row", 8);
+      f.defect = FLAG_SHORT_ROW;
+      f.defect_row = 3;
+      f.defect_beat = 600;
+      malformed_case(FLAG_SHORT_ROW, f);
+
+      f = scene_frame("long row", 8);
+      f.defect = FLAG_LONG_ROW;
+      f.defect_row = 4;
+      malformed_case(FLAG_LONG_ROW, f);
+
+      f = scene_frame("line mark in a row", 8);
+      f.defect = FLAG_LINE_IN_ROW;
+      f.defect_row = 2;
+      f.defect_beat = 100;
+      malformed_case(FLAG_LINE_IN_ROW, f);
+
+      // a valid beat in blanking, the frame itself is well-formed
+      pix_step(1'b0, 1'b0, 1'b1, idle_word());
+      blank(30);
+      f = scene_frame("after a valid beat outside a frame", 8);
+      expect_frame(f, defaults);
+      play_frame(f, MIN_BLANKING);
+      wait_output_done();
+      apb_wait(20);
+      flags_check(10'd1 << FLAG_VALID_OUTSIDE, "after a valid beat outside a frame");
+      flags_clear(10'd1 << FLAG_VALID_OUTSIDE);
+
+      f = scene_frame("valid beat before the first row", 8);
+      f.defect = FLAG_VALID_OUTSIDE;
+      f.lead = 6;
+      f.defect_beat = 2;
+      malformed_case(FLAG_VALID_OUTSIDE, f);
+
+      pix_step(1'b0, 1'b1, 1'b0, idle_word());
+      blank(30);
+      f = scene_frame("after a line mark outside a frame", 8);
+      expect_frame(f, defaults);
+      play_frame(f, MIN_BLANKING);
+      wait_output_done();
+      apb_wait(20);
+      flags_check(10'd1 << FLAG_LINE_OUTSIDE, "after a line mark outside a frame");
+      flags_clear(10'd1 << FLAG_LINE_OUTSIDE);
+
+      f = scene_frame("frame end in a row", 8);
+      f.defect = FLAG_FRAME_IN_ROW;
+      f.defect_beat = 300;
+      malformed_case(FLAG_FRAME_IN_ROW, f);
+
+      f = scene_frame("odd row count", 9);
+      malformed_case(FLAG_ODD_ROWS, f);
+
+      f = scene_frame("short frame", 6);
+      malformed_case(FLAG_SHORT_FRAME, f);
+
+      // a frame start inside the flush
+      f = scene_frame("before the dropped frame", 8);
+      expect_frame(f, defaults);
+      g = scene_frame("dropped", 8);
+      g.accept = 1'b0;
+      play_frame(f, 500);
+      malformed_case(FLAG_FRAME_DROPPED, g);
+
+      f = new("missing frame end", MAX_ROWS);
+      f.defect = FLAG_MISSING_END;
+      f.tail = 3;
+      malformed_case(FLAG_MISSING_END, f);
+      finish_run(10'd0);
+    endtask
+
+    task test_flush_start();
+      model_cfg_t set_x;
+      model_cfg_t set_y;
+      model_cfg_t set_z;
+      frame_rec f;
+      frame_rec dropped;
+      int gaps[3];
+
+      set_x = random_cfg();
+      gaps = '{700, 100, 1200};
+      stage_and_commit(set_x);
+      f = scene_frame("before the flush", 8);
+      run_frame(f, set_x);
+      status_wait(STATUS_LOADED, 2000.0, "after the load");
+
+      foreach (gaps[i]) begin
+        set_y = random_cfg();
+        f = new($sformatf("flushed with a commit pending, gap %0d", gaps[i]), 8 + 2 * i);
+        fill_random(f);
+        expect_frame(f, set_x);
+        dropped = scene_frame("dropped in the flush", 8);
+        dropped.accept = 1'b0;
+        fork
+          begin
+            play_frame(f, gaps[i]);
+            play_frame(dropped, MIN_BLANKING);
+          end
+          begin
+            wait_rows(f, 2);
+            stage_and_commit(set_y);
+            wait_frame_start(dropped);
+            apb_wait(40);
+            status_check(STATUS_BOTH, "after a dropped frame start");
+          end
+        join
+        f = scene_frame("after the dropped frame", 8);
+        run_frame(f, set_y);
+        status_wait(STATUS_LOADED, 2000.0, "after the load");
+        wait_output_done();
+        apb_wait(20);
+        flags_check(10'd1 << FLAG_FRAME_DROPPED, "after a frame start in the flush");
+        flags_clear(10'd1 << FLAG_FRAME_DROPPED);
+        set_x = set_y;
+      end
+      finish_run(10'd0);
+    endtask
+
+    task test_random();
+      model_cfg_t c;
+      model_cfg_t next;
+      frame_rec f;
+      int kind;
+
+      c = model_default_cfg();
+      for (int n = 0; n < 7; n++) begin
+        next = random_cfg();
+        f = new($sformatf("random frame %0d", n), 2 * rand_range(4, 8));
+        kind = rand_range(0, 3);
+        case (kind)
+          0: fill_random(f);
+          1: fill_scene(f, rand_range(0, 40), rand_range(7, 90));
+          2: fill_borders(f, rand_range(0, 30));
+          default: fill_extremes(f, 2);
+        endcase
+        f.lead = (rand32() % 3 == 0) ? 0 : rand_range(1, 30);
+        f.gap = (rand32() % 3 == 0) ? rand_range(1, 5) : 0;
+        f.tail = rand_range(0, 4);
+        expect_frame(f, c);
+        fork
+          play_frame(f, MIN_BLANKING + rand_range(0, 300));
+          begin
+            wait_rows(f, rand_range(1, f.rows - 1));
+            write_config(next);
+            commit();
+          end
+        join
+        pending_check("between random frames");
+        c = next;
+      end
+      f = scene_frame("last random set", 8);
+      run_frame(f, c);
+      status_wait(STATUS_LOADED, 2000.0, "after the last load");
+      finish_run(10'd0);
+    endtask
+
+    // watchdog and dispatch
+    task watchdog(real limit_ns);
+      #(limit_ns);
+      $display("ERROR: watchdog at %0.0f ns in %s", $realtime, test_name);
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    endtask
+
+    // checks of every cycle
+    function void apb_cycle_check();
+      if (!monitor_on)
+        return;
+      if (vif.apb_pready !== (vif.apb_rst_n && vif.expect_ready))
+        fail($sformatf("apb_pready %b, expected %b", vif.apb_pready, vif.apb_rst_n && vif.expect_ready));
+      if (vif.scan_out !== 8'h00)
+        fail($sformatf("scan_out 0x%02h in function", vif.scan_out));
+    endfunction
+
+    function void pix_cycle_check();
+      if (!monitor_on)
+        return;
+      bayer_cycle();
+      if (vif.scan_out !== 8'h00)
+        fail($sformatf("scan_out 0x%02h in function", vif.scan_out));
+    endfunction
+
+    task run();
+      real cycles;
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("max_errors=%d", max_errors));
+      rng = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+      if (rng == 0)
+        rng = 32'h1;
+      monitor_clear();
+
+      case (test_name)
+        "workload": cycles = 1.1e6;
+        "malformed": cycles = 1.3e6;
+        default: cycles = 2.5e5;
+      endcase
+      fork
+        watchdog(cycles * pix_period);
+      join_none
+
+      start_up();
+      case (test_name)
+        "workload": test_workload();
+        "registers": test_registers();
+        "commit": test_commit();
+        "pix_reset": test_pix_reset();
+        "apb_reset": test_apb_reset();
+        "borders": test_borders();
+        "no_lead_in": test_no_lead_in();
+        "zero_weight": test_zero_weight();
+        "clamp": test_clamp();
+        "malformed": test_malformed();
+        "flush_start": test_flush_start();
+        "random": test_random();
+        default: begin
+          $display("BENCH FAIL: unknown test %s", test_name);
+          $finish;
+        end
+      endcase
+    endtask
+
+    function new(virtual remosaic_tb_if bus);
+      vif = bus;
+    endfunction
+  endclass
+
+endpackage
+
+module remosaic_tb;
+  import remosaic_tb_pkg::*;
+
+  remosaic_tb_if bus ();
+  remosaic_bench bench;
+  real pix_period = 12.121;
+
+  remosaic dut (
+    .pix_clk(bus.pix_clk),
+    .pix_rst_n(bus.pix_rst_n),
+    .rdo_valid(bus.rdo_valid),
+    .rdo_frame(bus.rdo_frame),
+    .rdo_line(bus.rdo_line),
+    .rdo_data(bus.rdo_data),
+    .bay_valid(bus.bay_valid),
+    .bay_frame(bus.bay_frame),
+    .bay_line(bus.bay_line),
+    .bay_data(bus.bay_data),
+    .apb_clk(bus.apb_clk),
+    .apb_rst_n(bus.apb_rst_n),
+    .apb_psel(bus.apb_psel),
+    .apb_penable(bus.apb_penable),
+    .apb_pwrite(bus.apb_pwrite),
+    .apb_paddr(bus.apb_paddr),
+    .apb_pwdata(bus.apb_pwdata),
+    .apb_prdata(bus.apb_prdata),
+    .apb_pready(bus.apb_pready),
+    .apb_pslverr(bus.apb_pslverr),
+    .test_mode(bus.test_mode),
+    .scan_en(bus.scan_en),
+    .scan_in(bus.scan_in),
+    .scan_out(bus.scan_out)
+  );
+
+  // clocks, the APB one at an unrelated phase
+  initial begin
+    void'($value$plusargs("period_ns=%f", pix_period));
+    forever #(pix_period / 2.0) bus.pix_clk = ~bus.pix_clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #10 bus.apb_clk = ~bus.apb_clk;
+  end
+
+  // stimulus changes and outputs are checked on falling edges, clear of the sampling edge
+  always @(negedge bus.pix_clk)
+    if (bench != null)
+      bench.pix_cycle_check();
+
+  always @(negedge bus.apb_clk)
+    if (bench != null)
+      bench.apb_cycle_check();
+
+  initial begin
+    bench = new(bus);
+    void'($value$plusargs("period_ns=%f", bench.pix_period));
+    bench.run();
+  end
+
+endmodule
