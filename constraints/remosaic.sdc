@@ -107,3 +107,8 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_clocks apb_clk] -to [get_clo
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks pix_clk]
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks pix_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks apb_clk]
+
+# running ratio loop: held 1 ns inside the period, because the final revision
+# adds a hold for clipped bins to the register's enable
+set ratio_loop [get_cells {u_chroma.g_group?0?.ratio?* u_chroma.g_group?1?.ratio?*}]
+set_max_delay [expr {$pix_period - 1.0}] -from $ratio_loop -to $ratio_loop

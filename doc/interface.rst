@@ -53,16 +53,16 @@ number of rows, an even number from 8 to 1,440.
 
 The engine samples the marks on every rising edge of ``pix_clk``:
 
-* A frame start is a sample of ``rdo_frame`` at 1 after a sample at 0. It is
-  accepted when the engine has sampled ``rdo_frame`` at 0 at least once since
-  its reset ended, no flush is running, and ``ENABLE`` (after the load below) is
-  1. The first row may start in the same cycle.
+* A frame start is a sample of ``rdo_frame`` at 1 after a sample at 0, once the
+  engine has sampled ``rdo_frame`` at 0 at least once since its reset ended.
+  When no flush is running, the configuration is loaded (see Configuration),
+  and the frame is accepted if the loaded ``ENABLE`` is 1. The first row may
+  start in the same cycle.
 * A frame end is a sample of ``rdo_frame`` at 0 after a sample at 1.
 * A row starts at a sample with ``rdo_line`` at 1 inside an accepted frame, when
   no row slot is open and fewer than 1,440 rows have started. It opens a row
   slot of 640 cycles, whose samples are the row's beats.
 
-The configuration is loaded at each accepted frame start (see Configuration).
 
 Minimum blanking
 ~~~~~~~~~~~~~~~~
@@ -163,8 +163,9 @@ Configuration
 -------------
 
 A commit copies the staging set and opens a handshake to the pixel domain. The
-pixel domain takes the set at its next accepted frame start, so a frame is
-always processed with one set. The pending bit is 1 from the commit until the
+pixel domain takes the set at its next frame start that is not dropped, so a
+frame is always processed with one set. A set with ``ENABLE`` at 0 is taken in
+the same way, and its frame is then ignored. The pending bit is 1 from the commit until the
 handshake has closed, which is a few cycles of each clock after that frame
 start.
 
@@ -206,7 +207,7 @@ reset                         outcome
                               progress is ignored. Once any commit has been
                               made, the APB side grants a reload and the pixel
                               domain takes the last committed set at its next
-                              accepted frame start. The APB registers are
+                              frame start that is not dropped. The APB registers are
                               unchanged, and STATUS shows the commit pending
                               until the reload is taken.
 ``apb_rst_n`` alone           the staging set, FLAGS and the handshake reset. The

@@ -223,9 +223,11 @@ and the live pair is written into the line buffer at ``T``. The window shifts in
 one column pair a cycle and emits the centre pair one cycle behind it. The pair
 at column 0 of a row emits the previous row's last centre pair, whose right
 neighbors are mirrored from the window, so rows follow each other with no gap.
-The latency from a beat at the readout pins to its Bayer beat is
-``L = 2 + 3 + 2 + 6 + 1 + 1 + 9 + 3 + 1 = 28`` cycles, counted from the pair that
-completes the window, which is one pair behind the live row.
+A Bayer beat leaves 27 cycles after the readout beat that completes its window
+(2 input stages, 3 for the raw buffer read, 2 binning, 6 divider, 1 window, 9
+chroma, 3 output and 1 port register), and that beat is one beat after the one
+that holds the pair's own columns. So row ``k`` begins 28 cycles after the first
+beat of its live row reaches the pins.
 
 Binned row ``k`` is emitted while raw row ``2k + 5`` arrives, one pixel pair per
 beat. After the frame ends, the sequencer runs two flush rows of 640 beats each
@@ -309,8 +311,8 @@ Configuration crossing
 
 The APB side holds a staging set, which software writes at any time, and a
 transfer set without reset. A commit copies the staging set into the transfer
-set and raises a four-phase request through a ``sync_2ff``. At its next accepted
-frame start, the pixel side copies the transfer set into its shadow registers,
+set and raises a four-phase request through a ``sync_2ff``. At its next
+frame start that is not dropped, the pixel side copies the transfer set into its shadow registers,
 sets its loaded flag and raises the acknowledge. The transfer set is stable
 from the request to the acknowledge, so the copy is a held-data crossing
 qualified by the synchronized request.
@@ -339,9 +341,9 @@ event                                  outcome
 =====================================  ========================================
 pixel reset after a commit             defaults until the reload; the reload
                                        copies the last committed set at the
-                                       first accepted frame start after it
+                                       first frame start after it that is not dropped
 pixel reset with a request open        the request stays up and the set is
-                                       copied at the first accepted frame start
+                                       copied at the first frame start that is not dropped
 APB reset with a request open          the request falls; a set copied before it
                                        stays, and no staging reset value is
                                        ever copied
@@ -362,16 +364,16 @@ Every unit clock gate is a ``clock_gate`` wrapper around a latch-based gate with
 a test enable (tied to ``scan_en``), placed near the clock root. Enables are
 decoded a cycle ahead in ``frame_ctrl`` and registered beside the gates.
 
-=============  ==============================================  =================
+=============  ==============================================  ===================
 gate           clocks                                          open
-=============  ==============================================  =================
-front          raw row buffer, binning, divider, line buffer    from frame start
-               write                                            to front drain
-back           line buffer read, window, chroma, output unit   from the first
-                                                               output row to the
-                                                               end of the flush
-config         shadow registers                                at a load
-=============  ==============================================  =================
+=============  ==============================================  ===================
+front          raw row buffer, binning, divider, line buffer   from frame start to
+               write                                           32 cycles after the
+                                                               last row slot
+back           line buffer read, window, chroma, output unit   from frame start to
+                                                               32 cycles after the
+                                                               last flush beat
+=============  ==============================================  ===================
 
 The readout input register and the stage after it, the mark detection, the
 sequencer, ``bay_*`` registers and both synchronizers run on the free clock. The

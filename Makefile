@@ -1,0 +1,53 @@
+BUILD ?= build
+THREADS ?= 8
+NEIGHBORS ?= 12
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := model/remosaic_model_pkg.sv tb/remosaic_tb.sv
+SIM_MODELS := sim/sky130_sram_2kbyte_1rw1r_32x512_8.v sim/sky130_fd_sc_hd__sdlclkp_4.v
+BENCH_RUNS := workload registers commit pix_reset apb_reset borders no_lead_in zero_weight clamp malformed flush_start random
+
+KIT_DIR := $(BUILD)/kit
+SYNTH_DIR := $(BUILD)/remosaic/synth
+
+.PHONY: all kit synth bench ci signoff clean
+
+all: synth
+
+# run-time copies of the macro views
+kit: $(KIT_DIR)/.done
+$(KIT_DIR)/.done: flow/kit_views.sh
+	sh flow/kit_views.sh $(KIT_DIR)
+	touch $@
+
+include tools/synth.mk
+include tools/flow.mk
+-include tools/equiv.mk
+-include tools/checks.mk
+
+# testbench in Verilator, as sign-off builds it
+BENCH_DIR := $(BUILD)/bench
+$(BENCH_DIR)/Vremosaic_tb: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
+	  --top-module remosaic_tb -Mdir $(BENCH_DIR) -o Vremosaic_tb \
+	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
+
+bench: $(BENCH_DIR)/Vremosaic_tb
+	@for run in $(BENCH_RUNS); do \
+	  args="+test=$$run"; [ $$run = random ] && args="$$args +seed=1"; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/Vremosaic_tb $$args +period_ns=12.121 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  printf '%-12s %-12s %6.1f s\n' $$run "$$(grep -m1 "^BENCH" $(BENCH_DIR)/$$run.log)" $$(python3 -c "print($$end - $$start)"); \
+	done
+
+clean:
+	rm -rf $(BUILD)/*
+
+# landing checks, as continuous integration runs them
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

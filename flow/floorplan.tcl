@@ -1,0 +1,207 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_libraries
+read_verilog $netlist
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid [expr {[[$db getTech] getManufacturingGrid] / double($dbu)}]
+
+proc snap {value step {base 0.0}} {
+  return [expr {$base + round(($value - $base) / $step) * $step}]
+}
+
+# outline in whole sites and rows
+set site_master [[lindex [$db getLibs] 0] findSite $site]
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_lx [expr {ceil($die_margin / $site_width) * $site_width}]
+set core_ly [expr {ceil($die_margin / $row_height) * $row_height}]
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $die_margin}]
+set die_uy [expr {$core_uy + $die_margin}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_ux $die_uy] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+# tracks
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+
+set_routing_layers -signal $signal_layers
+
+# Macro slots by row, column and orientation. Every read port (dout1 on the top
+# edge, addr1 and csb1 on the east edge) is turned toward the datapath band.
+set macro_slots {
+  *lb_mem0_0*  north  0  MX
+  *raw_mem0*   north  1  MX
+  *raw_mem1*   north  2  R180
+  *lb_mem0_1*  north  3  R180
+  *lb_mem1_0*  middle 0  R0
+  *lb_mem1_1*  middle 3  MY
+  *lb_mem2_0*  south  0  R0
+  *lb_mem3_0*  south  1  R0
+  *lb_mem3_1*  south  2  MY
+  *lb_mem2_1*  south  3  MY
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 10} {
+  error "floorplan: [llength $macros] instances of $sram_master, 10 expected"
+}
+
+set sram [$db findMaster $sram_master]
+set sram_width [expr {[$sram getWidth] / double($dbu)}]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
+
+# column and row origins
+set edge_x [expr {($core_width - 4 * $sram_width - $centre_channel - 2 * $column_channel) / 2.0}]
+set column_x(0) [expr {$core_lx + $edge_x}]
+set column_x(1) [expr {$column_x(0) + $sram_width + $column_channel}]
+set column_x(2) [expr {$column_x(1) + $sram_width + $centre_channel}]
+set column_x(3) [expr {$column_x(2) + $sram_width + $column_channel}]
+foreach column {0 1 2 3} {
+  set column_x($column) [snap $column_x($column) $site_width $core_lx]
+}
+
+# The top edge of every macro is kept just above a 6.9 um line, where the read
+# pins of this memory were seen to route; nearby offsets left global routing
+# overfull. The row pitch is therefore a whole number of 6.9 um steps, and the
+# row channels come out slightly wider or narrower than asked.
+set row_pitch [snap [expr {$sram_height + $row_channel}] $sram_top_pitch]
+set row_channel [expr {$row_pitch - $sram_height}]
+set edge_y [expr {($core_height - 3 * $sram_height - 2 * $row_channel) / 2.0}]
+set top [expr {$core_ly + $edge_y + $row_pitch + $sram_height}]
+set top [expr {[snap [expr {$top - $sram_top_offset}] $sram_top_pitch] + $sram_top_offset}]
+set row_y(middle) [snap [expr {$top - $sram_height}] $grid]
+set row_y(south) [snap [expr {$row_y(middle) - $row_pitch}] $grid]
+set row_y(north) [snap [expr {$row_y(middle) + $row_pitch}] $grid]
+
+set halo [expr {round($macro_halo * $dbu)}]
+set placed {}
+foreach {pattern row column orient} $macro_slots {
+  set found {}
+  foreach inst $macros {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $pattern"
+  }
+  set inst [lindex $found 0]
+  place_macro -macro_name [$inst getName] -location [list $column_x($column) $row_y($row)] \
+    -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  $inst setHalo $halo $halo $halo $halo 0
+  lappend placed $inst
+  puts [format "macro %-32s %-6s %d %-4s at %9.3f %9.3f" [$inst getName] $row $column $orient \
+    $column_x($column) $row_y($row)]
+}
+if {[llength [lsort -unique $placed]] != 10} {
+  error "floorplan: two slots match one macro"
+}
+
+# keep-outs in edge strips too narrow for a tapped row
+foreach inst $macros {
+  set box [$inst getBBox]
+  set lx [expr {[$box xMin] / double($dbu)}]
+  set ly [expr {[$box yMin] / double($dbu)}]
+  set ux [expr {[$box xMax] / double($dbu)}]
+  set uy [expr {[$box yMax] / double($dbu)}]
+  set strips {}
+  if {$lx - $core_lx < $edge_min_row} {
+    lappend strips [list $core_lx [expr {$ly - $macro_halo}] $lx [expr {$uy + $macro_halo}]]
+  }
+  if {$core_ux - $ux < $edge_min_row} {
+    lappend strips [list $ux [expr {$ly - $macro_halo}] $core_ux [expr {$uy + $macro_halo}]]
+  }
+  if {$ly - $core_ly < $edge_min_row} {
+    lappend strips [list [expr {$lx - $macro_halo}] $core_ly [expr {$ux + $macro_halo}] $ly]
+  }
+  if {$core_uy - $uy < $edge_min_row} {
+    lappend strips [list [expr {$lx - $macro_halo}] $uy [expr {$ux + $macro_halo}] $core_uy]
+  }
+  foreach strip $strips {
+    lassign $strip x1 y1 x2 y2
+    create_blockage -region [list [expr {max($x1, $core_lx)}] [expr {max($y1, $core_ly)}] \
+      [expr {min($x2, $core_ux)}] [expr {min($y2, $core_uy)}]]
+  }
+}
+
+# Soft blockages at the west and east mouths of both row channels keep the
+# datapath out of them, so the routes from the west pins and into the outer
+# macros are not crowded out. Repair buffers may still go there.
+set channel_spans [list \
+  [list [expr {$row_y(south) + $sram_height + $macro_halo}] [expr {$row_y(middle) - $macro_halo}]] \
+  [list [expr {$row_y(middle) + $sram_height + $macro_halo}] [expr {$row_y(north) - $macro_halo}]]]
+foreach span $channel_spans {
+  lassign $span y1 y2
+  create_blockage -soft -region [list $core_lx $y1 [expr {$core_lx + $mouth_depth}] $y2]
+  create_blockage -soft -region [list [expr {$core_ux - $mouth_depth}] $y1 $core_ux $y2]
+}
+
+# taps
+tapcell -tapcell_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $edge_min_row
+
+# pins
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+set north_ports [ports_matching {pix_clk pix_rst_n rdo_*}]
+set south_ports [ports_matching {bay_*}]
+set west_ports [ports_matching {apb_* test_mode scan_en scan_in* scan_out*}]
+set all_ports [ports_matching *]
+if {[llength $north_ports] + [llength $south_ports] + [llength $west_ports] != [llength $all_ports]} {
+  error "floorplan: ports outside the pin groups"
+}
+
+set raw_lx $column_x(1)
+set raw_ux [expr {$column_x(2) + $sram_width}]
+set_io_pin_constraint -pin_names $north_ports -region top:$raw_lx-$raw_ux
+set bay_lx [expr {$column_x(1) + $sram_width}]
+set bay_ux $column_x(2)
+set_io_pin_constraint -pin_names $south_ports -region bottom:$bay_lx-$bay_ux
+set_io_pin_constraint -pin_names $west_ports -region left:*
+
+# the west pins stay off the stretches beside the macro rows
+set excluded {}
+foreach row {south middle north} {
+  set y1 [expr {$row_y($row) - $macro_halo}]
+  set y2 [expr {$row_y($row) + $sram_height + $macro_halo}]
+  lappend excluded -exclude left:$y1-$y2
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -corner_avoidance 0 {*}$excluded
+
+report_design_area
+write_db $build_dir/1_floorplan.odb

@@ -1,0 +1,114 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+set design remosaic
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# build folder and inputs
+set build_dir [file normalize [env_or FLOW_BUILD_DIR $repo_dir/build/$design/layout]]
+set netlist [env_or FLOW_NETLIST $repo_dir/build/$design/synth/$design.v]
+set sdc_file [env_or FLOW_SDC $repo_dir/constraints/$design.sdc]
+set threads [env_or FLOW_THREADS 4]
+file mkdir $build_dir
+set_thread_count $threads
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $cell_kit_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set fill_pattern {sky130_fd_sc_hd__fill_* sky130_ef_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_ef_sc_hd__decap_* sky130_fd_sc_hd__lpflow_decapkapwr_*}
+
+# memory views, run-time copies made by kit_views.sh
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set view_dir [env_or FLOW_VIEW_DIR $repo_dir/build/kit]
+set sram_lef $view_dir/$sram_master.lef
+set sram_lib $view_dir/${sram_master}_TT_1p8V_25C.lib
+
+# outline, corrected from the cell count once the netlist is frozen
+set core_width 2870.0
+set core_height 1435.0
+set die_margin 10.0
+
+# macro grid
+set centre_channel 60.0
+set column_channel 27.0
+set row_channel 70.0
+set macro_halo 4.0
+set edge_min_row 14.0
+set sram_top_pitch 6.9
+set sram_top_offset 0.8
+set mouth_depth 120.0
+
+# layers
+set signal_layers met1-met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set rail_layer met1
+set strap_layer_vertical met4
+set strap_layer_horizontal met5
+
+# power grid
+set rail_width 0.48
+set vertical_strap_width 1.6
+set vertical_strap_pitch 27.14
+set horizontal_strap_width 1.6
+set horizontal_strap_pitch 27.2
+set supply_pin_length 10.0
+
+# taps and placement
+set tap_distance 14
+set place_density 0.55
+
+proc read_libraries {} {
+  read_liberty $::slow_lib
+  read_liberty $::sram_lib
+  set_dont_use $::dont_use_cells
+}
+
+# A driver left without loads is removed, with the cells that fed only it.
+# Registers, latches and macros stay.
+proc remove_if_unloaded {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {__s?e?(df|dl)} [$master getName]]} {
+    return
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        return
+      }
+    }
+  }
+  set feeders {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $iterm disconnect
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend feeders [$other getInst]
+      }
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach feeder [lsort -unique $feeders] {
+    remove_if_unloaded $feeder
+  }
+}

@@ -1,0 +1,45 @@
+#!/bin/bash
+# landing checks: each step runs even when an earlier one failed, so that
+# every miss shows in one run
+set -uo pipefail
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+signoff_only() {
+  local out=$1
+  shift
+  signoff run signoff/remosaic.toml -j "$threads" --out "$out" "$@" > "$out.log" 2>&1
+  local status=$?
+  tail -40 "$out.log"
+  [ $status -eq 0 ] && ! grep -q '^SIGNOFF FAIL\|^SIGNOFF ERROR' "$out.log"
+}
+
+mkdir -p build/signoff
+step function signoff_only build/signoff/ci --only lock,design,bench,mutants
+step layout make detail_place LAYOUT_THREADS="$threads"
+step flow_check make flow_check flow_check_bad LAYOUT_THREADS="$threads"
+step equivalence make equiv equiv_bad THREADS="$threads"
+step early signoff_only build/signoff/early --early build/remosaic/layout/6_dplace.def
+step floorplan_check make floorplan_check floorplan_check_bad LAYOUT_THREADS="$threads" LAYOUT_UTILIZATION=43.5
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
