@@ -19,6 +19,35 @@ sdc = ["constraints/remosaic.sdc"]
 name = "shift"
 sdc = ["constraints/remosaic.sdc"]
 
+# scan shift keeps the functional port budgets, and the scan chains take
+# 40% of their clock each way
+[[timing.port]]
+name = "rdo_*"
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "bay_*"
+modes = ["shift"]
+output_ns = [0.0, 6.1]
+load_ff = 10
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
