@@ -66,6 +66,28 @@ from = ["pix_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "in shift the synchronizers are bypassed and the tester holds both resets inactive"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.ack", "u_cfg.loaded", "u_cfg.state[0]", "u_status.ack", "u_status.request"]
+reason = "four-phase request, acknowledge and loaded flag of the two handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.transfer_cfg"]
+to = ["u_cfg.shadow_cfg"]
+reason = "the transfer set is written at a commit and held until the acknowledge, and the shadow loads only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.held"]
+to = ["u_regs.flags"]
+reason = "the held flags are written before the request rises and read only while the synchronized request is high and the acknowledge low"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, and the interface ignores the two byte-address bits"
+
 [power]
 workload = "test=workload"
 from_ns = "active_start_ns"
