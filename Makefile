@@ -27,6 +27,7 @@ include tools/synth.mk
 include tools/flow.mk
 -include tools/equiv.mk
 -include tools/checks.mk
+include tools/scan.mk
 
 # testbench in Verilator, as sign-off builds it
 BENCH_DIR := $(BUILD)/bench

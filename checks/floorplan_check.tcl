@@ -461,6 +461,26 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[lsearch -exact $bterms $scan_out] >= 0} {
       break
     }
+
+    # chain end gated by test_mode toward its port
+    set gated 0
+    foreach iterm $iterms {
+      set gate [$iterm getInst]
+      if {[$gate getName] eq "scan_out_gate_$chain" && [[$iterm getMTerm] getName] eq "A"} {
+        set gate_out [[$gate findITerm X] getNet]
+        set mode_net [[$gate findITerm B] getNet]
+        if {$gate_out ne "NULL" && $mode_net ne "NULL"} {
+          lassign [loads_through_buffers $gate_out] - gate_bterms
+          if {[lsearch -exact $gate_bterms $scan_out] >= 0} {
+            set gated 1
+          }
+        }
+      }
+    }
+    if {$gated} {
+      break
+    }
+
     set next {}
     foreach iterm $iterms {
       if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop [$iterm getInst]]} {

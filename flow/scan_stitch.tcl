@@ -141,6 +141,8 @@ for {set chain 0} {$chain < $pix_chains} {incr chain} {
 set chains($apb_chain) [fix_end [serpentine $chain_flops(apb_clk)]]
 
 # stitch
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
 for {set chain 0} {$chain <= $apb_chain} {incr chain} {
   set flops $chains($chain)
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -183,7 +185,16 @@ for {set chain 0} {$chain <= $apb_chain} {incr chain} {
       remove_if_unloaded $driver
     }
   }
-  $scan_out connect $previous
+  # the interface holds scan outputs at 0 in function, so each chain end
+  # reaches its port through an and gate opened by test_mode
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gate_net [odb::dbNet_create $block "scan_out_gate_$chain.x"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gate_net
+  $gate setLocation [lindex [$last getLocation] 0] [lindex [$last getLocation] 1]
+  $gate setPlacementStatus PLACED
+  $scan_out connect $gate_net
 
   puts [format "chain %d: %5d flops, %8.0f um between flops, ends on %s" $chain [llength $flops] \
     [expr {$length / double($dbu)}] [$last getName]]
