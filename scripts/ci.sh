@@ -38,7 +38,9 @@ step layout make detail_place LAYOUT_THREADS="$threads"
 step flow_check make flow_check flow_check_bad LAYOUT_THREADS="$threads"
 step equivalence make equiv equiv_bad THREADS="$threads"
 step early signoff_only build/signoff/early --early build/remosaic/layout/6_dplace.def
-step floorplan_check make floorplan_check floorplan_check_bad LAYOUT_THREADS="$threads" LAYOUT_UTILIZATION=43.5
+step floorplan_check make floorplan_check floorplan_check_bad LAYOUT_THREADS="$threads"
+step scan_shift make scan_shift scan_shift_bad
+step reset_x make reset_x reset_x_bad
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"
