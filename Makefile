@@ -52,3 +52,7 @@ clean:
 # landing checks, as continuous integration runs them
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# whole sign-off, outside CI
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh

@@ -1,0 +1,43 @@
+#!/bin/bash
+# whole sign-off from a clean checkout: layout to GDS, the sign-off command,
+# then the project's own checks on the final layout
+set -uo pipefail
+
+threads="${THREADS:-8}"
+final_db=build/remosaic/final/remosaic.odb
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+}
+
+signoff_run() {
+  mkdir -p build/signoff
+  signoff run signoff/remosaic.toml -j "$threads" > build/signoff/remosaic.log 2>&1
+  tail -60 build/signoff/remosaic.log
+  grep -q '^SIGNOFF PASS' build/signoff/remosaic.log
+}
+
+step layout make finish final_picture LAYOUT_THREADS="$threads" THREADS="$threads"
+step signoff signoff_run
+step floorplan_check make floorplan_check LAYOUT_THREADS="$threads" LAYOUT_UTILIZATION=43.5
+step scan_shift make scan_shift SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
+step reset_x make reset_x SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
+
+# clock skew and insertion delay, and idle power, have no script yet
+failed=$((failed + 2))
+failures="$failures clock_skew idle_power"
+
+echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
