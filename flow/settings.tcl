@@ -69,6 +69,72 @@ set supply_pin_length 10.0
 set tap_distance 14
 set place_density 0.55
 
+# corners: setup and hold at the slow one, hold at the fast one
+set fast_lib $cell_kit_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+
+# Parasitics follow the kit's calibre extraction rules, max RC at the slow
+# corner and min RC at the fast one. Values are in kohm and pF a micron, or
+# kohm a cut. Resistance is the rules' own. Capacitance of met1 to met4 and the
+# cut resistances are fitted to extractions of the routed design (net by net,
+# within 4% in total), and li1 and met5 are scaled from the platform's values.
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules($slow_corner) $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set rc_rules($fast_corner) $rc_rules_dir/rules.openrcx.sky130A.min.calibre
+set layer_rc($slow_corner) {
+  li1  9.09828e-02 1.77e-04
+  met1 1.66468e-03 1.92e-04
+  met2 1.66468e-03 1.87e-04
+  met3 2.32242e-04 2.01e-04
+  met4 2.32242e-04 1.93e-04
+  met5 2.41625e-05 1.82e-04
+}
+set layer_rc($fast_corner) {
+  li1  5.11443e-02 1.44e-04
+  met1 9.36710e-04 1.59e-04
+  met2 9.36710e-04 1.45e-04
+  met3 1.26988e-04 1.64e-04
+  met4 1.26988e-04 1.62e-04
+  met5 1.43583e-05 1.48e-04
+}
+set via_resistance {mcon 9.2e-03 via 4.3e-03 via2 3.3e-03 via3 0.36e-03 via4 0.38e-03}
+set signal_wire_layers {met1 met2}
+set clock_wire_layers {met3 met4}
+
+# clock tree
+set clock_gates {u_gate_front.u_cell u_gate_back.u_cell}
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+
+# Setup repair keeps 0.4 ns in hand. With 0.05 ns the worst functional path
+# had 0.14 ns of slack after routing, too little for a sign-off that
+# extracts the wires again.
+set setup_margin 0.4
+set hold_margin 0.1
+set port_buffer sky130_fd_sc_hd__buf_2
+
+# routing
+set clock_layers met3-met4
+# The strip above the north macros holds the input logic and the wires from
+# the north pins. Any cut in its capacity overflows global routing there, and
+# the rest of the die is lightly used, so no layer is adjusted.
+set layer_adjustments {}
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set antenna_rounds 3
+
+# routed changes
+set eco_setup_margin 0.0
+set eco_hold_margin 0.03
+
+# fill and stream out
+set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set final_dir [file normalize [env_or FLOW_FINAL_DIR [file dirname $build_dir]/final]]
+set klayout_tech $platform_dir/sky130hd.lyt
+set cell_gds $platform_dir/gds/sky130_fd_sc_hd.gds
+set sram_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram_master.gds
+
 proc read_libraries {} {
   read_liberty $::slow_lib
   read_liberty $::sram_lib

@@ -48,6 +48,10 @@ output_pct = [0, 40]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "the macros' typical-only view sets 0.04 ns on address and mask pins, which no sky130hd cell meets at any corner; the constraints hold these pins to the design-wide 0.75 ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

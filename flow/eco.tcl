@@ -1,0 +1,164 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# corners
+define_corners $slow_corner $fast_corner
+read_liberty -corner $slow_corner $slow_lib
+read_liberty -corner $slow_corner $sram_lib
+read_liberty -corner $fast_corner $fast_lib
+read_liberty -corner $fast_corner $sram_lib
+set_dont_use $dont_use_cells
+
+read_db $build_dir/8_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach corner [list $slow_corner $fast_corner] {
+  foreach {layer resistance capacitance} $layer_rc($corner) {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach {via resistance} $via_resistance {
+    set_layer_rc -corner $corner -via $via -resistance $resistance
+  }
+  set_wire_rc -corner $corner -signal -layers $signal_wire_layers
+  set_wire_rc -corner $corner -clock -layers $clock_wire_layers
+}
+
+set block [ord::get_db_block]
+
+proc report_timing_summary {} {
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  foreach corner [list $::slow_corner $::fast_corner] {
+    report_checks -corner $corner -path_delay min_max -group_path_count 3 -format end
+    report_clock_skew -setup -corner $corner
+    report_clock_skew -hold -corner $corner
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Parasitics of a sign-off run can be given as a folder of CORNER.spef files;
+# otherwise the routed wires are extracted here with the same rules.
+set spef_dir [env_or FLOW_ECO_PARASITICS ""]
+foreach corner [list $slow_corner $fast_corner] {
+  if {$spef_dir eq ""} {
+    extract_parasitics -ext_model_file $rc_rules($corner)
+    write_spef $build_dir/9_eco_before.$corner.spef
+    set spef($corner) $build_dir/9_eco_before.$corner.spef
+  } else {
+    set spef($corner) $spef_dir/$corner.spef
+  }
+}
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $spef($corner)
+}
+puts "before the change"
+report_timing_summary
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Cells that stand are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets whose pins changed or moved lose their wires
+set changed_cells 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/9_eco_congestion.rpt
+check_placement -verbose
+global_connect
+
+# detailed route, with antenna repair until clean
+set route_options [list -output_drc $build_dir/9_eco_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
+if {[dict size $touched]} {
+  detailed_route {*}$route_options
+}
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+  repair_antennas $diode_master -ratio_margin $antenna_margin
+  global_connect
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build_dir/9_eco_antennas.rpt
+
+write_db $build_dir/9_eco.odb
+
+# timing on the new wires
+foreach corner [list $slow_corner $fast_corner] {
+  extract_parasitics -ext_model_file $rc_rules($corner)
+  write_spef $build_dir/9_eco.$corner.spef
+}
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $build_dir/9_eco.$corner.spef
+}
+puts "after the change"
+report_timing_summary
+report_design_area
