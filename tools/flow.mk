@@ -59,3 +59,37 @@ floorplan_check_bad: $(LAYOUT_DIR)/6_dplace.odb
 	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit checks/floorplan_check_bad.tcl
 
 .PHONY: floorplan pdn scan_insert place scan_stitch detail_place layout_picture floorplan_check floorplan_check_bad
+
+# clock tree to GDS
+LAYOUT_FINAL_DIR ?= $(BUILD)/remosaic/final
+LAYOUT_FINAL = $(LAYOUT_FINAL_DIR)/remosaic
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it; the
+# memories' own trees may have slower edges, which cuts their latency by 0.8 ns
+LAYOUT_CTS_ARGS ?= -max_skew 0.2
+LAYOUT_MACRO_CTS_ARGS ?= -max_skew 0.3 -max_slew 0.25
+
+$(LAYOUT_DIR)/7_cts.odb: LAYOUT_ENV += FLOW_CTS_ARGS='$(LAYOUT_CTS_ARGS)' FLOW_MACRO_CTS_ARGS='$(LAYOUT_MACRO_CTS_ARGS)'
+$(LAYOUT_DIR)/7_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/6_dplace.odb $(wildcard $(LAYOUT_SDC))
+	$(call layout_stage,flow/cts.tcl,7_cts)
+
+$(LAYOUT_DIR)/8_route.odb: flow/route.tcl $(LAYOUT_DIR)/7_cts.odb $(wildcard $(LAYOUT_SDC))
+	$(call layout_stage,flow/route.tcl,8_route)
+
+$(LAYOUT_DIR)/9_eco.odb: flow/eco.tcl $(LAYOUT_DIR)/8_route.odb $(wildcard $(LAYOUT_SDC))
+	$(call layout_stage,flow/eco.tcl,9_eco)
+
+$(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds: LAYOUT_ENV += FLOW_FINAL_DIR=$(abspath $(LAYOUT_FINAL_DIR))
+$(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds &: flow/finish.tcl flow/stream.py $(LAYOUT_DIR)/9_eco.odb
+	$(call layout_stage,flow/finish.tcl,10_finish)
+
+$(LAYOUT_FINAL).png: flow/picture.tcl $(LAYOUT_FINAL).def
+	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $(LAYOUT_FINAL).def) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_FINAL_DIR)/picture.log 2>&1
+
+cts: $(LAYOUT_DIR)/7_cts.odb
+route: $(LAYOUT_DIR)/8_route.odb
+eco: $(LAYOUT_DIR)/9_eco.odb
+finish: $(LAYOUT_FINAL).gds
+final_picture: $(LAYOUT_FINAL).png
+
+.PHONY: cts route eco finish final_picture
