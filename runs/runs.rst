@@ -11,7 +11,19 @@ run    what                        stage reached     WNS      TNS      hold    o
 r01    NEIGHBORS sizing            synthesis         n/a      n/a      n/a     n/a       n/a    243,958
 r02    first placement, N = 8      detailed place    +0.17    0        n/a     n/a       n/a    316,390
 r03    placement, N = 12           detailed place    -0.13    -0.13    n/a     n/a       n/a    330,807
+r04    one clock tree              clock tree        +0.27    n/a      +0.10   n/a       n/a    n/a
+r05    macros on own trees         clock tree        +0.67    n/a      +0.10   n/a       n/a    n/a
+r06    route, adjusted layers      global route      n/a      n/a      n/a     1,021     n/a    n/a
+r07    route, no adjustment        detailed route    +1.22    0        +0.13   0         0      n/a
+r08    RC fitted to extraction     ECO               +1.08    0        +0.15   0         0      n/a
+r09    scan_out gates              ECO               +0.45    0        +0.11   0         0      n/a
+r10    port buffer on scan_out[7]  ECO               +0.14    0        +0.13   0         0      n/a
+r11    setup margin 0.2            ECO               +0.29    0        n/a     0         0      n/a
+r12    setup margin 0.4            GDS               +0.549   0        +0.096  0         0      350,744
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
-Placement timing uses ideal clocks and placement parasitics.
+Placement timing uses ideal clocks and placement parasitics. From r04 on, hold
+is at ff_n40C_1v95. The r04 and r05 setup figures are the tree step's
+estimates, r12's are the sign-off command's slack check, and the rest the
+layout tool's own extraction.
