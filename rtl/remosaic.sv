@@ -1,7 +1,7 @@
 module remosaic
   import remosaic_pkg::*;
 #(
-  parameter int NEIGHBORS = 8
+  parameter int NEIGHBORS = 12
 ) (
   input  logic        pix_clk,
   input  logic        pix_rst_n,
