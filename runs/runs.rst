@@ -20,10 +20,12 @@ r09    scan_out gates              ECO               +0.45    0        +0.11   0
 r10    port buffer on scan_out[7]  ECO               +0.14    0        +0.13   0         0      n/a
 r11    setup margin 0.2            ECO               +0.29    0        n/a     0         0      n/a
 r12    setup margin 0.4            GDS               +0.549   0        +0.096  0         0      350,744
+r13    whole sign-off of r12       sign-off          +0.549   0        +0.096  0         0      330,925
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
 Placement timing uses ideal clocks and placement parasitics. From r04 on, hold
 is at ff_n40C_1v95. The r04 and r05 setup figures are the tree step's
-estimates, r12's are the sign-off command's slack check, and the rest the
-layout tool's own extraction.
+estimates, r12's and r13's are the sign-off command's, and the rest the layout
+tool's own extraction. r12's area is the layout tool's and r13's the sign-off
+command's cell area figure for the same layout.
