@@ -25,8 +25,8 @@ $(KIT_DIR)/.done: flow/kit_views.sh
 
 include tools/synth.mk
 include tools/flow.mk
--include tools/equiv.mk
--include tools/checks.mk
+include tools/equiv.mk
+include tools/checks.mk
 include tools/scan.mk
 
 # testbench in Verilator, as sign-off builds it
