@@ -21,7 +21,7 @@ link_design remosaic
 set SIGNOFF_MODE flow
 read_sdc -read_dir /opt/signoff constraints/remosaic.sdc
 
-synthesize -effort medium
+synthesize -effort medium -stages $build/stages
 
 report_results
 report_cell_usage
