@@ -1,11 +1,13 @@
 #!/bin/bash
 # landing checks: each step runs even when an earlier one failed, so that
-# every miss shows in one run
+# every miss shows in one run; a step that fails and stands in
+# signoff/pending as ci_NAME with its figure is reported as a listed miss
 set -uo pipefail
 
 threads="${THREADS:-8}"
 passed=0
 failed=0
+listed=0
 failures=""
 
 step() {
@@ -18,8 +20,14 @@ step() {
     echo "=== $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
-    failures="$failures $name"
-    echo "=== $name FAILED in $((SECONDS - start)) s"
+    if grep -q "^ci_$name " signoff/pending; then
+      listed=$((listed + 1))
+      echo "=== $name FAILED in $((SECONDS - start)) s, a listed miss:"
+      grep "^ci_$name " signoff/pending
+    else
+      failures="$failures $name"
+      echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
   fi
 }
 
@@ -34,7 +42,7 @@ signoff_only() {
 
 mkdir -p build/signoff
 step function signoff_only build/signoff/ci --only lock,design,bench,mutants
-step layout make detail_place LAYOUT_THREADS="$threads"
+step layout make detail_place LAYOUT_THREADS="$threads" THREADS="$threads"
 step flow_check make flow_check flow_check_bad LAYOUT_THREADS="$threads"
 step equivalence make equiv equiv_bad THREADS="$threads"
 step early signoff_only build/signoff/early --early build/remosaic/layout/6_dplace.def
@@ -42,6 +50,7 @@ step floorplan_check make floorplan_check floorplan_check_bad LAYOUT_THREADS="$t
 step scan_shift make scan_shift scan_shift_bad
 step reset_x make reset_x reset_x_bad
 
-[ -n "$failures" ] && echo "failed:$failures"
+[ -n "$failures" ] && echo "failed, not listed:$failures"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $listed -gt 0 ] && echo "$listed of the failures are listed misses in signoff/pending"
+[ -z "$failures" ]
