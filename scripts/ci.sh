@@ -51,6 +51,6 @@ step scan_shift make scan_shift scan_shift_bad
 step reset_x make reset_x reset_x_bad
 
 [ -n "$failures" ] && echo "failed, not listed:$failures"
-echo "$passed passed, $failed failed"
 [ $listed -gt 0 ] && echo "$listed of the failures are listed misses in signoff/pending"
+echo "$passed passed, $failed failed"
 [ -z "$failures" ]
