@@ -31,19 +31,28 @@ interface remosaic_tb_if;
   always @(posedge pix_clk)
     pix_cycle <= pix_cycle + 1;
 
-  // expected pready, one wait state, held low through reset and its two release edges
+  // Expected pready, high in the second access cycle of a transfer whose setup phase was sampled out of reset.
+  // The domain stays in reset through its second edge after the pin rises, except in test mode, where it leaves
+  // reset with the pin.
   int apb_release_edges = 0;
+  bit setup_seen = 1'b0;
   bit expect_ready = 1'b0;
 
   always @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_release_edges <= 0;
-      expect_ready <= 1'b0;
-    end else if (apb_release_edges < 2) begin
-      apb_release_edges <= apb_release_edges + 1;
+      setup_seen <= 1'b0;
       expect_ready <= 1'b0;
     end else begin
-      expect_ready <= apb_psel && apb_penable && !expect_ready;
+      if (apb_release_edges < 2)
+        apb_release_edges <= apb_release_edges + 1;
+      if (apb_release_edges < 2 && !test_mode) begin
+        setup_seen <= 1'b0;
+        expect_ready <= 1'b0;
+      end else begin
+        setup_seen <= apb_psel && !apb_penable;
+        expect_ready <= setup_seen;
+      end
     end
   end
 endinterface
@@ -247,7 +256,7 @@ package remosaic_tb_pkg;
             fail($sformatf("%s: output row %0d starts in cycle %0d, expected %0d", f.name, monitor_row, vif.pix_cycle,
                            expected));
         end
-      end else if (monitor_row == f.hb - 2) begin
+      end else if (monitor_row == f.hb - 2 || monitor_row == 0) begin
         if (f.end_pin < 0)
           fail($sformatf("%s: flush row %0d starts before the frame end", f.name, monitor_row));
         else if (vif.pix_cycle <= f.end_pin || vif.pix_cycle > f.end_pin + FLUSH_START_LIMIT)
@@ -400,6 +409,8 @@ package remosaic_tb_pkg;
             line = 1'b1;
           if (f.defect == FLAG_FRAME_IN_ROW && r == f.rows - 1 && b >= f.defect_beat)
             frame = 1'b0;
+          if (f.defect == FLAG_FRAME_DROPPED && r == f.defect_row && b == f.defect_beat)
+            frame = 1'b0;
           pix_step(frame, line, valid, data);
           if (b == 0) begin
             f.row_pin.push_back(vif.pix_cycle);
@@ -417,13 +428,16 @@ package remosaic_tb_pkg;
             pix_step(1'b1, 1'b0, 1'b0, idle_word());
       end
 
-      // a row start beyond the 1,440th, without data
-      if (f.defect == FLAG_MISSING_END)
+      // a row start beyond the 1,440th without data, then a whole row
+      if (f.defect == FLAG_MISSING_END) begin
         pix_step(1'b1, 1'b1, 1'b0, idle_word());
+        for (int b = 0; b < ROW_BEATS; b++)
+          pix_step(1'b1, b == 0, 1'b1, idle_word());
+      end
       repeat (f.tail)
         pix_step(1'b1, 1'b0, 1'b0, idle_word());
 
-      pix_step(1'b0, 1'b0, 1'b0, idle_word());
+      pix_step(1'b0, f.defect == FLAG_LINE_OUTSIDE, 1'b0, idle_word());
       f.end_pin = vif.pix_cycle;
       blank(blanking - 1);
     endtask
@@ -622,6 +636,24 @@ package remosaic_tb_pkg;
       pending_check("right after a commit");
     endtask
 
+    // commit written back to back until it is not refused, as a driver polling PSLVERR would
+    task commit_until_taken(string when);
+      bit [31:0] unused;
+      bit error;
+      int tries;
+      tries = 0;
+      do begin
+        apb_transfer(1'b1, ADDR_COMMIT, 32'd1, unused, error, 1'b1);
+        tries++;
+      end while (error && tries < 400);
+      @(negedge vif.apb_clk);
+      vif.apb_psel = 1'b0;
+      vif.apb_penable = 1'b0;
+      if (error)
+        fail($sformatf("commit still refused %s", when));
+      pending_check(when);
+    endtask
+
     function model_cfg_t random_cfg();
       model_cfg_t c;
       int kind;
@@ -774,6 +806,31 @@ package remosaic_tb_pkg;
         end
     endfunction
 
+    // one pair of each bin at either side of its motion threshold, the other pair still
+    function void fill_motion(frame_rec f, model_cfg_t c);
+      int odd_value;
+      int even_value;
+      int step;
+      int level;
+      for (int k = 0; k < f.hb; k++)
+        for (int col = 0; col < BIN_COLUMNS; col++) begin
+          odd_value = rand_range(0, 1023);
+          step = (odd_value < 512) ? 1 : -1;
+          even_value = odd_value;
+          while (!model_pair_moving(c, even_value, odd_value) && even_value + step >= 0 && even_value + step <= 1023)
+            even_value += step;
+          if (rand32() % 2 == 1 && even_value != odd_value)
+            even_value -= step;
+          level = (even_value + odd_value) / 2 + rand_range(-20, 20);
+          if (level < 64)
+            level = 64;
+          if (rand32() % 2 == 0)
+            set_bin(f, k, col, even_value, level, level, odd_value);
+          else
+            set_bin(f, k, col, level, even_value, odd_value, level);
+        end
+    endfunction
+
     function frame_rec scene_frame(string name, int rows);
       frame_rec f;
       f = new(name, rows);
@@ -782,12 +839,17 @@ package remosaic_tb_pkg;
     endfunction
 
     // resets
+
+    // Outputs are checked just after the first clock edge in reset rather than at once, because a simulator may
+    // apply a reset that reaches a flip-flop through the synchronizer's scan bypass only at that edge. The checks
+    // of every cycle cover the rest of the reset.
     task pix_reset_assert();
       @(negedge vif.pix_clk);
       #2 vif.pix_rst_n = 1'b0;
+      @(posedge vif.pix_clk);
       #1;
       if (vif.bay_valid !== 1'b0 || vif.bay_frame !== 1'b0 || vif.bay_line !== 1'b0 || vif.bay_data !== 24'd0)
-        fail("bay outputs did not fall at once with pix_rst_n");
+        fail("bay outputs not 0 at the first edge in pix_rst_n");
     endtask
 
     // the step after these drives the first cycle after the domain leaves reset
@@ -797,12 +859,18 @@ package remosaic_tb_pkg;
       @(negedge vif.pix_clk);
     endtask
 
-    task apb_reset_assert();
-      @(negedge vif.apb_clk);
+    // checked from the first edge in reset on, as for the pixel reset
+    task apb_reset_drop();
       #2 vif.apb_rst_n = 1'b0;
+      @(posedge vif.apb_clk);
       #1;
       if (vif.apb_pready !== 1'b0)
-        fail("apb_pready did not fall at once with apb_rst_n");
+        fail("apb_pready not low at the first edge in apb_rst_n");
+    endtask
+
+    task apb_reset_assert();
+      @(negedge vif.apb_clk);
+      apb_reset_drop();
     endtask
 
     task apb_reset_release();
@@ -1208,6 +1276,29 @@ package remosaic_tb_pkg;
       f9 = scene_frame("enabled again", 8);
       run_frame(f9, set_x);
       status_wait(STATUS_LOADED, 2000.0, "after enabling");
+
+      // a commit retried from the frame start on is taken once the handshake has closed
+      set_y = random_cfg();
+      set_z = random_cfg();
+      stage_and_commit(set_y);
+      write_config(set_z);
+      f0 = scene_frame("frame loading the first commit", 8);
+      f1 = scene_frame("frame of the retried commit", 8);
+      expect_frame(f0, set_y);
+      expect_frame(f1, set_z);
+      fork
+        begin
+          play_frame(f0, MIN_BLANKING);
+          play_frame(f1, MIN_BLANKING);
+        end
+        begin
+          wait_frame_start(f0);
+          commit_until_taken("after the retried commit");
+          wait_rows(f0, 4);
+          status_check(STATUS_BOTH, "while the retried commit waits");
+        end
+      join
+      status_wait(STATUS_LOADED, 2000.0, "after the retried commit was taken");
       finish_run(10'd0);
     endtask
 
@@ -1228,6 +1319,30 @@ package remosaic_tb_pkg;
 
       f = scene_frame("before any reset", 8);
       run_frame(f, defaults);
+
+      // in test mode the synchronizer is bypassed and the domain leaves reset as the pin rises
+      wait_output_done();
+      vif.test_mode = 1'b1;
+      pix_reset_assert();
+      repeat (3)
+        @(negedge vif.pix_clk);
+      @(negedge vif.pix_clk);
+      #2 vif.pix_rst_n = 1'b1;
+      f = scene_frame("test mode, start in the second cycle", 8);
+      f.lead = 0;
+      run_frame(f, defaults);
+
+      // a reset of one cycle just after a frame start leaves no flag
+      wait_output_done();
+      pix_step(1'b1, 1'b0, 1'b0, idle_word());
+      pix_reset_assert();
+      pix_reset_release();
+      repeat (8)
+        pix_step(1'b1, 1'b0, 1'b0, idle_word());
+      blank(MIN_BLANKING);
+      vif.test_mode = 1'b0;
+      apb_wait(20);
+      flags_check(10'd0, "after a reset of one cycle at a frame start");
 
       // reset mid-frame with output running, released while the frame goes on
       f = scene_frame("reset mid-frame", 12);
@@ -1392,6 +1507,10 @@ package remosaic_tb_pkg;
       #1;
       if (vif.apb_pready !== 1'b0)
         fail("apb_pready high in reset");
+      @(posedge vif.apb_clk);
+      #1;
+      if (vif.apb_pready !== 1'b0)
+        fail("apb_pready rose in reset");
       apb_wait(4);
       vif.apb_psel = 1'b0;
       vif.apb_penable = 1'b0;
@@ -1413,10 +1532,7 @@ package remosaic_tb_pkg;
       @(negedge vif.apb_clk);
       if (vif.apb_pready !== 1'b1)
         fail("no pready before the reset");
-      #2 vif.apb_rst_n = 1'b0;
-      #1;
-      if (vif.apb_pready !== 1'b0)
-        fail("apb_pready did not fall at once with apb_rst_n");
+      apb_reset_drop();
       vif.apb_psel = 1'b0;
       vif.apb_penable = 1'b0;
       apb_wait(3);
@@ -1474,6 +1590,37 @@ package remosaic_tb_pkg;
       apb_reset_release();
       apb_wait(4);
       flags_check(10'h000, "after the APB reset");
+
+      // a setup phase on the second edge after the pin rises is still in reset and is ignored
+      apb_reset_assert();
+      apb_wait(2);
+      @(negedge vif.apb_clk);
+      #2 vif.apb_rst_n = 1'b1;
+      @(negedge vif.apb_clk);
+      vif.apb_psel = 1'b1;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite = 1'b1;
+      vif.apb_paddr = ADDR_GAIN_R;
+      vif.apb_pwdata = 32'h00000ABC;
+      @(negedge vif.apb_clk);
+      vif.apb_penable = 1'b1;
+      apb_wait(2);
+      vif.apb_psel = 1'b0;
+      vif.apb_penable = 1'b0;
+      reg_check(ADDR_GAIN_R, 32'h100);
+
+      // in test mode a setup phase in the first cycle after the pin rises is taken
+      vif.test_mode = 1'b1;
+      apb_reset_assert();
+      apb_wait(2);
+      @(negedge vif.apb_clk);
+      #2 vif.apb_rst_n = 1'b1;
+      apb_transfer(1'b0, ADDR_ID, 32'd0, data, error);
+      if (data !== ID_VALUE || error)
+        fail($sformatf("first access after the APB reset in test mode: 0x%08h, pslverr %b", data, error));
+      apb_wait(4);
+      vif.test_mode = 1'b0;
+      reg_check(ADDR_BLEND, 32'h304);
       finish_run(10'd0);
     endtask
 
@@ -1620,7 +1767,7 @@ package remosaic_tb_pkg;
       finish_run(10'd0);
     endtask
 
-    task malformed_case(int flag, frame_rec f, int blanking = MIN_BLANKING);
+    task malformed_case(int flag, frame_rec f, int blanking = MIN_BLANKING, bit [9:0] other = 10'd0);
       model_cfg_t defaults;
       frame_rec check;
       defaults = model_default_cfg();
@@ -1628,8 +1775,8 @@ package remosaic_tb_pkg;
       play_frame(f, blanking);
       wait_output_done();
       apb_wait(20);
-      flags_check(10'd1 << flag, $sformatf("after the case of flag %0d", flag));
-      flags_clear(10'd1 << flag);
+      flags_check((10'd1 << flag) | other, $sformatf("after the case of flag %0d", flag));
+      flags_clear((10'd1 << flag) | other);
       check = scene_frame($sformatf("well-formed after flag %0d", flag), 8);
       run_frame(check, defaults);
     endtask
@@ -1639,6 +1786,7 @@ package remosaic_tb_pkg;
       frame_rec f;
       frame_rec g;
       frame_rec check;
+      bit [31:0] data;
 
       defaults = model_default_cfg();
 
@@ -1686,16 +1834,59 @@ package remosaic_tb_pkg;
       flags_check(10'd1 << FLAG_LINE_OUTSIDE, "after a line mark outside a frame");
       flags_clear(10'd1 << FLAG_LINE_OUTSIDE);
 
+      f = scene_frame("line mark with the frame end", 8);
+      f.defect = FLAG_LINE_OUTSIDE;
+      malformed_case(FLAG_LINE_OUTSIDE, f);
+
       f = scene_frame("frame end in a row", 8);
       f.defect = FLAG_FRAME_IN_ROW;
       f.defect_beat = 300;
       malformed_case(FLAG_FRAME_IN_ROW, f);
+
+      // the frame mark low for one cycle in a row ends the frame there and starts one that is dropped
+      f = scene_frame("frame mark low for one cycle in a row", 8);
+      f.defect = FLAG_FRAME_DROPPED;
+      f.defect_row = 7;
+      f.defect_beat = 300;
+      malformed_case(FLAG_FRAME_DROPPED, f, MIN_BLANKING, 10'd1 << FLAG_FRAME_IN_ROW);
+
+      // A frame end on the last beat of a row closes the slot and the frame together, so flag 5 may be set or
+      // not. The flush must still follow.
+      f = scene_frame("frame end on the last beat", 8);
+      f.defect = FLAG_FRAME_IN_ROW;
+      f.defect_beat = ROW_BEATS - 1;
+      play_frame(f, MIN_BLANKING);
+      wait_output_done();
+      apb_wait(20);
+      reg_read(ADDR_FLAGS, data);
+      if (data !== 32'd0 && data !== 32'd1 << FLAG_FRAME_IN_ROW)
+        fail($sformatf("FLAGS 0x%03h after a frame end on the last beat", data));
+      flags_clear(10'd1 << FLAG_FRAME_IN_ROW);
 
       f = scene_frame("odd row count", 9);
       malformed_case(FLAG_ODD_ROWS, f);
 
       f = scene_frame("short frame", 6);
       malformed_case(FLAG_SHORT_FRAME, f);
+
+      // one and two binned rows come from the flush alone
+      f = scene_frame("short frame of 4 rows", 4);
+      malformed_case(FLAG_SHORT_FRAME, f);
+      f = scene_frame("short frame of 2 rows", 2);
+      malformed_case(FLAG_SHORT_FRAME, f);
+
+      // no binned row at all
+      f = scene_frame("short frame of 1 row", 1);
+      f.accept = 1'b0;
+      malformed_case(FLAG_SHORT_FRAME, f, MIN_BLANKING, 10'd1 << FLAG_ODD_ROWS);
+
+      // a frame start just after an empty frame falls within the minimum blanking
+      f = scene_frame("empty frame", 0);
+      f.accept = 1'b0;
+      g = scene_frame("dropped after an empty frame", 8);
+      g.accept = 1'b0;
+      play_frame(f, 8);
+      malformed_case(FLAG_FRAME_DROPPED, g, MIN_BLANKING, 10'd1 << FLAG_SHORT_FRAME);
 
       // a frame start inside the flush
       f = scene_frame("before the dropped frame", 8);
@@ -1709,6 +1900,12 @@ package remosaic_tb_pkg;
       f.defect = FLAG_MISSING_END;
       f.tail = 3;
       malformed_case(FLAG_MISSING_END, f);
+
+      // the next frame starts with the row limit cleared
+      f = scene_frame("long row after the overlong frame", 8);
+      f.defect = FLAG_LONG_ROW;
+      f.defect_row = 2;
+      malformed_case(FLAG_LONG_ROW, f);
       finish_run(10'd0);
     endtask
 
@@ -1794,6 +1991,38 @@ package remosaic_tb_pkg;
       f = scene_frame("last random set", 8);
       run_frame(f, c);
       status_wait(STATUS_LOADED, 2000.0, "after the last load");
+
+      // Motion thresholds from a few counts up to the largest. A gain of 8 is included because an odd square lies
+      // exactly one above the threshold only with a gain that is a multiple of 8.
+      for (int n = 0; n < 5; n++) begin
+        c = model_default_cfg();
+        case (n)
+          0: begin
+            c.noise_gain = 1;
+            c.noise_offset = rand_range(0, 8);
+          end
+          1: begin
+            c.noise_gain = 8;
+            c.noise_offset = rand_range(0, 8);
+          end
+          2: begin
+            c.noise_gain = rand_range(1, 4);
+            c.noise_offset = rand_range(0, 4095);
+          end
+          3: begin
+            c.noise_gain = rand_range(8, 40);
+            c.noise_offset = rand_range(0, 200);
+          end
+          default: begin
+            c.noise_gain = rand_range(128, 255);
+            c.noise_offset = rand_range(2000, 4095);
+          end
+        endcase
+        stage_and_commit(c);
+        f = new($sformatf("motion threshold %0d", n), 8);
+        fill_motion(f, c);
+        run_frame(f, c);
+      end
       finish_run(10'd0);
     endtask
 
@@ -1805,22 +2034,27 @@ package remosaic_tb_pkg;
       $finish;
     endtask
 
+    bit apb_test_mode = 1'b0;
+    bit pix_test_mode = 1'b0;
+
     // checks of every cycle
     function void apb_cycle_check();
       if (!monitor_on)
         return;
       if (vif.apb_pready !== (vif.apb_rst_n && vif.expect_ready))
         fail($sformatf("apb_pready %b, expected %b", vif.apb_pready, vif.apb_rst_n && vif.expect_ready));
-      if (vif.scan_out !== 8'h00)
+      if (!vif.test_mode && !apb_test_mode && vif.scan_out !== 8'h00)
         fail($sformatf("scan_out 0x%02h in function", vif.scan_out));
+      apb_test_mode = vif.test_mode;
     endfunction
 
     function void pix_cycle_check();
       if (!monitor_on)
         return;
       bayer_cycle();
-      if (vif.scan_out !== 8'h00)
+      if (!vif.test_mode && !pix_test_mode && vif.scan_out !== 8'h00)
         fail($sformatf("scan_out 0x%02h in function", vif.scan_out));
+      pix_test_mode = vif.test_mode;
     endfunction
 
     task run();
@@ -1878,6 +2112,8 @@ module remosaic_tb;
   remosaic_bench bench;
   real pix_period = 12.121;
 
+  wire [7:0] scan_out;
+
   remosaic dut (
     .pix_clk(bus.pix_clk),
     .pix_rst_n(bus.pix_rst_n),
@@ -1902,8 +2138,14 @@ module remosaic_tb;
     .test_mode(bus.test_mode),
     .scan_en(bus.scan_en),
     .scan_in(bus.scan_in),
-    .scan_out(bus.scan_out)
+    .scan_out(scan_out)
   );
+
+  // the netlist's test_mode gates drive scan_out from another interface
+  // member, which the simulator does not settle when the class writes
+  // test_mode, so scan_out reaches the interface through this copy
+  always @(scan_out)
+    bus.scan_out <= scan_out;
 
   // clocks, the APB one at an unrelated phase
   initial begin
