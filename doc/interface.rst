@@ -69,10 +69,13 @@ Minimum blanking
 
 Horizontal blanking may be zero. After a frame ends the engine emits its last
 two binned rows from the line buffer, which takes 1,280 cycles plus the
-pipeline. The minimum vertical blanking, from the frame end to the next frame
-start, is 1,320 cycles. A frame that starts earlier is dropped whole: none of
-its rows is taken, no configuration is loaded at its start, and FRAME_DROPPED is
-set. The flush then completes with the configuration that it started with.
+pipeline. The flush runs from the frame end until 32 cycles after its last beat,
+which is at most 1,320 cycles, so that is the minimum vertical blanking from the
+frame end to the next frame start. A frame that starts while the flush runs is
+dropped whole: none of its rows is taken, no configuration is loaded at its
+start, and FRAME_DROPPED is set. The flush then completes with the configuration
+that it started with. After a frame of fewer than four binned rows the flush is
+shorter, and so is the time in which a start is dropped.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -93,8 +96,8 @@ line mark in a row    2     the mark is ignored and the row slot goes on
 valid outside frame   3     a valid beat while ``rdo_frame`` is low, or before
                             the frame's first row, is ignored
 line mark outside     4     a line mark while ``rdo_frame`` is low is ignored
-frame mark in a row   5     a frame end inside a row slot takes effect when the
-                            slot has ended
+frame mark in a row   5     a frame end inside a row slot, other than on its last
+                            beat, takes effect when the slot has ended
 missing frame end     6     row starts after the 1,440th are ignored until the
                             frame ends
 odd row count         7     the last even row has no partner and is not binned
@@ -126,7 +129,7 @@ APB protocol and registers
 
 The port is APB3. Every transfer has one wait state: ``apb_pready`` is high in
 the second cycle of the access phase, together with ``apb_prdata`` and
-``apb_pslverr``, and low otherwise. ``apb_paddr[1:0]`` are ignored. While the
+``apb_pslverr``. Outside that cycle all three are 0. ``apb_paddr[1:0]`` are ignored. While the
 APB domain is in reset, ``apb_pready`` stays low and nothing is accepted. A
 transfer whose setup phase is in the first cycle after the domain leaves reset
 completes normally.
@@ -225,7 +228,8 @@ not accepted, because ``rdo_frame`` has not been sampled low yet.
 Test mode
 ---------
 
-``test_mode`` and ``scan_en`` are 0 in function. In shift (both 1), the reset
-synchronizers are bypassed, every clock gate is open and ``scan_in[i]`` shifts
-to ``scan_out[i]`` through chain ``i``. Chain 7 holds the ``apb_clk``
-flip-flops.
+``test_mode`` and ``scan_en`` are 0 in function. ``test_mode`` at 1 bypasses
+both reset synchronizers, so each domain leaves reset as its pin rises, and
+opens ``scan_out``. In shift (both 1), every clock gate is also open and
+``scan_in[i]`` shifts to ``scan_out[i]`` through chain ``i``. Chain 7 holds the
+``apb_clk`` flip-flops.

@@ -303,8 +303,8 @@ clock             port         func        shift
 Each domain has an active-low reset (``pix_rst_n``, ``apb_rst_n``) that is
 asserted asynchronously and released through a two-stage ``reset_sync`` in its
 own domain. A domain leaves reset on the second rising edge of its clock after
-its reset pin rises. In the ``shift`` mode, ``test_mode`` bypasses both
-synchronizers.
+its reset pin rises. ``test_mode``, which is 1 in the ``shift`` mode, bypasses
+both synchronizers.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
