@@ -44,7 +44,8 @@ mkdir -p build/signoff
 step function signoff_only build/signoff/ci --only lock,design,bench,mutants
 step layout make detail_place LAYOUT_THREADS="$threads" THREADS="$threads"
 step flow_check make flow_check flow_check_bad LAYOUT_THREADS="$threads"
-step equivalence make equiv equiv_bad THREADS="$threads"
+step equivalence make equiv THREADS="$threads"
+step equivalence_bad make equiv_bad THREADS="$threads"
 step early signoff_only build/signoff/early --early build/remosaic/layout/6_dplace.def
 step floorplan_check make floorplan_check floorplan_check_bad LAYOUT_THREADS="$threads"
 step scan_shift make scan_shift scan_shift_bad
