@@ -21,6 +21,7 @@ r10    port buffer on scan_out[7]  ECO               +0.14    0        +0.13   0
 r11    setup margin 0.2            ECO               +0.29    0        n/a     0         0      n/a
 r12    setup margin 0.4            GDS               +0.549   0        +0.096  0         0      350,744
 r13    whole sign-off of r12       sign-off          +0.549   0        +0.096  0         0      330,925
+r14    gatesim, power, IR of r12   sign-off          +0.549   0        +0.096  0         0      330,925
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
