@@ -34,6 +34,7 @@ step() {
 signoff_only() {
   local out=$1
   shift
+  rm -rf "$out"
   signoff run signoff/remosaic.toml -j "$threads" --out "$out" "$@" > "$out.log" 2>&1
   local status=$?
   tail -40 "$out.log"
