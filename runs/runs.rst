@@ -22,6 +22,7 @@ r11    setup margin 0.2            ECO               +0.29    0        n/a     0
 r12    setup margin 0.4            GDS               +0.549   0        +0.096  0         0      350,744
 r13    whole sign-off of r12       sign-off          +0.549   0        +0.096  0         0      330,925
 r14    gatesim, power, IR of r12   sign-off          +0.549   0        +0.096  0         0      330,925
+r15    whole sign-off, recorded    sign-off          +0.549   0        +0.096  0         0      330,925
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
