@@ -3,7 +3,7 @@ r15: whole sign-off with the record
 
 The sign-off command ran every check again on the r12 layout, with the
 testbench and the RTL of r14, and wrote its main figures to runs/signoff.csv
-(``--record``), in 38 minutes on 6 cores.
+(``--record``), in 21 minutes on 6 cores.
 
 ::
 
