@@ -28,6 +28,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/scan.mk
+include tools/own.mk
 
 # testbench in Verilator, as sign-off builds it
 BENCH_DIR := $(BUILD)/bench
@@ -56,3 +57,24 @@ ci:
 # whole sign-off, outside CI
 signoff:
 	THREADS=$(THREADS) scripts/signoff.sh
+
+# clock skew and insertion delay with the macros' clock pins counted, on the
+# routed layout and the sign-off command's parasitics
+CLOCK_SKEW_ENV = CHECK_DEF=$(abspath $(LAYOUT_FINAL_DIR)/remosaic.def)
+clock_skew:
+	$(CLOCK_SKEW_ENV) openroad -threads 4 -no_splash -exit checks/clock_skew.tcl
+
+clock_skew_bad:
+	$(CLOCK_SKEW_ENV) CHECK_BOUND_PS=20 openroad -threads 4 -no_splash -exit checks/clock_skew.tcl \
+	  > $(BUILD)/clock_skew_bad.log 2>&1; status=$$?; grep -E 'every sink|CLOCK SKEW' $(BUILD)/clock_skew_bad.log; \
+	  if [ $$status -ne 0 ]; then echo "clock_skew_bad: failed, as expected"; else echo "clock_skew_bad: a 20 ps bound passed"; exit 1; fi
+
+# idle power against the 60 fps average, from the routed workload
+idle_power: $(POWER_DIR)/remosaic.v
+	sh checks/idle_power.sh $< $(POWER_DIR)
+
+idle_power_bad: $(POWER_DIR)/remosaic.v
+	sh checks/idle_power.sh $< $(POWER_DIR) 1.0; status=$$?; \
+	  if [ $$status -ne 0 ]; then echo "idle_power_bad: failed, as expected"; else echo "idle_power_bad: a 1% bound passed"; exit 1; fi
+
+.PHONY: clock_skew clock_skew_bad idle_power idle_power_bad

@@ -23,6 +23,7 @@ r12    setup margin 0.4            GDS               +0.549   0        +0.096  0
 r13    whole sign-off of r12       sign-off          +0.549   0        +0.096  0         0      330,925
 r14    gatesim, power, IR of r12   sign-off          +0.549   0        +0.096  0         0      330,925
 r15    whole sign-off, recorded    sign-off          +0.549   0        +0.096  0         0      330,925
+r16    clock skew, macros counted  own check         n/a      n/a      n/a     n/a       n/a    n/a
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.

@@ -34,9 +34,8 @@ step floorplan_check make floorplan_check LAYOUT_THREADS="$threads" LAYOUT_UTILI
 step scan_shift make scan_shift SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 step reset_x make reset_x SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 
-# clock skew and insertion delay, and idle power, have no script yet
-failed=$((failed + 2))
-failures="$failures clock_skew idle_power"
+step clock_skew make clock_skew
+step idle_power make idle_power
 
 echo "failed:$failures"
 echo "$passed passed, $failed failed"
