@@ -1,25 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-# corners
-define_corners $slow_corner $fast_corner
-read_liberty -corner $slow_corner $slow_lib
-read_liberty -corner $slow_corner $sram_lib
-read_liberty -corner $fast_corner $fast_lib
-read_liberty -corner $fast_corner $sram_lib
-set_dont_use $dont_use_cells
+read_corner_views
 
 read_db $build_dir/6_dplace.odb
 read_sdc $sdc_file
-foreach corner [list $slow_corner $fast_corner] {
-  foreach {layer resistance capacitance} $layer_rc($corner) {
-    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
-  }
-  foreach {via resistance} $via_resistance {
-    set_layer_rc -corner $corner -via $via -resistance $resistance
-  }
-  set_wire_rc -corner $corner -signal -layers $signal_wire_layers
-  set_wire_rc -corner $corner -clock -layers $clock_wire_layers
-}
+set_corner_rc
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,42 +1,14 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-# corners
-define_corners $slow_corner $fast_corner
-read_liberty -corner $slow_corner $slow_lib
-read_liberty -corner $slow_corner $sram_lib
-read_liberty -corner $fast_corner $fast_lib
-read_liberty -corner $fast_corner $sram_lib
-set_dont_use $dont_use_cells
+read_corner_views
 
 read_db $build_dir/8_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-foreach corner [list $slow_corner $fast_corner] {
-  foreach {layer resistance capacitance} $layer_rc($corner) {
-    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
-  }
-  foreach {via resistance} $via_resistance {
-    set_layer_rc -corner $corner -via $via -resistance $resistance
-  }
-  set_wire_rc -corner $corner -signal -layers $signal_wire_layers
-  set_wire_rc -corner $corner -clock -layers $clock_wire_layers
-}
+set_corner_rc
 
 set block [ord::get_db_block]
-
-proc report_timing_summary {} {
-  report_worst_slack -max -digits 3
-  report_tns -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -min -digits 3
-  foreach corner [list $::slow_corner $::fast_corner] {
-    report_checks -corner $corner -path_delay min_max -group_path_count 3 -format end
-    report_clock_skew -setup -corner $corner
-    report_clock_skew -hold -corner $corner
-  }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
 
 # Parasitics of a sign-off run can be given as a folder of CORNER.spef files;
 # otherwise the routed wires are extracted here with the same rules.

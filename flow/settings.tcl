@@ -178,3 +178,40 @@ proc remove_if_unloaded {inst} {
     remove_if_unloaded $feeder
   }
 }
+
+# both timing corners, for the stages from the clock tree on
+proc read_corner_views {} {
+  define_corners $::slow_corner $::fast_corner
+  read_liberty -corner $::slow_corner $::slow_lib
+  read_liberty -corner $::slow_corner $::sram_lib
+  read_liberty -corner $::fast_corner $::fast_lib
+  read_liberty -corner $::fast_corner $::sram_lib
+  set_dont_use $::dont_use_cells
+}
+
+proc set_corner_rc {} {
+  foreach corner [list $::slow_corner $::fast_corner] {
+    foreach {layer resistance capacitance} $::layer_rc($corner) {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach {via resistance} $::via_resistance {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+    set_wire_rc -corner $corner -signal -layers $::signal_wire_layers
+    set_wire_rc -corner $corner -clock -layers $::clock_wire_layers
+  }
+}
+
+# timing summary of both corners
+proc report_timing_summary {} {
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  foreach corner [list $::slow_corner $::fast_corner] {
+    report_checks -corner $corner -path_delay min_max -group_path_count 3 -format end
+    report_clock_skew -setup -corner $corner
+    report_clock_skew -hold -corner $corner
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
