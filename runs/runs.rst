@@ -32,3 +32,18 @@ is at ff_n40C_1v95. The r04 and r05 setup figures are the tree step's
 estimates, r12's and r13's are the sign-off command's, and the rest the layout
 tool's own extraction. r12's area is the layout tool's and r13's the sign-off
 command's cell area figure for the same layout.
+
+Each run was made from these commits. A run made before its scripts were
+committed names the commit that holds the same files.
+
+=========  =========  ===============================================
+run        commit     note
+=========  =========  ===============================================
+r01        8a16adc    RTL as committed, NEIGHBORS swept by synthesis
+r02        none       a draft chroma unit, replaced before 8a16adc
+r03        9177d42    first committed placement stages
+r04-r12    7b139aa    clock tree, routing, ECO and GDS stages
+r13        7b139aa    testbench between b874f22 and 26dab63
+r14, r15   8d34579
+r16        202158d
+=========  =========  ===============================================
