@@ -107,18 +107,33 @@ foreach inst $moved {
 }
 set_dont_touch [get_cells $clock_gates]
 
-# Sign-off wants a buffer or a register at each port that switches. An output
-# that logic drives, such as a scan output behind its test_mode gate, gets a
-# buffer beside its pin, kept from later repair.
+# Sign-off wants a buffer or a register at each port that switches. A port
+# that meets logic, such as a scan output behind its test_mode gate, gets a
+# buffer beside its pin. Every buffer on a port net is then kept, because
+# setup repair would otherwise take one out and join the port to logic
+# (apb_rst_n to its bypass mux).
 set core [$block getCoreArea]
+set port_cell {__(s?e?df|buf|clkbuf|inv|clkinv)[a-z]*_[0-9]+$}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set index 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getIoType] ni {INPUT OUTPUT}} {
     continue
   }
-  set master [[[driver_of $net] getInst] getMaster]
-  if {[regexp {__(s?e?df|buf|clkbuf|inv|clkinv)[a-z]*_[0-9]+$} [$master getName]]} {
+  set logic {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] == ([$bterm getIoType] eq "OUTPUT") && ![regexp $port_cell [$master getName]]} {
+      lappend logic [$master getName]
+    }
+  }
+  if {![llength $logic]} {
     continue
   }
   set box [$bterm getBBox]
@@ -127,19 +142,31 @@ foreach bterm [$block getBTerms] {
   set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
     -buffer_name port_buffer_$index -net_name port_buffer_$index]
   set_dont_touch $buffer
-  puts "[$bterm getName]: buffer after [$master getName]"
+  puts "[$bterm getName]: buffer beside the pin, for [lsort -unique $logic]"
   incr index
 }
 if {$index} {
   detailed_placement
 }
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
 
 # The memories' clock pins on the outer edges of the corner macros would set
-# the latency of the whole tree (4.2 ns at the slow corner, against 3.0 ns for
-# the registers alone). They are left off the register tree and get trees of
-# their own from their gates, which clock them up to about 1 ns after the
-# registers. Their read data leave after the falling edge, so the cost is
-# some hold margin at their inputs.
+# the latency of the whole tree (5.7 ns at the slow corner, against 3.0 ns for
+# the registers alone), and a tree of their own from the tree builder clocks
+# them 1.3 ns after the registers. They are left off the register tree and get
+# one buffer chain each from a root buffer beside their gate, along the row
+# channels. Every chain is then lengthened or shortened until its pin is
+# clocked within a stage of the registers' mean at the slow corner.
 set macro_pins {}
 foreach pin [all_registers -clock_pins] {
   set inst [$block findInst [get_full_name [$pin instance]]]
@@ -162,34 +189,136 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}[env_or FLOW_CTS_ARGS {}]
 
-# memory trees
+# row channels that the chains follow
+set north_channel_y [expr {([[macro_box *lb_mem1_0*] yMax] + [[macro_box *lb_mem0_0*] yMin]) / 2}]
+set south_channel_y [expr {([[macro_box *lb_mem1_0*] yMin] + [[macro_box *lb_mem2_0*] yMax]) / 2}]
+set middle_y [expr {($north_channel_y + $south_channel_y) / 2}]
+
+proc chain_points {start pin stages} {
+  global north_channel_y south_channel_y middle_y core
+  lassign $start start_x start_y
+  set box [$pin getBBox]
+  set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set channel_y [expr {$pin_y >= $middle_y ? $north_channel_y : $south_channel_y}]
+  set first [expr {abs($channel_y - $start_y)}]
+  set length [expr {$first + abs($pin_x - $start_x)}]
+  set points {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$stages > 1 ? $length * $stage / ($stages - 1) : 0}]
+    if {$along <= $first} {
+      set y [expr {$start_y + ($channel_y > $start_y ? $along : -$along)}]
+      lappend points [list $start_x $y]
+    } else {
+      set x [expr {$start_x + ($pin_x > $start_x ? 1 : -1) * ($along - $first)}]
+      lappend points [list $x $channel_y]
+    }
+  }
+  return $points
+}
+
+proc build_chain {name root_net pin stages start} {
+  global block buffer_master
+  set net $root_net
+  set cells {}
+  set stage 0
+  foreach point [chain_points $start $pin $stages] {
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_$stage]
+    set output [odb::dbNet_create $block ${name}_net_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign $point x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    set net $output
+    incr stage
+  }
+  $pin connect $net
+  return $cells
+}
+
+proc remove_chain {pin cells} {
+  $pin disconnect
+  foreach buffer $cells {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# mean arrival at the pixel clock's registers, and at each memory pin
+proc clock_arrivals {pins} {
+  estimate_parasitics -placement
+  set times {}
+  foreach pin [all_registers -clock pix_clk -edge_triggered -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if {$master ne $::sram_master && ![string match *sdlclkp* $master]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  set result [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  foreach pin $pins {
+    lappend result [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+  }
+  return $result
+}
+
 set buffer_master [$db findMaster $clock_root_buffer]
-set macro_nets {}
+set macro_stage_delay 0.3
+set macro_stages 6
+set chains {}
+set chain_count 0
 set index 0
 dict for {driver iterms} $macro_groups {
-  set source [$driver getNet]
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_root_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm X] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
+  set root [odb::dbInst_create $block $buffer_master macro_clock_root_$index]
+  set root_net [odb::dbNet_create $block macro_clock_$index]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect [$driver getNet]
+  [$root findITerm X] connect $root_net
   lassign [[$driver getInst] getLocation] x y
-  $buffer setLocation $x [expr {$y - $row_height}]
-  $buffer setPlacementStatus PLACED
-  lappend macro_nets [$net getName]
-  puts "[$net getName]: [llength $iterms] memory clock pins behind [[$driver getInst] getName]"
+  $root setLocation $x [expr {$y - $row_height}]
+  $root setPlacementStatus PLACED
+  foreach iterm $iterms {
+    set name macro_clock_[incr chain_count]
+    set start [list $x [expr {$y - 2 * $row_height}]]
+    dict set chains $name [list $iterm $root_net $start $macro_stages \
+      [build_chain $name $root_net $iterm $macro_stages $start]]
+  }
+  puts "macro_clock_$index: [llength $iterms] memory clock pins behind [[$driver getInst] getName]"
   incr index
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $macro_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  {*}[env_or FLOW_MACRO_CTS_ARGS {}]
 set_propagated_clock [all_clocks]
-detailed_placement
+
+# chain lengths against the register mean
+for {set round 1} {$round <= 4} {incr round} {
+  set pins [lmap name [dict keys $chains] {lindex [dict get $chains $name] 0}]
+  set times [lassign [clock_arrivals $pins] register_mean]
+  set changed 0
+  foreach name [dict keys $chains] time $times {
+    lassign [dict get $chains $name] iterm root_net start stages cells
+    set offset [expr {$time - $register_mean}]
+    set step [expr {int(round(-$offset / $macro_stage_delay))}]
+    puts [format "round %d: %s %s/%s %d stages, %+.3f ns" $round $name [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $stages $offset]
+    if {$step == 0 || $stages + $step < 2} continue
+    remove_chain $iterm $cells
+    incr stages $step
+    dict set chains $name [list $iterm $root_net $start $stages \
+      [build_chain $name $root_net $iterm $stages $start]]
+    incr changed
+  }
+  if {!$changed} break
+  global_connect
+  detailed_placement
+}
+foreach name [dict keys $chains] {
+  set_dont_touch [get_cells [lmap cell [lindex [dict get $chains $name] 4] {$cell getName}]]
+}
+set_dont_touch [get_cells macro_clock_root_*]
 
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
