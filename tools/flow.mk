@@ -63,12 +63,10 @@ floorplan_check_bad: $(LAYOUT_DIR)/6_dplace.odb
 # clock tree to GDS
 LAYOUT_FINAL_DIR ?= $(BUILD)/remosaic/final
 LAYOUT_FINAL = $(LAYOUT_FINAL_DIR)/remosaic
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it; the
-# memories' own trees may have slower edges, which cuts their latency by 0.8 ns
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it
 LAYOUT_CTS_ARGS ?= -max_skew 0.2
-LAYOUT_MACRO_CTS_ARGS ?= -max_skew 0.3 -max_slew 0.25
 
-$(LAYOUT_DIR)/7_cts.odb: LAYOUT_ENV += FLOW_CTS_ARGS='$(LAYOUT_CTS_ARGS)' FLOW_MACRO_CTS_ARGS='$(LAYOUT_MACRO_CTS_ARGS)'
+$(LAYOUT_DIR)/7_cts.odb: LAYOUT_ENV += FLOW_CTS_ARGS='$(LAYOUT_CTS_ARGS)'
 $(LAYOUT_DIR)/7_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/6_dplace.odb $(wildcard $(LAYOUT_SDC))
 	$(call layout_stage,flow/cts.tcl,7_cts)
 
