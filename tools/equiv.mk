@@ -4,7 +4,6 @@ KIT_DIR ?= $(BUILD)/kit
 SYNTH_DIR ?= $(BUILD)/remosaic/synth
 LAYOUT_DIR ?= $(BUILD)/remosaic/layout
 LAYOUT_THREADS ?= 4
-NEIGHBORS ?= 8
 EQUIV_BUDGET ?= 1200
 EQUIV_THREADS ?= 4
 

@@ -16,6 +16,10 @@ for library in "$@"; do
   libraries="$libraries${libraries:+, }'$library'"
 done
 
+# Mode replace is the job that synthesis documents for a netlist with its
+# stages, and only there does the checker follow them across the whole design.
+# With registers paired it reads them as data alone and leaves the products of
+# the noise test in u_bin undecided.
 cat <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -23,7 +27,7 @@ input_paths:
 verilog_design1_top: remosaic
 verilog_design2_top: remosaic
 liberty_files: [$libraries]
-registers: paired
+mode: replace
 golden_x: free
 coarse_cells: true
 clock: [pix_clk, apb_clk]
