@@ -34,15 +34,15 @@ set view_dir [env_or FLOW_VIEW_DIR $repo_dir/build/kit]
 set sram_lef $view_dir/$sram_master.lef
 set sram_lib $view_dir/${sram_master}_TT_1p8V_25C.lib
 
-# outline, corrected from the cell count once the netlist is frozen
-set core_width 2870.0
-set core_height 1435.0
+# outline, and the trial outlines of the utilization runs
+set core_width [env_or FLOW_CORE_WIDTH 2870.0]
+set core_height [env_or FLOW_CORE_HEIGHT 1435.0]
 set die_margin 10.0
 
 # macro grid
 set centre_channel 60.0
 set column_channel 27.0
-set row_channel 70.0
+set row_channel [env_or FLOW_ROW_CHANNEL 70.0]
 set macro_halo 4.0
 set edge_min_row 14.0
 set sram_top_pitch 6.9
