@@ -42,7 +42,7 @@ signoff_only() {
 }
 
 mkdir -p build/signoff
-step function signoff_only build/signoff/ci --only lock,design,bench,mutants
+step function signoff_only build/signoff/ci --only lock,design,bench,coverage,mutants
 step layout make detail_place LAYOUT_THREADS="$threads" THREADS="$threads"
 step flow_check make flow_check flow_check_bad LAYOUT_THREADS="$threads"
 step equivalence make equiv THREADS="$threads"
