@@ -387,6 +387,31 @@ the active-row power of the workload and its idle power by their cycles. Idle
 power, with the block enabled between frames, must be at most 15% of that
 average, which is about 10.6% of active-row power.
 
+Clock tree
+~~~~~~~~~~
+
+The clock root and both unit gates stand at the centre of the band. The
+registers behind each gate, and those on the free clock, hang on one tree from
+the root. The memories' clock pins lie on the macros' outer edges, up to about
+2.1 mm from the gates, so a tree that balanced them with the registers was over
+5.7 ns deep at ss. Each memory clock pin therefore has a chain of its own: a
+root buffer beside its gate, then clkbuf_16 stages along the row channels to
+the macro. The number of stages in each chain is set after the register tree
+is built, so that the pin is clocked within one stage (about 0.3 ns at ss) of
+the registers' mean arrival.
+
+=====================================  =====================================
+rule, at every corner                  bound
+=====================================  =====================================
+register skew of a clock               2% of the period plus 0.3 ns
+every sink from the registers' mean    3% of the period or 0.5 ns, whichever
+(macro clock pins included)            is larger
+=====================================  =====================================
+
+The clock skew check measures both on the routed layout with extracted
+parasitics, and reports the insertion delay (the registers' mean arrival) of
+each clock at each corner.
+
 Scan
 ~~~~
 
@@ -396,6 +421,17 @@ within 5% of each other. No chain ends on the first stage of a synchronizer.
 Scan flip-flops are swapped in after the floorplan and stitched by location
 after the first global placement. In the ``shift`` mode (``test_mode`` and
 ``scan_en`` at 1) every clock gate is open.
+
+RTL freeze
+----------
+
+The base revision's RTL is frozen at commit 1b6d59a. The files listed in
+design.json, and the macro and clock-gate models in sim/, have not changed
+since. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, stated in its commit message. Coverage joins the
+landing checks at the freeze: the testbench's runs reach 99.7% of lines and
+99.6% of branches (run r15, no exclusions), against 90% for each. The outline
+is fixed at the same point (Floorplan).
 
 Final revision
 --------------
@@ -421,6 +457,13 @@ Utilization is the area of placed standard cells other than fill and decap,
 over the core area less the macro area. The outline is fixed at RTL freeze so
 that the base revision's routed design measures 43.5% and the final revision's
 at most 47.0%.
+
+The outline fixed at RTL freeze is the one below: die 2,890.06 by 1,457.04 um
+(4,210,933 um2), core 2,869.94 by 1,436.16 um (4,121,693 um2). The base
+revision measures 27.9% in it (run r19), not 43.5%. The design has about
+0.36 mm2 of cells after scan, tree and repair, not the 0.55 mm2 planned, and
+the smallest outline that holds the macro grid with its channels and the west
+pins measures 32.0% (run r20). The final revision stays well under 47.0%.
 
 Ten macros of 683.1 by 416.54 um take 2.845 mm2. About 0.55 mm2 of cells after
 scan, tree and repair at 43.5% need 1.26 mm2 of free core, so the core is about
