@@ -24,6 +24,11 @@ r13    whole sign-off of r12       sign-off          +0.549   0        +0.096  0
 r14    gatesim, power, IR of r12   sign-off          +0.549   0        +0.096  0         0      330,925
 r15    whole sign-off, recorded    sign-off          +0.549   0        +0.096  0         0      330,925
 r16    clock skew, macros counted  own check         n/a      n/a      n/a     n/a       n/a    n/a
+r18    equivalence proof           proof             n/a      n/a      n/a     n/a       n/a    n/a
+r19    memory clock chains         GDS               +0.154   0        +0.111  0         0      336,046
+r20a   outline, 60 um channels     GDS               n/a      n/a      n/a     0         0      n/a
+r20b   outline, 40 um channels     floorplan         n/a      n/a      n/a     n/a       n/a    n/a
+r21    whole sign-off of r19       sign-off          +0.154   0        +0.111  0         0      336,046
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -31,7 +36,8 @@ Placement timing uses ideal clocks and placement parasitics. From r04 on, hold
 is at ff_n40C_1v95. The r04 and r05 setup figures are the tree step's
 estimates, r12's and r13's are the sign-off command's, and the rest the layout
 tool's own extraction. r12's area is the layout tool's and r13's the sign-off
-command's cell area figure for the same layout.
+command's cell area figure for the same layout. From r19 on, slacks and areas
+are the sign-off command's.
 
 Each run was made from these commits. A run made before its scripts were
 committed names the commit that holds the same files.
@@ -46,4 +52,8 @@ r04-r12    7b139aa    clock tree, routing, ECO and GDS stages
 r13        7b139aa    testbench between b874f22 and 26dab63
 r14, r15   8d34579
 r16        202158d
+r18        19efc7a    layout built on 62b499d at 4 threads
+r19        62b499d    slack, electrical and clock skew checks only
+r20a-b     49c6c07    outline settings given in the environment
+r21        62b499d    rebuilt from the floorplan with the same DEF
 =========  =========  ===============================================
