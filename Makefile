@@ -50,6 +50,12 @@ bench: $(BENCH_DIR)/Vremosaic_tb
 clean:
 	rm -rf $(BUILD)/*
 
+# the README's picture, from the routed layout
+doc_picture: $(LAYOUT_FINAL).png
+	convert $< -resize 900x doc/images/layout.png
+
+.PHONY: doc_picture
+
 # landing checks, as continuous integration runs them
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
