@@ -29,43 +29,9 @@ if {$timed} {
   puts "no constraints at $sdc_file: timing left out"
 }
 
-# utilization: standard cells but fill and decap, over the core less the macros
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set macro_area 0.0
-set cell_area 0.0
-set cells {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set fill 0
-  foreach pattern $fill_pattern {
-    if {[string match $pattern [$master getName]]} {
-      set fill 1
-    }
-  }
-  if {!$fill} {
-    set cell_area [expr {$cell_area + $area}]
-    lappend cells $inst
-  }
-}
-puts [format "utilization %.2f %% (%.0f um2 of cells over %.0f um2 of free core)" \
-  [expr {100.0 * $cell_area / ($core_area - $macro_area)}] [expr {$cell_area / $dbu / $dbu}] \
-  [expr {($core_area - $macro_area) / $dbu / $dbu}]]
+set cells [report_utilization]
 
 # centre band: between the middle-row macros and between the outer rows
-proc macro_box {pattern} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      return [$inst getBBox]
-    }
-  }
-  error "detail_place: no macro matches $pattern"
-}
 set band_lx [[macro_box *lb_mem1_0*] xMax]
 set band_ux [[macro_box *lb_mem1_1*] xMin]
 set band_ly [[macro_box *lb_mem3_0*] yMax]

@@ -108,29 +108,16 @@ check_placement -verbose
 global_connect
 
 # detailed route, with antenna repair until clean
-set route_options [list -output_drc $build_dir/9_eco_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
+set route_options [route_options $build_dir/9_eco_drc.rpt]
 if {[dict size $touched]} {
   detailed_route {*}$route_options
 }
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas $diode_master -ratio_margin $antenna_margin
-  global_connect
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $build_dir/9_eco_antennas.rpt
+repair_antennas_and_route $route_options $build_dir/9_eco_antennas.rpt
 
 write_db $build_dir/9_eco.odb
 
 # timing on the new wires
-foreach corner [list $slow_corner $fast_corner] {
-  extract_parasitics -ext_model_file $rc_rules($corner)
-  write_spef $build_dir/9_eco.$corner.spef
-}
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $build_dir/9_eco.$corner.spef
-}
+extract_corners 9_eco
 puts "after the change"
 report_timing_summary
 report_design_area

@@ -215,3 +215,72 @@ proc report_timing_summary {} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# utilization: standard cells but fill and decap, over the core less the macros
+proc report_utilization {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set macro_area 0.0
+  set cell_area 0.0
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set fill 0
+    foreach pattern $::fill_pattern {
+      if {[string match $pattern [$master getName]]} {
+        set fill 1
+      }
+    }
+    if {!$fill} {
+      set cell_area [expr {$cell_area + $area}]
+      lappend cells $inst
+    }
+  }
+  puts [format "utilization %.2f %% (%.0f um2 of cells over %.0f um2 of free core)" \
+    [expr {100.0 * $cell_area / ($core_area - $macro_area)}] [expr {$cell_area / $dbu / $dbu}] \
+    [expr {($core_area - $macro_area) / $dbu / $dbu}]]
+  return $cells
+}
+
+proc macro_box {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return [$inst getBBox]
+    }
+  }
+  error "no macro matches $pattern"
+}
+
+proc route_options {drc_report} {
+  return [list -output_drc $drc_report \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] 1] -verbose 1]
+}
+
+# antenna repair and detailed routing until clean
+proc repair_antennas_and_route {options antenna_report} {
+  for {set round 0} {$round < $::antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas $::diode_master -ratio_margin $::antenna_margin
+    global_connect
+    detailed_route {*}$options
+  }
+  check_antennas -report_file $antenna_report
+}
+
+# extraction at each corner, read back for timing
+proc extract_corners {stage} {
+  foreach corner [list $::slow_corner $::fast_corner] {
+    extract_parasitics -ext_model_file $::rc_rules($corner)
+    write_spef $::build_dir/$stage.$corner.spef
+  }
+  foreach corner [list $::slow_corner $::fast_corner] {
+    read_spef -corner $corner $::build_dir/$stage.$corner.spef
+  }
+}
