@@ -518,5 +518,11 @@ figure on an SRAM path is an estimate. The macros' address and mask pins have a
 as macro pins with that reason, held to an SDC transition limit, and driven by
 buffers placed within about 100 um. Readout inputs arrive 4.8 ns after the
 clock and Bayer outputs are due 6.1 ns before it, both counted from the mean
-clock arrival at the registers, and APB takes 10 ns each way. Every port is
-registered with no logic between pin and flip-flop.
+clock arrival at the registers, and APB takes 10 ns each way. Every readout,
+Bayer and APB port is registered with no logic between pin and flip-flop. The
+test ports meet a buffer beside their pins (``test_mode`` feeds the reset
+bypass muxes, and each ``scan_out`` follows an AND gate with ``test_mode``).
+
+The block is one flat level with no hardened partitions, so the sign-off
+command's timing of the routed layout is the flat timing of the whole block,
+and no separate flat timing across a hierarchy is run.
