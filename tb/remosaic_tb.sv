@@ -26,6 +26,10 @@ interface remosaic_tb_if;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
+  // clocks held low while set
+  bit pix_clock_stop = 1'b0;
+  bit apb_clock_stop = 1'b0;
+
   int pix_cycle = 0;
 
   always @(posedge pix_clk)
@@ -879,6 +883,17 @@ package remosaic_tb_pkg;
       @(negedge vif.apb_clk);
     endtask
 
+    // reset pulse with pix_clk held low, from just after a falling edge
+    task pix_reset_pulse_stopped();
+      vif.pix_clock_stop = 1'b1;
+      #(2.0 * pix_period);
+      vif.pix_rst_n = 1'b0;
+      #100;
+      vif.pix_rst_n = 1'b1;
+      #(2.0 * pix_period);
+      vif.pix_clock_stop = 1'b0;
+    endtask
+
     task start_up();
       bit [31:0] build;
       vif.pix_rst_n = 1'b0;
@@ -1340,9 +1355,18 @@ package remosaic_tb_pkg;
       repeat (8)
         pix_step(1'b1, 1'b0, 1'b0, idle_word());
       blank(MIN_BLANKING);
+
+      // Nor does a pulse with the clock stopped once the start has reached the second stage. In test mode no edge
+      // falls inside it, so only the asynchronous resets clear the start marks.
+      repeat (3)
+        pix_step(1'b1, 1'b0, 1'b0, idle_word());
+      pix_reset_pulse_stopped();
+      repeat (8)
+        pix_step(1'b1, 1'b0, 1'b0, idle_word());
+      blank(MIN_BLANKING);
       vif.test_mode = 1'b0;
       apb_wait(20);
-      flags_check(10'd0, "after a reset of one cycle at a frame start");
+      flags_check(10'd0, "after resets at a frame start");
 
       // reset mid-frame with output running, released while the frame goes on
       f = scene_frame("reset mid-frame", 12);
@@ -1541,6 +1565,31 @@ package remosaic_tb_pkg;
       if (data !== ID_VALUE || error)
         fail($sformatf("first access after the APB reset: 0x%08h, pslverr %b", data, error));
       reg_check(ADDR_BLEND, 32'h304);
+
+      // reset with the read data up and the clock stopped: the bus outputs fall with the pin
+      reg_write(ADDR_GAIN_G, 32'h00000155);
+      @(negedge vif.apb_clk);
+      vif.apb_psel = 1'b1;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite = 1'b0;
+      vif.apb_paddr = ADDR_ID;
+      @(negedge vif.apb_clk);
+      vif.apb_penable = 1'b1;
+      @(negedge vif.apb_clk);
+      if (vif.apb_pready !== 1'b1 || vif.apb_prdata !== ID_VALUE)
+        fail("no read data before the reset");
+      vif.apb_clock_stop = 1'b1;
+      #5 vif.apb_rst_n = 1'b0;
+      #40;
+      if (vif.apb_pready !== 1'b0 || vif.apb_prdata !== 32'd0 || vif.apb_pslverr !== 1'b0)
+        fail($sformatf("pready %b, prdata 0x%08h, pslverr %b in reset with the clock stopped", vif.apb_pready,
+                       vif.apb_prdata, vif.apb_pslverr));
+      vif.apb_psel = 1'b0;
+      vif.apb_penable = 1'b0;
+      #40 vif.apb_rst_n = 1'b1;
+      #40 vif.apb_clock_stop = 1'b0;
+      apb_wait(2);
+      reg_check(ADDR_GAIN_G, 32'h100);
 
       f = scene_frame("shadow kept across the APB reset", 8);
       run_frame(f, set_x);
@@ -2113,10 +2162,12 @@ module remosaic_tb;
   real pix_period = 12.121;
 
   wire [7:0] scan_out;
+  logic pix_rst_pin = 1'b0;
+  logic apb_rst_pin = 1'b0;
 
   remosaic dut (
     .pix_clk(bus.pix_clk),
-    .pix_rst_n(bus.pix_rst_n),
+    .pix_rst_n(pix_rst_pin),
     .rdo_valid(bus.rdo_valid),
     .rdo_frame(bus.rdo_frame),
     .rdo_line(bus.rdo_line),
@@ -2126,7 +2177,7 @@ module remosaic_tb;
     .bay_line(bus.bay_line),
     .bay_data(bus.bay_data),
     .apb_clk(bus.apb_clk),
-    .apb_rst_n(bus.apb_rst_n),
+    .apb_rst_n(apb_rst_pin),
     .apb_psel(bus.apb_psel),
     .apb_penable(bus.apb_penable),
     .apb_pwrite(bus.apb_pwrite),
@@ -2147,15 +2198,31 @@ module remosaic_tb;
   always @(scan_out)
     bus.scan_out <= scan_out;
 
+  // The mutation simulator settles logic behind a reset pin that the class writes only at a later clock edge, so
+  // the pins are copied from the interface by these processes and act at once.
+  always @(posedge bus.pix_rst_n or negedge bus.pix_rst_n)
+    pix_rst_pin = bus.pix_rst_n;
+
+  always @(posedge bus.apb_rst_n or negedge bus.apb_rst_n)
+    apb_rst_pin = bus.apb_rst_n;
+
   // clocks, the APB one at an unrelated phase
   initial begin
     void'($value$plusargs("period_ns=%f", pix_period));
-    forever #(pix_period / 2.0) bus.pix_clk = ~bus.pix_clk;
+    forever begin
+      #(pix_period / 2.0);
+      if (!bus.pix_clock_stop || bus.pix_clk)
+        bus.pix_clk = ~bus.pix_clk;
+    end
   end
 
   initial begin
     #3.7;
-    forever #10 bus.apb_clk = ~bus.apb_clk;
+    forever begin
+      #10;
+      if (!bus.apb_clock_stop || bus.apb_clk)
+        bus.apb_clk = ~bus.apb_clk;
+    end
   end
 
   // stimulus changes and outputs are checked on falling edges, clear of the sampling edge
