@@ -29,6 +29,7 @@ r19    memory clock chains         GDS               +0.154   0        +0.111  0
 r20a   outline, 60 um channels     GDS               n/a      n/a      n/a     0         0      n/a
 r20b   outline, 40 um channels     floorplan         n/a      n/a      n/a     n/a       n/a    n/a
 r21    whole sign-off of r19       sign-off          +0.154   0        +0.111  0         0      336,046
+r22    mutants, reset cases        function checks   n/a      n/a      n/a     n/a       n/a    n/a
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -56,4 +57,5 @@ r18        19efc7a    layout built on 62b499d at 4 threads
 r19        62b499d    slack, electrical and clock skew checks only
 r20a-b     49c6c07    outline settings given in the environment
 r21        62b499d    rebuilt from the floorplan with the same DEF
+r22        a68b303    testbench as committed with this record
 =========  =========  ===============================================
