@@ -76,11 +76,21 @@ clock_skew_bad:
 	  if [ $$status -ne 0 ]; then echo "clock_skew_bad: failed, as expected"; else echo "clock_skew_bad: a 20 ps bound passed"; exit 1; fi
 
 # idle power against the 60 fps average, from the routed workload
+POWER_DEF ?= $(LAYOUT_FINAL_DIR)/remosaic.def
+POWER_SPEF ?= $(BUILD)/signoff/remosaic/parasitics/tt_025C_1v80.spef
+POWER_VIEW_DIR ?= $(KIT_DIR)
+IDLE_POWER_ENV = CHECK_DEF=$(abspath $(POWER_DEF)) CHECK_SPEF=$(abspath $(POWER_SPEF)) \
+  CHECK_VIEW_DIR=$(abspath $(POWER_VIEW_DIR)) CHECK_THREADS=4
 idle_power: $(POWER_DIR)/remosaic.v
-	sh checks/idle_power.sh $< $(POWER_DIR)
+	$(IDLE_POWER_ENV) sh checks/idle_power.sh $< $(POWER_DIR)
 
-idle_power_bad: $(POWER_DIR)/remosaic.v
-	sh checks/idle_power.sh $< $(POWER_DIR) 1.0; status=$$?; \
-	  if [ $$status -ne 0 ]; then echo "idle_power_bad: failed, as expected"; else echo "idle_power_bad: a 1% bound passed"; exit 1; fi
+# the power step again on the activity of the last idle_power run, with a 1% bound
+idle_power_bad:
+	$(IDLE_POWER_ENV) CHECK_POWER_DIR=$(abspath $(POWER_DIR)) CHECK_LIMIT_PCT=1.0 \
+	  openroad -threads 4 -no_splash -exit checks/idle_power.tcl > $(POWER_DIR)/power_bad.log 2>&1; status=$$?; \
+	  grep -E '^(I / F|IDLE|the |missing )' $(POWER_DIR)/power_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q '^I / F' $(POWER_DIR)/power_bad.log && grep -q '^IDLE POWER FAIL' $(POWER_DIR)/power_bad.log; \
+	  then echo "idle_power_bad: failed on the bound, as expected"; \
+	  else echo "idle_power_bad: did not fail on the bound"; exit 1; fi
 
 .PHONY: clock_skew clock_skew_bad idle_power idle_power_bad

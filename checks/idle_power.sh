@@ -6,56 +6,92 @@ power_dir=$(realpath -m "$2")
 limit_pct=${3:-15.0}
 repo_dir=$(cd "$(dirname "$0")/.." && pwd)
 threads=${CHECK_THREADS:-4}
-cell_models=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+cell_models=$power_dir/sky130_fd_sc_hd_tt_cells.v
 mkdir -p "$power_dir"
 cd "$repo_dir"
 
-# gate-level testbench
-# The trace set-up code is compiled without optimisation, which takes minutes
-# off the build. CHECK_VERILATOR_FLAGS can add -O0, against the simulator's
-# own optimisations, at a cost of far more than ten minutes of elaboration.
-if [ ! -x "$power_dir/obj/bench" ] || [ "$netlist" -nt "$power_dir/obj/bench" ]; then
-  verilator --binary --timing --trace-saif --trace-underscore ${CHECK_VERILATOR_FLAGS:-} \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    -j "$threads" --output-split-cfuncs 1000 --top-module remosaic_tb -Mdir "$power_dir/obj" -o bench \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" checks/idle_power.vlt "$netlist" \
-    "$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v" sim/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-    model/remosaic_model_pkg.sv tb/remosaic_tb.sv checks/idle_power.sv \
-    > "$power_dir/build.log" 2>&1 || { tail -30 "$power_dir/build.log"; exit 1; }
+fail() {
+  echo "$1"
+  echo "IDLE POWER FAIL"
+  exit 1
+}
+
+# cell models from the typical library
+# The library has no function for the latch clock gate, which comes from sim/
+# instead. Any other cell without a model stops the build below.
+if [ ! -s "$cell_models" ] || [ "$liberty" -nt "$cell_models" ]; then
+  yosys -q -l "$power_dir/cell_models.log" \
+    -p "read_liberty -ignore_miss_func -ignore_miss_dir $liberty; write_verilog -noattr $cell_models" \
+    || fail "cell models not written, see $power_dir/cell_models.log"
 fi
 
-# windows from the RTL run, checked against the gate-level run afterwards
-rtl_bench=build/bench/Vremosaic_tb
-$rtl_bench +test=workload +period_ns=12.121 > "$power_dir/rtl_workload.log"
-figure() { awk -v name="$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$power_dir/rtl_workload.log"; }
+# gate-level testbench
+# The models' asynchronous resets act on an edge. A register whose random
+# start value already matches its reset, behind a clock gate that starts
+# closed, then keeps its start value through reset, which broke the workload
+# at seed 1. --x-initial-edge gives every start value an edge at time zero.
+bench=$power_dir/obj/bench
+sources="checks/idle_power.vlt $netlist $cell_models sim/sky130_fd_sc_hd__sdlclkp_4.v
+  sim/sky130_sram_2kbyte_1rw1r_32x512_8.v model/remosaic_model_pkg.sv tb/remosaic_tb.sv checks/idle_power.sv"
+stale=$([ -x "$bench" ] && find $sources -newer "$bench" | head -1 || echo none)
+if [ -n "$stale" ]; then
+  rm -f "$bench"
+  verilator --binary --timing --trace-saif --trace-underscore \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+    --timescale 1ns/1ps --x-initial unique --x-assign unique --x-initial-edge \
+    -j "$threads" --output-split-cfuncs 1000 --top-module remosaic_tb -Mdir "$power_dir/obj" -o bench $sources \
+    > "$power_dir/build.log" 2>&1 || { tail -30 "$power_dir/build.log"; fail "gate-level testbench not built"; }
+fi
+
+# whole workload, which gives the windows
+run="$bench +test=workload +period_ns=12.121 +verilator+rand+reset+2 +verilator+seed+1"
+rm -f "$power_dir/idle.saif"
+$run > "$power_dir/workload.log" 2>&1 || true
+grep -q '^BENCH PASS' "$power_dir/workload.log" \
+  || fail "the gate-level workload did not pass: $(grep -m1 '^BENCH' "$power_dir/workload.log" || echo 'no result')"
+figure() { awk -v name="$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$power_dir/workload.log"; }
 active_start=$(figure active_start_ns)
 active_end=$(figure active_end_ns)
 idle_start=$(figure idle_start_ns)
 idle_end=$(figure idle_end_ns)
+[ -n "$active_start" ] && [ -n "$active_end" ] && [ -n "$idle_start" ] && [ -n "$idle_end" ] \
+  || fail "the workload gave no windows"
 echo "active window $active_start to $active_end ns, idle window $idle_start to $idle_end ns"
 
-# workload run and one run a window, side by side
-run="$power_dir/obj/bench +test=workload +period_ns=12.121 +verilator+rand+reset+2 +verilator+seed+1"
-$run > "$power_dir/workload.log" 2>&1 &
-workload=$!
-$run +window_start_ns=$active_start +window_end_ns=$active_end +window_file="$power_dir/active.saif" \
-  > "$power_dir/active.log" 2>&1 &
-active=$!
-$run +window_start_ns=$idle_start +window_end_ns=$idle_end +window_file="$power_dir/idle.saif" \
-  > "$power_dir/idle.log" 2>&1 &
-idle=$!
-wait $workload || true
-wait $active || true
-wait $idle || true
+# The active window is dumped in parts, side by side with the idle window,
+# because one traced run over it takes about an hour. Each part replays the
+# workload from time zero and dumps only its own stretch. Power is linear in
+# the activity, so the active figure is the parts' mean weighted by length.
+parts=${CHECK_ACTIVE_PARTS:-8}
+rm -f "$power_dir"/active_*.saif "$power_dir"/active_*.log
+: > "$power_dir/windows.txt"
+part=0
+while [ $part -lt $parts ]; do
+  start=$((active_start + (active_end - active_start) * part / parts))
+  end=$((active_start + (active_end - active_start) * (part + 1) / parts))
+  echo "active_$part $start $end" >> "$power_dir/windows.txt"
+  part=$((part + 1))
+done
+echo "idle $idle_start $idle_end" >> "$power_dir/windows.txt"
+pids=""
+while read -r name start end; do
+  $run +window_start_ns="$start" +window_end_ns="$end" +window_file="$power_dir/$name.saif" \
+    > "$power_dir/$name.log" 2>&1 &
+  pids="$pids $!"
+done < "$power_dir/windows.txt"
+for pid in $pids; do
+  wait "$pid" || true
+done
 
 # The simulator counts toggles and T1 from the start of the dump, but DURATION
 # and T0 from time 0. Each file is set to its window's length, with T0 taken
 # as the window less T1. The testbench package comes out as a second top
-# scope, which the power reader refuses, so it is cut.
-for window in "active $active_start $active_end" "idle $idle_start $idle_end"; do
-  set -- $window
-  python3 - "$power_dir/$1.saif" "$2" "$3" <<'SCRIPT'
+# scope, which the power reader refuses, so it is cut. The pixel clock's
+# toggles show whether the dump covers the window.
+while read -r name start end; do
+  [ -s "$power_dir/$name.saif" ] || fail "no $name activity, see $power_dir/$name.log"
+  python3 - "$power_dir/$name.saif" "$start" "$end" <<'SCRIPT' || fail "the $name activity does not cover its window"
 import re
 import sys
 
@@ -70,10 +106,19 @@ window = (end_ns - start_ns) * scale
 text = re.sub(r"\(DURATION\s+\d+\)", "(DURATION %d)" % window, text, count=1)
 text = re.sub(r"\(T0 \d+\) \(T1 (\d+)\)", lambda match: "(T0 %d) (T1 %s)" % (window - int(match.group(1)), match.group(1)), text)
 open(path, "w").write(text)
-SCRIPT
-done
 
-CHECK_POWER_DIR=$power_dir CHECK_LIMIT_PCT=$limit_pct \
+clock = re.search(r"\(pix_clk \(T0 \d+\) \(T1 \d+\).*?\(TC (\d+)\)", text[text.find("(INSTANCE dut"):])
+toggles = int(clock.group(1)) if clock else 0
+expected = 2.0 * (end_ns - start_ns) / 12.121
+print("pix_clk toggles in the %s window: %d, %.0f expected" % (path.split("/")[-1][:-5], toggles, expected))
+if abs(toggles - expected) > 0.001 * expected:
+    sys.exit(1)
+SCRIPT
+done < "$power_dir/windows.txt"
+
+CHECK_POWER_DIR=$power_dir CHECK_LIMIT_PCT=$limit_pct CHECK_THREADS=$threads \
   openroad -threads "$threads" -no_splash -exit checks/idle_power.tcl > "$power_dir/power.log" 2>&1 || status=$?
-grep -E '^(active|idle|60 fps|figure|I / F|IDLE|the )' "$power_dir/power.log"
+grep -E '^(active|idle|60 fps|figure|pix_clk|annotated|I / F|IDLE|the |missing )' "$power_dir/power.log" \
+  || tail -20 "$power_dir/power.log"
+grep -q '^IDLE POWER PASS' "$power_dir/power.log" || status=${status:-1}
 exit ${status:-0}

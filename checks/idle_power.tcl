@@ -7,21 +7,42 @@ proc env_or {name default} {
   return $default
 }
 
+proc fail {message} {
+  puts $message
+  puts "IDLE POWER FAIL"
+  exit 1
+}
+
 # inputs
 set def_file [env_or CHECK_DEF $repo_dir/build/remosaic/final/remosaic.def]
 set sdc_file [env_or CHECK_SDC $repo_dir/constraints/remosaic.sdc]
 set view_dir [env_or CHECK_VIEW_DIR $repo_dir/build/kit]
 # the extracted parasitics of the sign-off run are read as inputs only
-set spef_file [env_or CHECK_SPEF $repo_dir/build/signoff/full1/parasitics/tt_025C_1v80.spef]
+set spef_file [env_or CHECK_SPEF $repo_dir/build/signoff/remosaic/parasitics/tt_025C_1v80.spef]
 set power_dir $::env(CHECK_POWER_DIR)
 set limit_pct [env_or CHECK_LIMIT_PCT 15.0]
+set min_annotated_pct 95.0
 set frame_cycles 1375000
 set pixel_cycles 921600
 set_thread_count [env_or CHECK_THREADS 4]
 
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set kit_files [list $platform_dir/lef/sky130_fd_sc_hd.tlef $platform_dir/lef/sky130_fd_sc_hd_merged.lef \
+  $view_dir/$sram_master.lef $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib $view_dir/${sram_master}_TT_1p8V_25C.lib]
+foreach file [concat $kit_files [list $def_file $spef_file $sdc_file]] {
+  if {![file readable $file]} {
+    fail "missing input $file"
+  }
+}
+
 # windows as the testbench reported them
 proc figures {log} {
   set found {}
+  if {![file readable $log]} {
+    return $found
+  }
   set channel [open $log]
   foreach line [split [read $channel] \n] {
     if {[regexp {^FIGURE (\S+) (\S+)} $line -> name value]} {
@@ -40,29 +61,57 @@ proc figures {log} {
 
 set bench [figures $power_dir/workload.log]
 if {![dict exists $bench pass]} {
-  puts "the gate-level workload run did not pass, see $power_dir/workload.log"
-  puts "IDLE POWER FAIL"
-  exit 1
+  fail "the gate-level workload run did not pass, see $power_dir/workload.log"
 }
-foreach window {active idle} {
-  set expected [list [dict get $bench ${window}_start_ns] [dict get $bench ${window}_end_ns]]
-  set dumped [figures $power_dir/$window.log]
-  if {![dict exists $dumped window] || [dict get $dumped window] ne $expected} {
-    puts "the $window activity was not dumped over $expected ns"
-    puts "IDLE POWER FAIL"
-    exit 1
+
+# The active parts must tile the active window, and every run must have
+# dumped exactly its own stretch.
+if {![file readable $power_dir/windows.txt]} {
+  fail "missing window list $power_dir/windows.txt"
+}
+set windows {}
+set channel [open $power_dir/windows.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign $line name start end
+  dict set windows $name [list $start $end]
+}
+close $channel
+set next [dict get $bench active_start_ns]
+set parts {}
+dict for {name window} $windows {
+  if {[string match active_* $name]} {
+    if {[lindex $window 0] != $next} {
+      fail "the active parts leave a gap at $next ns"
+    }
+    set next [lindex $window 1]
+    lappend parts $name
+  }
+}
+if {![llength $parts] || $next != [dict get $bench active_end_ns]} {
+  fail "the active parts do not end at [dict get $bench active_end_ns] ns"
+}
+if {![dict exists $windows idle] || [dict get $windows idle] ne \
+    [list [dict get $bench idle_start_ns] [dict get $bench idle_end_ns]]} {
+  fail "the idle window is not the workload's"
+}
+dict for {name window} $windows {
+  set dumped [figures $power_dir/$name.log]
+  if {![dict exists $dumped window] || [dict get $dumped window] ne $window} {
+    fail "the $name activity was not dumped over $window ns"
+  }
+  if {![file readable $power_dir/$name.saif]} {
+    fail "missing activity $power_dir/$name.saif"
   }
 }
 
 # kit
-set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
-set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-read_lef $view_dir/$sram_master.lef
-read_liberty $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
-read_liberty $view_dir/${sram_master}_TT_1p8V_25C.lib
+foreach file $kit_files {
+  if {[file extension $file] eq ".lib"} {
+    read_liberty $file
+  } else {
+    read_lef $file
+  }
+}
 
 # routed design
 read_def $def_file
@@ -83,6 +132,9 @@ foreach inst [get_cells *] {
     lappend cells $inst
   }
 }
+if {[llength $cells] == 0} {
+  fail "no standard cells in $def_file"
+}
 
 # Sum the instances rather than take the design total, which would hold the
 # macros' power too.
@@ -94,15 +146,41 @@ proc cell_power {cells} {
   return $total
 }
 
-foreach window {active idle} {
-  read_saif -scope remosaic_tb/dut $power_dir/$window.saif
-  set power($window) [cell_power $cells]
-  report_power > $power_dir/$window.power.rpt
+# activity, power and annotated share of each window
+dict for {name window} $windows {
+  read_saif -scope remosaic_tb/dut $power_dir/$name.saif
+  sta::with_output_to_variable annotation { report_activity_annotation }
+  set annotated 0
+  set unannotated 0
+  regexp -line {^saif\s+(\d+)} $annotation -> annotated
+  regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated
+  set share [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+  puts [format "annotated pins, %s: %d of %d (%.1f %%)" $name $annotated [expr {$annotated + $unannotated}] $share]
+  if {$share < $min_annotated_pct} {
+    fail "the $name activity annotates fewer than $min_annotated_pct % of the pins"
+  }
+  set power($name) [cell_power $cells]
+  puts [format "%s power %.3f mW over %d ns" $name [expr {$power($name) * 1e3}] \
+    [expr {[lindex $window 1] - [lindex $window 0]}]]
+  report_power > $power_dir/$name.power.rpt
 }
+
+# power is linear in the activity, so the parts are weighted by their length
+set energy 0.0
+set length 0
+foreach name $parts {
+  lassign [dict get $windows $name] start end
+  set energy [expr {$energy + $power($name) * ($end - $start)}]
+  incr length [expr {$end - $start}]
+}
+set power(active) [expr {$energy / $length}]
 
 # 60 fps average
 set active $power(active)
 set idle $power(idle)
+if {$active <= 0.0 || $idle <= 0.0} {
+  fail "no power computed"
+}
 set average [expr {($pixel_cycles * $active + ($frame_cycles - $pixel_cycles) * $idle) / double($frame_cycles)}]
 set ratio [expr {100.0 * $idle / $average}]
 puts [format "%-28s %10s" figure mW]
