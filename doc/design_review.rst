@@ -44,7 +44,7 @@ No requirement was eased.
      - 0.51 mm2 of datapath in the two centre slots is 86% dense.
      - serious
      - Budget against the centre band (62%), other logic kept out, and the floorplan check holds the band to 65%.
-     - placement runs with the band density (r02, r03)
+     - placement runs with the band density (r02, r03; 36.0% in r21)
    * - DR-7
      - 101 west pins facing blocked channels put 111 nets into 37 tracks.
      - serious
@@ -109,4 +109,4 @@ No requirement was eased.
      - The idle target passes at about 21% if the 60 fps figure is a window of rows with no blanking (about 89 fps).
      - minor
      - The 60 fps figure is the average over a whole 1,375,000-cycle frame, so idle is held to about 10.6% of active-row power.
-     - own power check from the workload's windows (not written yet)
+     - own idle power check from the workload's windows (r17, 14.93%)

@@ -24,12 +24,14 @@ r13    whole sign-off of r12       sign-off          +0.549   0        +0.096  0
 r14    gatesim, power, IR of r12   sign-off          +0.549   0        +0.096  0         0      330,925
 r15    whole sign-off, recorded    sign-off          +0.549   0        +0.096  0         0      330,925
 r16    clock skew, macros counted  own check         n/a      n/a      n/a     n/a       n/a    n/a
+r17    idle power check            own check         n/a      n/a      n/a     n/a       n/a    n/a
 r18    equivalence proof           proof             n/a      n/a      n/a     n/a       n/a    n/a
 r19    memory clock chains         GDS               +0.154   0        +0.111  0         0      336,046
 r20a   outline, 60 um channels     GDS               n/a      n/a      n/a     0         0      n/a
 r20b   outline, 40 um channels     floorplan         n/a      n/a      n/a     n/a       n/a    n/a
 r21    whole sign-off of r19       sign-off          +0.154   0        +0.111  0         0      336,046
 r22    mutants, reset cases        function checks   n/a      n/a      n/a     n/a       n/a    n/a
+r23    whole sign-off, r22 bench   sign-off          +0.154   0        +0.111  0         0      336,046
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -53,9 +55,11 @@ r04-r12    7b139aa    clock tree, routing, ECO and GDS stages
 r13        7b139aa    testbench between b874f22 and 26dab63
 r14, r15   8d34579
 r16        202158d
+r17        423752e    r19 layout, parasitics of r19's sign-off run
 r18        19efc7a    layout built on 62b499d at 4 threads
 r19        62b499d    slack, electrical and clock skew checks only
 r20a-b     49c6c07    outline settings given in the environment
 r21        62b499d    rebuilt from the floorplan with the same DEF
 r22        a68b303    testbench as committed with this record
+r23        a68c659
 =========  =========  ===============================================
