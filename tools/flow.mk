@@ -84,10 +84,33 @@ $(LAYOUT_FINAL).png: flow/picture.tcl $(LAYOUT_FINAL).def
 	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $(LAYOUT_FINAL).def) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_FINAL_DIR)/picture.log 2>&1
 
+# hand-off views: abstract, netlists and GDS in one run, then each mode's
+# constraints and each corner's parasitics and timing model in a run of its own
+VIEWS_DIR ?= $(BUILD)/remosaic/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_ENV = FLOW_VIEWS_DIR=$(abspath $(VIEWS_DIR)) FLOW_FINAL_DIR=$(abspath $(LAYOUT_FINAL_DIR))
+
+$(VIEWS_DIR)/remosaic.lef $(VIEWS_DIR)/remosaic.v $(VIEWS_DIR)/remosaic.gds &: flow/views.tcl $(LAYOUT_FINAL).gds
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_ENV) $(LAYPNR) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || (tail -30 $(VIEWS_DIR)/views.log; false)
+
+$(VIEWS_DIR)/remosaic_%.lib $(VIEWS_DIR)/remosaic_%.spef: flow/views.tcl $(LAYOUT_FINAL).gds
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_ENV) FLOW_VIEW_CORNER=$* $(LAYPNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || (tail -30 $(VIEWS_DIR)/views_$*.log; false)
+
+$(VIEWS_DIR)/remosaic.%.sdc: flow/views.tcl $(LAYOUT_FINAL).gds $(wildcard $(LAYOUT_SDC))
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_ENV) FLOW_VIEW_MODE=$* $(LAYPNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || (tail -30 $(VIEWS_DIR)/views_$*.log; false)
+
+views: $(VIEWS_DIR)/remosaic.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/remosaic_$(corner).lib) \
+  $(VIEWS_DIR)/remosaic.func.sdc $(VIEWS_DIR)/remosaic.shift.sdc
+
 cts: $(LAYOUT_DIR)/7_cts.odb
 route: $(LAYOUT_DIR)/8_route.odb
 eco: $(LAYOUT_DIR)/9_eco.odb
 finish: $(LAYOUT_FINAL).gds
 final_picture: $(LAYOUT_FINAL).png
 
-.PHONY: cts route eco finish final_picture
+.PHONY: cts route eco finish final_picture views
