@@ -29,6 +29,7 @@ signoff_run() {
 }
 
 step layout make finish final_picture LAYOUT_THREADS="$threads" THREADS="$threads"
+step views make views LAYOUT_THREADS="$threads" THREADS="$threads"
 step signoff signoff_run
 step floorplan_check make floorplan_check LAYOUT_THREADS="$threads" LAYOUT_UTILIZATION=43.5
 step scan_shift make scan_shift SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
