@@ -32,6 +32,7 @@ r20b   outline, 40 um channels     floorplan         n/a      n/a      n/a     n
 r21    whole sign-off of r19       sign-off          +0.154   0        +0.111  0         0      336,046
 r22    mutants, reset cases        function checks   n/a      n/a      n/a     n/a       n/a    n/a
 r23    whole sign-off, r22 bench   sign-off          +0.154   0        +0.111  0         0      336,046
+r24    make signoff, clean clone   sign-off          +0.154   0        +0.111  0         0      336,046
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -62,4 +63,5 @@ r20a-b     49c6c07    outline settings given in the environment
 r21        62b499d    rebuilt from the floorplan with the same DEF
 r22        a68b303    testbench as committed with this record
 r23        a68c659
+r24        a06f9c0    fresh clone, empty build folder and HOME
 =========  =========  ===============================================
