@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+cells = 52000
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -80,3 +80,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_row_pair_cycles"
 max = 1280
+
+# outline fixed at RTL freeze: the tightest three-by-four macro grid that routes
+[[goal]]
+figure = "die_area_um2"
+max = 4100000
