@@ -20,6 +20,10 @@ module line_buffer (
   logic [1:0]  macro_wr_en;
   logic [3:0]  slot_wr_en;
   logic [31:0] mem_wr_data [2];
+  logic [7:0]  stage_wr_en;
+  logic [8:0]  stage_addr_even;
+  logic [8:0]  stage_addr_odd;
+  logic [31:0] stage_data [2];
 
   logic [9:0]  rd_word;
   logic [8:0]  rd_addr_even;
@@ -57,6 +61,29 @@ module line_buffer (
     slot_wr_en[wr_slot] = wr_valid;
   end
 
+  // The write port is registered once more, so that the address adders and the
+  // wires to the far corner macros fall in separate cycles. Writes trail the
+  // reads of the same slot by at least four words, so the extra cycle is free.
+  always_ff @(posedge wr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_wr_en <= '0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        stage_wr_en[2*slot] <= slot_wr_en[slot] && macro_wr_en[0];
+        stage_wr_en[2*slot+1] <= slot_wr_en[slot] && macro_wr_en[1];
+      end
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_valid) begin
+      stage_addr_even <= wr_addr_even;
+      stage_addr_odd <= wr_addr_odd;
+      stage_data[0] <= mem_wr_data[0];
+      stage_data[1] <= mem_wr_data[1];
+    end
+  end
+
   // read addresses
   assign rd_word = rd_pair + {1'b0, rd_pair[9:1]};
   assign rd_addr_even = rd_word[9:1] + {8'd0, rd_word[0]};
@@ -66,9 +93,9 @@ module line_buffer (
   sram_512x32 u_lb_mem0_0 (
     .wr_clk  (wr_clk),
     .rd_clk  (rd_clk),
-    .wr_en   (slot_wr_en[0] && macro_wr_en[0]),
-    .wr_addr (wr_addr_even),
-    .wr_data (mem_wr_data[0]),
+    .wr_en   (stage_wr_en[0]),
+    .wr_addr (stage_addr_even),
+    .wr_data (stage_data[0]),
     .rd_en   (rd_valid),
     .rd_addr (rd_addr_even),
     .rd_data (mem_rd_data[0][0])
@@ -77,9 +104,9 @@ module line_buffer (
   sram_512x32 u_lb_mem0_1 (
     .wr_clk  (wr_clk),
     .rd_clk  (rd_clk),
-    .wr_en   (slot_wr_en[0] && macro_wr_en[1]),
-    .wr_addr (wr_addr_odd),
-    .wr_data (mem_wr_data[1]),
+    .wr_en   (stage_wr_en[1]),
+    .wr_addr (stage_addr_odd),
+    .wr_data (stage_data[1]),
     .rd_en   (rd_valid),
     .rd_addr (rd_addr_odd),
     .rd_data (mem_rd_data[0][1])
@@ -89,9 +116,9 @@ module line_buffer (
   sram_512x32 u_lb_mem1_0 (
     .wr_clk  (wr_clk),
     .rd_clk  (rd_clk),
-    .wr_en   (slot_wr_en[1] && macro_wr_en[0]),
-    .wr_addr (wr_addr_even),
-    .wr_data (mem_wr_data[0]),
+    .wr_en   (stage_wr_en[2]),
+    .wr_addr (stage_addr_even),
+    .wr_data (stage_data[0]),
     .rd_en   (rd_valid),
     .rd_addr (rd_addr_even),
     .rd_data (mem_rd_data[1][0])
@@ -100,9 +127,9 @@ module line_buffer (
   sram_512x32 u_lb_mem1_1 (
     .wr_clk  (wr_clk),
     .rd_clk  (rd_clk),
-    .wr_en   (slot_wr_en[1] && macro_wr_en[1]),
-    .wr_addr (wr_addr_odd),
-    .wr_data (mem_wr_data[1]),
+    .wr_en   (stage_wr_en[3]),
+    .wr_addr (stage_addr_odd),
+    .wr_data (stage_data[1]),
     .rd_en   (rd_valid),
     .rd_addr (rd_addr_odd),
     .rd_data (mem_rd_data[1][1])
@@ -112,9 +139,9 @@ module line_buffer (
   sram_512x32 u_lb_mem2_0 (
     .wr_clk  (wr_clk),
     .rd_clk  (rd_clk),
-    .wr_en   (slot_wr_en[2] && macro_wr_en[0]),
-    .wr_addr (wr_addr_even),
-    .wr_data (mem_wr_data[0]),
+    .wr_en   (stage_wr_en[4]),
+    .wr_addr (stage_addr_even),
+    .wr_data (stage_data[0]),
     .rd_en   (rd_valid),
     .rd_addr (rd_addr_even),
     .rd_data (mem_rd_data[2][0])
@@ -123,9 +150,9 @@ module line_buffer (
   sram_512x32 u_lb_mem2_1 (
     .wr_clk  (wr_clk),
     .rd_clk  (rd_clk),
-    .wr_en   (slot_wr_en[2] && macro_wr_en[1]),
-    .wr_addr (wr_addr_odd),
-    .wr_data (mem_wr_data[1]),
+    .wr_en   (stage_wr_en[5]),
+    .wr_addr (stage_addr_odd),
+    .wr_data (stage_data[1]),
     .rd_en   (rd_valid),
     .rd_addr (rd_addr_odd),
     .rd_data (mem_rd_data[2][1])
@@ -135,9 +162,9 @@ module line_buffer (
   sram_512x32 u_lb_mem3_0 (
     .wr_clk  (wr_clk),
     .rd_clk  (rd_clk),
-    .wr_en   (slot_wr_en[3] && macro_wr_en[0]),
-    .wr_addr (wr_addr_even),
-    .wr_data (mem_wr_data[0]),
+    .wr_en   (stage_wr_en[6]),
+    .wr_addr (stage_addr_even),
+    .wr_data (stage_data[0]),
     .rd_en   (rd_valid),
     .rd_addr (rd_addr_even),
     .rd_data (mem_rd_data[3][0])
@@ -146,9 +173,9 @@ module line_buffer (
   sram_512x32 u_lb_mem3_1 (
     .wr_clk  (wr_clk),
     .rd_clk  (rd_clk),
-    .wr_en   (slot_wr_en[3] && macro_wr_en[1]),
-    .wr_addr (wr_addr_odd),
-    .wr_data (mem_wr_data[1]),
+    .wr_en   (stage_wr_en[7]),
+    .wr_addr (stage_addr_odd),
+    .wr_data (stage_data[1]),
     .rd_en   (rd_valid),
     .rd_addr (rd_addr_odd),
     .rd_data (mem_rd_data[3][1])
