@@ -3,6 +3,7 @@ module apb_regs #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            test_enable,
   input  logic                            psel,
   input  logic                            penable,
   input  logic                            pwrite,
@@ -60,7 +61,24 @@ module apb_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The other registers of the bus side are clocked only from a setup phase
+  // to the cycle after the access, which clears the response, so that the
+  // APB clock does not reach them between accesses. The gate is also open in
+  // reset, because a two-state simulation starts with the reset low and
+  // gives its registers no falling edge to reset on.
+  logic bus_enable;
+  logic bus_clk;
+
+  assign bus_enable = psel || psel_q || !rst_n;
+
+  clock_gate u_gate_bus (
+    .clk         (clk),
+    .enable      (bus_enable),
+    .test_enable (test_enable),
+    .gclk        (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     pwrite_q <= pwrite;
     word_q <= paddr[11:2];
     pwdata_q <= pwdata;
@@ -130,7 +148,7 @@ module apb_regs #(
   end
 
   // response
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
@@ -143,7 +161,7 @@ module apb_regs #(
   end
 
   // staging set
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_cfg <= CFG_DEFAULT;
     end else if (write_access) begin

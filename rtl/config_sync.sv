@@ -9,7 +9,8 @@ module config_sync (
   input  logic                           pix_rst_n,
   input  logic                           load,
   output logic [remosaic_pkg::CFG_W-1:0] shadow_cfg,
-  output logic                           loaded
+  output logic                           loaded,
+  input  logic                           test_enable
 );
 
   import remosaic_pkg::*;
@@ -30,6 +31,8 @@ module config_sync (
   logic             request_pix;
   logic             ack;
   logic             take;
+  logic             transfer_clk;
+  logic             shadow_clk;
 
   // apb side
 
@@ -96,10 +99,16 @@ module config_sync (
     end
   end
 
-  always_ff @(posedge apb_clk) begin
-    if (accept) begin
-      transfer_cfg <= stage_cfg;
-    end
+  // the transfer set is clocked only when a commit is accepted
+  clock_gate u_gate_transfer (
+    .clk         (apb_clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gclk        (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    transfer_cfg <= stage_cfg;
   end
 
   // the request is a state bit, so no logic sits before its synchronizer
@@ -135,12 +144,25 @@ module config_sync (
     end
   end
 
+  // The shadow set is clocked only when it takes the transfer set, and in
+  // reset, as the bus registers of the APB side are.
+  logic shadow_enable;
+
+  assign shadow_enable = take || !pix_rst_n;
+
+  clock_gate u_gate_shadow (
+    .clk         (pix_clk),
+    .enable      (shadow_enable),
+    .test_enable (test_enable),
+    .gclk        (shadow_clk)
+  );
+
   // transfer_cfg is held from the request to the acknowledge, so it is
   // sampled here with no synchronizer of its own
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+  always_ff @(posedge shadow_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       shadow_cfg <= CFG_DEFAULT;
-    end else if (take) begin
+    end else begin
       shadow_cfg <= transfer_cfg;
     end
   end

@@ -66,6 +66,7 @@ module remosaic
   ) u_regs (
     .clk         (apb_clk),
     .rst_n       (apb_rst_sync_n),
+    .test_enable (scan_en),
     .psel        (apb_psel),
     .penable     (apb_penable),
     .pwrite      (apb_pwrite),
@@ -92,7 +93,8 @@ module remosaic
     .pix_rst_n   (pix_rst_sync_n),
     .load        (load),
     .shadow_cfg  (cfg),
-    .loaded      (loaded)
+    .loaded      (loaded),
+    .test_enable (scan_en)
   );
 
   status_sync u_status (
