@@ -93,6 +93,13 @@ set_output_delay {*}$apb_ref -min 0.0 [get_ports {scan_out[7]}]
 if {$mode eq "flow"} {
   set_input_delay {*}$pix_ref -max [expr {0.4 * $pix_period}] [get_ports {scan_en test_mode}]
   set_input_delay {*}$pix_ref -min 0.0 [get_ports {scan_en test_mode}]
+  # Both pins are held by case analysis in both sign-off modes, so no path
+  # starts at them there. Their own paths in the flow (through the reset
+  # bypass muxes, scan-out gates and scan enables, into both clock domains)
+  # are bounded by the 40 ns shift period instead of the functional period
+  # and the crossing bound, which they would otherwise be repaired to for
+  # nothing.
+  set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
 }
 
 # asynchronous resets: only the reset synchronizers see them in function;

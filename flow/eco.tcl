@@ -53,8 +53,57 @@ foreach net [$block getNets] {
   }
 }
 
-# repair
-global_route -start_incremental
+# Some nets detour round a macro where no row lies along their route, and
+# repair, which reads its own estimate of the wires, does not see them. The
+# drivers of pins whose slew on the extracted wires is over the limit take
+# the strongest size of their kind. Memory inputs are taken from 80% of their
+# limit, because the sign-off extraction read their slew about a sixth above
+# the flow's (r25).
+set strongest {
+  buf sky130_fd_sc_hd__buf_16
+  clkbuf sky130_fd_sc_hd__clkbuf_16
+  inv sky130_fd_sc_hd__inv_16
+  clkinv sky130_fd_sc_hd__clkinv_16
+}
+set slow_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
+  if {![string match *clk* [get_name $pin]] && [get_property $pin slew_max] > $memory_pin_slew} {
+    lappend slow_pins $pin
+  }
+}
+report_check_types -max_slew -violators > $build_dir/9_eco_slew.rpt
+set report [open $build_dir/9_eco_slew.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    lappend slow_pins [get_pins $name]
+  }
+}
+close $report
+set upsized 0
+foreach pin $slow_pins {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set master [[$inst getMaster] getName]
+  if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} $master -> kind] || $master eq [dict get $strongest $kind]} {
+    puts "eco: [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns, driver [$inst getName] ($master) left"
+    continue
+  }
+  # buffers kept beside a memory pin stay kept, only larger
+  set kept [$inst isDoNotTouch]
+  if {$kept} {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  replace_cell [$inst getName] [dict get $strongest $kind]
+  if {$kept} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  incr upsized
+}
+puts "eco: [llength $slow_pins] slow pins, $upsized drivers upsized"
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin

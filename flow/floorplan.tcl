@@ -72,9 +72,11 @@ set sram [$db findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 
-# column and row origins
-set edge_x [expr {($core_width - 4 * $sram_width - $centre_channel - 2 * $column_channel) / 2.0}]
-set column_x(0) [expr {$core_lx + $edge_x}]
+# Column origins. The strips at the west and east core edges hold a tapped row
+# beside the halo, for the buffers that drive the outer macros' side pins, and
+# the width left over goes to the two column channels.
+set column_channel [expr {($core_width - 4 * $sram_width - $centre_channel - 2 * $edge_channel) / 2.0}]
+set column_x(0) [expr {$core_lx + $edge_channel}]
 set column_x(1) [expr {$column_x(0) + $sram_width + $column_channel}]
 set column_x(2) [expr {$column_x(1) + $sram_width + $centre_channel}]
 set column_x(3) [expr {$column_x(2) + $sram_width + $column_channel}]
@@ -120,7 +122,10 @@ if {[llength [lsort -unique $placed]] != 10} {
   error "floorplan: two slots match one macro"
 }
 
-# keep-outs in edge strips too narrow for a tapped row
+# Keep-outs beside the macros' west and east sides where a strip to the core
+# edge is narrower than a tapped row. The strips above and below the outer
+# macro rows stay open, because they hold the buffers that drive the write
+# pins on those edges.
 foreach inst $macros {
   set box [$inst getBBox]
   set lx [expr {[$box xMin] / double($dbu)}]
@@ -128,17 +133,11 @@ foreach inst $macros {
   set ux [expr {[$box xMax] / double($dbu)}]
   set uy [expr {[$box yMax] / double($dbu)}]
   set strips {}
-  if {$lx - $core_lx < $edge_min_row} {
+  if {$lx > $core_lx && $lx - $core_lx < $edge_min_row + $macro_halo} {
     lappend strips [list $core_lx [expr {$ly - $macro_halo}] $lx [expr {$uy + $macro_halo}]]
   }
-  if {$core_ux - $ux < $edge_min_row} {
+  if {$ux < $core_ux && $core_ux - $ux < $edge_min_row + $macro_halo} {
     lappend strips [list $ux [expr {$ly - $macro_halo}] $core_ux [expr {$uy + $macro_halo}]]
-  }
-  if {$ly - $core_ly < $edge_min_row} {
-    lappend strips [list [expr {$lx - $macro_halo}] $core_ly [expr {$ux + $macro_halo}] $ly]
-  }
-  if {$core_uy - $uy < $edge_min_row} {
-    lappend strips [list [expr {$lx - $macro_halo}] $uy [expr {$ux + $macro_halo}] $core_uy]
   }
   foreach strip $strips {
     lassign $strip x1 y1 x2 y2
@@ -191,7 +190,18 @@ set_io_pin_constraint -pin_names $north_ports -region top:$raw_lx-$raw_ux
 set bay_lx [expr {$column_x(1) + $sram_width}]
 set bay_ux $column_x(2)
 set_io_pin_constraint -pin_names $south_ports -region bottom:$bay_lx-$bay_ux
-set_io_pin_constraint -pin_names $west_ports -region left:*
+# The APB clock and reset and the test mode pin enter at the north row
+# channel's mouth, beside the two reset synchronizers that they reach.
+set channel_pins [ports_matching {apb_clk apb_rst_n test_mode}]
+lassign [lindex $channel_spans 1] mouth_ly mouth_uy
+set_io_pin_constraint -pin_names $channel_pins -region left:$mouth_ly-$mouth_uy
+set other_west_ports {}
+foreach name $west_ports {
+  if {$name ni $channel_pins} {
+    lappend other_west_ports $name
+  }
+}
+set_io_pin_constraint -pin_names $other_west_ports -region left:*
 
 # the west pins stay off the stretches beside the macro rows
 set excluded {}

@@ -36,15 +36,17 @@ set sram_lib $view_dir/${sram_master}_TT_1p8V_25C.lib
 
 # outline, and the trial outlines of the utilization runs
 set core_width [env_or FLOW_CORE_WIDTH 2870.0]
-set core_height [env_or FLOW_CORE_HEIGHT 1435.0]
+set core_height [env_or FLOW_CORE_HEIGHT 1395.36]
 set die_margin 10.0
 
 # macro grid
-set centre_channel 60.0
-set column_channel 27.0
-set row_channel [env_or FLOW_ROW_CHANNEL 70.0]
+set centre_channel 40.0
+set edge_channel 18.4
+set row_channel [env_or FLOW_ROW_CHANNEL 52.0]
 set macro_halo 4.0
-set edge_min_row 14.0
+# A row piece beside a macro's halo keeps its taps down to 10 um, so an edge
+# strip of 14 um or more holds tapped rows.
+set edge_min_row 10.0
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
 set mouth_depth 120.0
@@ -127,6 +129,7 @@ set antenna_rounds 3
 # routed changes
 set eco_setup_margin 0.0
 set eco_hold_margin 0.03
+set memory_pin_slew 0.12
 
 # fill and stream out
 set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
