@@ -15,6 +15,7 @@ set view_dir [env_or CHECK_VIEW_DIR $repo_dir/build/kit]
 set spef_dir [env_or CHECK_SPEF_DIR $repo_dir/build/signoff/remosaic/parasitics]
 set corners [env_or CHECK_CORNERS {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}]
 set bound_ps [env_or CHECK_BOUND_PS ""]
+set pin_limit_ns [env_or CHECK_PIN_LIMIT_NS 0.15]
 set macro_gap_ps 500.0
 set_thread_count [env_or CHECK_THREADS 4]
 
@@ -116,7 +117,11 @@ foreach clock [lsort -unique [lmap key [dict keys $arrival] {lindex $key 0}]] {
   set register_bar [expr {0.02 * $period + 0.300}]
   set whole_bar [expr {$bound_ps ne "" ? $bound_ps / 1000.0 : max(0.03 * $period, $macro_gap_ps / 1000.0)}]
   foreach corner $corners {
-    if {![dict exists $arrival [list $clock $corner register]]} continue
+    if {![dict exists $arrival [list $clock $corner register]]} {
+      puts "$clock: no register arrival found at $corner"
+      set failed 1
+      continue
+    }
     set groups {}
     foreach group {register macro} {
       if {[dict exists $arrival [list $clock $corner $group]]} {
@@ -181,8 +186,39 @@ foreach key [lsort [dict keys $macro_arrival]] {
   puts [format "%-8s %-36s%s" $clock $name $row]
 }
 
+# memory inputs: the worst transition at each corner, against the pin limit
+set memory_inputs [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]
+set memory_inputs [lsearch -all -inline -not [lmap pin $memory_inputs {get_full_name $pin}] *clk*]
+set pins_failed 0
+puts ""
+puts [format "%-14s %6s %8s  %s" corner inputs worst "memory input"]
+foreach corner $corners {
+  set scene [list [sta::find_scene $corner]]
+  set worst 0.0
+  set worst_pin ""
+  foreach name $memory_inputs {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    foreach edge {rise fall} {
+      set slew [string trim [$vertex slew_scenes_string $edge $scene max 0 4]]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+  }
+  set verdict [expr {$worst <= $pin_limit_ns ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL" || $worst_pin eq ""} {
+    set pins_failed 1
+  }
+  puts [format "%-14s %6d %8.3f  %s, at most %.3f ns  %s" $corner [llength $memory_inputs] $worst $worst_pin $pin_limit_ns $verdict]
+}
+puts "MEMORY PIN SLEW [expr {$pins_failed ? "FAIL" : "PASS"}]"
+
 if {$failed} {
   puts "CLOCK SKEW FAIL"
   exit 1
 }
 puts "CLOCK SKEW PASS"
+if {$pins_failed} {
+  exit 1
+}

@@ -6,6 +6,8 @@ power_dir=$(realpath -m "$2")
 limit_pct=${3:-15.0}
 repo_dir=$(cd "$(dirname "$0")/.." && pwd)
 threads=${CHECK_THREADS:-4}
+# the layout tool that reads the routed design and computes the power
+timer=${CHECK_TIMER:?CHECK_TIMER names the layout tool for the power step}
 liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 cell_models=$power_dir/sky130_fd_sc_hd_tt_cells.v
 mkdir -p "$power_dir"
@@ -117,8 +119,8 @@ SCRIPT
 done < "$power_dir/windows.txt"
 
 CHECK_POWER_DIR=$power_dir CHECK_LIMIT_PCT=$limit_pct CHECK_THREADS=$threads \
-  openroad -threads "$threads" -no_splash -exit checks/idle_power.tcl > "$power_dir/power.log" 2>&1 || status=$?
-grep -E '^(active|idle|60 fps|figure|pix_clk|annotated|I / F|IDLE|the |missing )' "$power_dir/power.log" \
+  $timer -threads "$threads" -no_splash -exit checks/idle_power.tcl > "$power_dir/power.log" 2>&1 || status=$?
+grep -E '^(active|idle|60 fps|figure|pix_clk|annotated|I / F|IDLE|the |missing |  )' "$power_dir/power.log" \
   || tail -20 "$power_dir/power.log"
 grep -q '^IDLE POWER PASS' "$power_dir/power.log" || status=${status:-1}
 exit ${status:-0}

@@ -146,6 +146,104 @@ proc cell_power {cells} {
   return $total
 }
 
+# Groups for the idle breakdown, by the clock that each cell's clock pin
+# traces back to through buffers and inverters: a port, a unit gate of the
+# pixel clock, or a register-bank gate.
+set block [ord::get_db_block]
+
+proc clock_source {net} {
+  if {[dict exists $::clock_sources $net]} {
+    return [dict get $::clock_sources $net]
+  }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    set source [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set source [$inst getName]
+    if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+      break
+    }
+    foreach input [$inst getITerms] {
+      if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getName] eq "A" && [$input getNet] ne "NULL"
+          && [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s[0-9]+)_} [[$inst getMaster] getName]]} {
+        set source [clock_source [$input getNet]]
+      }
+    }
+  }
+  dict set ::clock_sources $net $source
+  return $source
+}
+set clock_sources {}
+
+proc clock_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [clock_source [$iterm getNet]]
+}
+
+proc idle_group {inst} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set name [$db_inst getName]
+  set master [[$db_inst getMaster] getName]
+  if {[regexp {__s?dlclkp_} $master]} {
+    set source [clock_of $db_inst CLK]
+    if {[string match u_gate_* $name]} {
+      return "unit clock gates"
+    }
+    return "bank clock gates, $source"
+  }
+  if {[regexp {^(clkbuf|clkload|macro_clock)_} $name]} {
+    set source [clock_of $db_inst A]
+    if {$source in {pix_clk apb_clk}} {
+      return "clock tree, $source"
+    }
+    return "clock tree behind gates"
+  }
+  if {[string match *sync* $name] || [regexp {^u_(pix|apb)_rst\.} $name]} {
+    return "synchronizers"
+  }
+  if {[regexp {__(s?e?df|dl)} $master]} {
+    set source [clock_of $db_inst CLK]
+    if {$source in {pix_clk apb_clk}} {
+      return "registers, free $source"
+    }
+    if {[string match u_gate_* $source]} {
+      return "registers behind the unit gates"
+    }
+    return "registers behind bank gates"
+  }
+  return "other logic and buffers"
+}
+set groups {}
+foreach inst $cells {
+  dict lappend groups [idle_group $inst] $inst
+}
+
+proc report_breakdown {name cells_by_group} {
+  set scene [sta::cmd_scene]
+  puts [format "%-36s %6s %10s %10s" "$name breakdown" cells mW "leakage uW"]
+  set leakage_total 0.0
+  dict for {group insts} $cells_by_group {
+    set total 0.0
+    set leakage 0.0
+    foreach inst $insts {
+      set figures [sta::instance_power $inst $scene]
+      set total [expr {$total + [lindex $figures 3]}]
+      set leakage [expr {$leakage + [lindex $figures 2]}]
+    }
+    set leakage_total [expr {$leakage_total + $leakage}]
+    puts [format "  %-34s %6d %10.3f %10.3f" $group [llength $insts] [expr {$total * 1e3}] [expr {$leakage * 1e6}]]
+  }
+  puts [format "  %-34s %6s %10s %10.3f" "leakage of all groups" "" "" [expr {$leakage_total * 1e6}]]
+}
+
 # activity, power and annotated share of each window
 dict for {name window} $windows {
   read_saif -scope remosaic_tb/dut $power_dir/$name.saif
@@ -163,6 +261,9 @@ dict for {name window} $windows {
   puts [format "%s power %.3f mW over %d ns" $name [expr {$power($name) * 1e3}] \
     [expr {[lindex $window 1] - [lindex $window 0]}]]
   report_power > $power_dir/$name.power.rpt
+  if {$name eq "idle"} {
+    report_breakdown $name $groups
+  }
 }
 
 # power is linear in the activity, so the parts are weighted by their length
