@@ -17,3 +17,50 @@ $(POWER_DIR)/remosaic.v: power_netlist_always
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: power_netlist_always
+
+# clock skew and insertion delay with the macros' clock pins counted, on the
+# routed layout and the sign-off command's parasitics
+# laypnr keeps the arrivals of one corner only when several are loaded, so
+# each corner is checked in a session of its own
+CLOCK_SKEW_ENV = CHECK_DEF=$(abspath $(LAYOUT_FINAL_DIR)/remosaic.def)
+CLOCK_SKEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+clock_skew:
+	status=0; for corner in $(CLOCK_SKEW_CORNERS); do \
+	  $(CLOCK_SKEW_ENV) CHECK_CORNERS=$$corner laypnr -threads 4 -no_splash -exit checks/clock_skew.tcl \
+	    > $(BUILD)/clock_skew_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^clock /,$$p' $(BUILD)/clock_skew_$$corner.log | grep -v '^pix_clk  u_\|^apb_clk  u_'; \
+	done; exit $$status
+
+clock_skew_bad:
+	$(CLOCK_SKEW_ENV) CHECK_CORNERS=ss_100C_1v60 CHECK_BOUND_PS=20 \
+	  laypnr -threads 4 -no_splash -exit checks/clock_skew.tcl > $(BUILD)/clock_skew_bad.log 2>&1; \
+	  status=$$?; grep -E 'every sink|CLOCK SKEW' $(BUILD)/clock_skew_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q '^CLOCK SKEW FAIL' $(BUILD)/clock_skew_bad.log; \
+	  then echo "clock_skew_bad: failed on a 20 ps bound, as expected"; \
+	  else echo "clock_skew_bad: a 20 ps bound passed"; exit 1; fi
+	$(CLOCK_SKEW_ENV) CHECK_CORNERS=ss_100C_1v60 CHECK_PIN_LIMIT_NS=0.05 \
+	  laypnr -threads 4 -no_splash -exit checks/clock_skew.tcl > $(BUILD)/clock_skew_bad_pins.log 2>&1; \
+	  status=$$?; grep -E 'at most 0.050|MEMORY PIN' $(BUILD)/clock_skew_bad_pins.log; \
+	  if [ $$status -ne 0 ] && grep -q '^MEMORY PIN SLEW FAIL' $(BUILD)/clock_skew_bad_pins.log; \
+	  then echo "clock_skew_bad: failed on a 0.05 ns pin limit, as expected"; \
+	  else echo "clock_skew_bad: a 0.05 ns pin limit passed"; exit 1; fi
+
+# idle power against the 60 fps average, from the routed workload
+POWER_DEF ?= $(LAYOUT_FINAL_DIR)/remosaic.def
+POWER_SPEF ?= $(BUILD)/signoff/remosaic/parasitics/tt_025C_1v80.spef
+POWER_VIEW_DIR ?= $(KIT_DIR)
+IDLE_POWER_ENV = CHECK_DEF=$(abspath $(POWER_DEF)) CHECK_SPEF=$(abspath $(POWER_SPEF)) \
+  CHECK_VIEW_DIR=$(abspath $(POWER_VIEW_DIR)) CHECK_THREADS=4 CHECK_TIMER=laypnr
+idle_power: $(POWER_DIR)/remosaic.v
+	$(IDLE_POWER_ENV) sh checks/idle_power.sh $< $(POWER_DIR)
+
+# the power step again on the activity of the last idle_power run, with a 1% bound
+idle_power_bad:
+	$(IDLE_POWER_ENV) CHECK_POWER_DIR=$(abspath $(POWER_DIR)) CHECK_LIMIT_PCT=1.0 \
+	  laypnr -threads 4 -no_splash -exit checks/idle_power.tcl > $(POWER_DIR)/power_bad.log 2>&1; status=$$?; \
+	  grep -E '^(I / F|IDLE|the |missing )' $(POWER_DIR)/power_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q '^I / F' $(POWER_DIR)/power_bad.log && grep -q '^IDLE POWER FAIL' $(POWER_DIR)/power_bad.log; \
+	  then echo "idle_power_bad: failed on the bound, as expected"; \
+	  else echo "idle_power_bad: did not fail on the bound"; exit 1; fi
+
+.PHONY: clock_skew clock_skew_bad idle_power idle_power_bad
