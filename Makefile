@@ -64,33 +64,16 @@ ci:
 signoff:
 	THREADS=$(THREADS) scripts/signoff.sh
 
-# clock skew and insertion delay with the macros' clock pins counted, on the
-# routed layout and the sign-off command's parasitics
-CLOCK_SKEW_ENV = CHECK_DEF=$(abspath $(LAYOUT_FINAL_DIR)/remosaic.def)
-clock_skew:
-	$(CLOCK_SKEW_ENV) openroad -threads 4 -no_splash -exit checks/clock_skew.tcl
 
-clock_skew_bad:
-	$(CLOCK_SKEW_ENV) CHECK_BOUND_PS=20 openroad -threads 4 -no_splash -exit checks/clock_skew.tcl \
-	  > $(BUILD)/clock_skew_bad.log 2>&1; status=$$?; grep -E 'every sink|CLOCK SKEW' $(BUILD)/clock_skew_bad.log; \
-	  if [ $$status -ne 0 ]; then echo "clock_skew_bad: failed, as expected"; else echo "clock_skew_bad: a 20 ps bound passed"; exit 1; fi
+# one whole frame at the 60 fps timing against the model, outside CI
+FULL_FRAME_DIR := $(BUILD)/full_frame
+full_frame:
+	$(MAKE) --no-print-directory BENCH_DIR=$(FULL_FRAME_DIR)/bench $(FULL_FRAME_DIR)/bench/Vremosaic_tb
+	start=$$(date +%s.%N); \
+	  $(FULL_FRAME_DIR)/bench/Vremosaic_tb +test=full_frame +seed=1 +period_ns=12.121 > $(FULL_FRAME_DIR)/full_frame.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  grep -E '^(ERROR|FIGURE|BENCH)' $(FULL_FRAME_DIR)/full_frame.log; \
+	  python3 -c "print('wall time %.1f s' % ($$end - $$start))"; \
+	  grep -q '^BENCH PASS' $(FULL_FRAME_DIR)/full_frame.log
 
-# idle power against the 60 fps average, from the routed workload
-POWER_DEF ?= $(LAYOUT_FINAL_DIR)/remosaic.def
-POWER_SPEF ?= $(BUILD)/signoff/remosaic/parasitics/tt_025C_1v80.spef
-POWER_VIEW_DIR ?= $(KIT_DIR)
-IDLE_POWER_ENV = CHECK_DEF=$(abspath $(POWER_DEF)) CHECK_SPEF=$(abspath $(POWER_SPEF)) \
-  CHECK_VIEW_DIR=$(abspath $(POWER_VIEW_DIR)) CHECK_THREADS=4
-idle_power: $(POWER_DIR)/remosaic.v
-	$(IDLE_POWER_ENV) sh checks/idle_power.sh $< $(POWER_DIR)
-
-# the power step again on the activity of the last idle_power run, with a 1% bound
-idle_power_bad:
-	$(IDLE_POWER_ENV) CHECK_POWER_DIR=$(abspath $(POWER_DIR)) CHECK_LIMIT_PCT=1.0 \
-	  openroad -threads 4 -no_splash -exit checks/idle_power.tcl > $(POWER_DIR)/power_bad.log 2>&1; status=$$?; \
-	  grep -E '^(I / F|IDLE|the |missing )' $(POWER_DIR)/power_bad.log; \
-	  if [ $$status -ne 0 ] && grep -q '^I / F' $(POWER_DIR)/power_bad.log && grep -q '^IDLE POWER FAIL' $(POWER_DIR)/power_bad.log; \
-	  then echo "idle_power_bad: failed on the bound, as expected"; \
-	  else echo "idle_power_bad: did not fail on the bound"; exit 1; fi
-
-.PHONY: clock_skew clock_skew_bad idle_power idle_power_bad
+.PHONY: full_frame

@@ -214,6 +214,7 @@ package remosaic_tb_pkg;
     int monitor_row = 0;
     int monitor_beat = 0;
     int monitor_last_beat = -1;
+    int compared = 0;
 
     function void monitor_clear();
       monitor_queue.delete();
@@ -228,6 +229,7 @@ package remosaic_tb_pkg;
     function void compare_pixel(frame_rec f, int column, int seen);
       int index;
       index = monitor_row * BIN_COLUMNS + column;
+      compared++;
       if (!f.has_b) begin
         if (seen != f.expect_a[index])
           fail($sformatf("%s: row %0d column %0d is %0d, expected %0d", f.name, monitor_row, column, seen,
@@ -2075,6 +2077,42 @@ package remosaic_tb_pkg;
       finish_run(10'd0);
     endtask
 
+    // A row every 916 cycles and a frame every 1,375,000, which is 60 fps with room for 1,500 rows. What the 1,440
+    // rows leave of the frame is vertical blanking.
+    task test_full_frame();
+      model_cfg_t c;
+      frame_rec f;
+      int hblank;
+      int active;
+      int largest;
+
+      c = random_cfg();
+      stage_and_commit(c);
+      f = new("full frame", MAX_ROWS);
+      fill_scene(f, 12, 97);
+      expect_frame(f, c);
+      hblank = 276;
+      f.lead = hblank;
+      f.gap = hblank;
+      f.tail = hblank;
+      active = f.lead + MAX_ROWS * ROW_BEATS + (MAX_ROWS - 1) * f.gap + f.tail;
+      play_frame(f, 1375000 - active);
+      wait_output_done();
+
+      largest = 0;
+      for (int k = 1; k <= f.hb - 3 && k < f.out_start.size(); k++)
+        if (f.out_start[k] - f.out_start[k - 1] > largest)
+          largest = f.out_start[k] - f.out_start[k - 1];
+      if (compared != f.hb * BIN_COLUMNS)
+        fail($sformatf("%0d pixels compared, expected %0d", compared, f.hb * BIN_COLUMNS));
+
+      $display("FIGURE pixels_compared %0d", compared);
+      $display("FIGURE row_pair_cycles %0d", largest);
+      $display("FIGURE frame_end_cycles %0d", f.end_pin - f.start_pin);
+      $display("FIGURE last_beat_cycles %0d", monitor_last_beat - f.start_pin);
+      finish_run(10'd0);
+    endtask
+
     // watchdog and dispatch
     task watchdog(real limit_ns);
       #(limit_ns);
@@ -2120,6 +2158,7 @@ package remosaic_tb_pkg;
       case (test_name)
         "workload": cycles = 1.1e6;
         "malformed": cycles = 1.3e6;
+        "full_frame": cycles = 1.6e6;
         default: cycles = 2.5e5;
       endcase
       fork
@@ -2140,6 +2179,7 @@ package remosaic_tb_pkg;
         "malformed": test_malformed();
         "flush_start": test_flush_start();
         "random": test_random();
+        "full_frame": test_full_frame();
         default: begin
           $display("BENCH FAIL: unknown test %s", test_name);
           $finish;
