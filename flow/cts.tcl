@@ -98,9 +98,10 @@ foreach inst $moved {
 }
 set_dont_touch [get_cells $clock_gates]
 
-# Sign-off wants a buffer or a register at each port that switches. A port
-# that meets logic, such as a scan output behind its test_mode gate, gets a
-# buffer beside its pin. Every buffer on a port net is then kept, because
+# Sign-off wants a buffer or a register at each port that switches, and a
+# register's asynchronous reset counts as logic there. A port that meets
+# logic, such as a scan output behind its test_mode gate or a reset pin whose
+# synchronizer placement put on the port net, gets a buffer beside its pin. Every buffer on a port net is then kept, because
 # setup repair would otherwise take one out and join the port to logic
 # (apb_rst_n to its bypass mux).
 set core [$block getCoreArea]
@@ -120,7 +121,9 @@ foreach bterm [$block getBTerms] {
   set logic {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] == ([$bterm getIoType] eq "OUTPUT") && ![regexp $port_cell [$master getName]]} {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal] == ([$bterm getIoType] eq "OUTPUT")
+        && (![regexp $port_cell [$master getName]] || $pin in {RESET_B SET_B})} {
       lappend logic [$master getName]
     }
   }
