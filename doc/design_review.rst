@@ -53,8 +53,8 @@ No requirement was eased.
    * - DR-8
      - SRAM address and mask pins have a 0.04 ns limit that no cell meets.
      - serious
-     - Listed macro pins, a limit in the constraints, a run-time Liberty copy without the limit, buffers near the pins.
-     - signoff electrical at every corner (r13)
+     - Every memory input held to 0.15 ns through the flow's run-time view, tapped rows in the edge strips beside the outer macros, drivers upsized on the extracted wires, address and mask pins listed as macro pins.
+     - memory input transitions in the clock skew check at every corner (r25: 0.118 ns at ss); signoff electrical (r28)
    * - DR-9
      - A 5% derate on typical-only SRAMs fails the sdc check.
      - minor

@@ -233,3 +233,25 @@ both reset synchronizers, so each domain leaves reset as its pin rises, and
 opens ``scan_out``. In shift (both 1), every clock gate is also open and
 ``scan_in[i]`` shifts to ``scan_out[i]`` through chain ``i``. Chain 7 holds the
 ``apb_clk`` flip-flops.
+
+Final revision
+--------------
+
+The final revision, with highlight recovery, keeps every port, protocol,
+register, field and reset value of this document. It differs at the boundary in
+the two figures below and in pixel values. A frame with no white sample at
+1,023 gives the base revision's pixels. A clipped bin changes the pixels of
+every site whose window or running ratio it reaches, and a running ratio that
+it disturbs can differ from the base revision's to the end of the row.
+
+=======================================  ==========  ==========
+figure                                   base        final
+=======================================  ==========  ==========
+BUILD bit 8, highlight recovery          0           1
+Bayer latency                            28 cycles   34 cycles
+=======================================  ==========  ==========
+
+The Bayer latency is the time from the first beat of raw row ``2k + 5`` at the
+pins to the first beat of binned row ``k``. Every Bayer beat and mark moves 6
+cycles later, rows still start every 1,280 cycles in a frame with no gaps, and
+the minimum vertical blanking stays 1,320 cycles. ID keeps 0x524D0001.

@@ -49,7 +49,9 @@ Function
 --------
 
 All arithmetic is on unsigned integers unless a sign is stated. ``>>`` is a
-shift toward zero and ``floor`` rounds toward zero.
+shift toward zero and ``floor`` rounds toward zero. The rules below are those
+of the base revision. The final revision departs from them only where a white
+sample is clipped (Final revision).
 
 Binning
 ~~~~~~~
@@ -160,16 +162,18 @@ later, T > 0                           ``((16 - ALPHA) * R + ALPHA * n + 8) >> 4
 later, T = 0                           ``R`` unchanged
 =====================================  =========================================
 
-The blend result never exceeds 4,095, and the hardware saturates it there. The
-site's output takes the new ``R``. A zero weight sum (an isolated bright bin with
-an edge-preserving table, or a table written to zero) therefore never divides.
+The blend result never exceeds 4,095, and the hardware saturates it there. In
+the base revision the first site of each colour is in the row's first column
+pair, and the site's output takes the new ``R``. A zero weight sum (an isolated
+bright bin with an edge-preserving table, or a table written to zero) therefore
+never divides.
 
 Output
 ~~~~~~
 
 Each site's pixel is
-``min(4095, (Wc * R * GAIN + 131072) >> 18)``, where ``Wc`` enters as 13 bits
-(the base revision's 11-bit white sum, zero-extended), ``R`` is the site's new
+``min(4095, (Wc * R * GAIN + 131072) >> 18)``, where, in the base revision,
+``Wc`` is the 11-bit white sum zero-extended to 13 bits, ``R`` is the site's new
 running ratio and ``GAIN`` is the channel gain of the site's colour (``GAIN_R``,
 ``GAIN_G`` or ``GAIN_B``, unsigned 4.8, 256 = 1.0). A full-scale bin (white 2,046,
 ratio 3.999, gain 1.0) gives 8,182 before the clamp.
@@ -214,6 +218,9 @@ unit                   latency    function
 output registers       1          ``bay_*``
 =====================  =========  ================================================
 
+These are the base revision's latencies. The final revision lengthens the
+chroma unit (Final revision).
+
 A beat of an odd raw row is at s2 in cycle ``u``. Its even-row partner is read
 from the raw row buffer in the same cycle and arrives at ``u + 3`` beside the odd
 pixels, which pass through three more registers. Its two bins leave the divider
@@ -223,11 +230,11 @@ and the live pair is written into the line buffer at ``T``. The window shifts in
 one column pair a cycle and emits the centre pair one cycle behind it. The pair
 at column 0 of a row emits the previous row's last centre pair, whose right
 neighbors are mirrored from the window, so rows follow each other with no gap.
-A Bayer beat leaves 27 cycles after the readout beat that completes its window
-(2 input stages, 3 for the raw buffer read, 2 binning, 6 divider, 1 window, 9
-chroma, 3 output and 1 port register), and that beat is one beat after the one
-that holds the pair's own columns. So row ``k`` begins 28 cycles after the first
-beat of its live row reaches the pins.
+In the base revision, a Bayer beat leaves 27 cycles after the readout beat that
+completes its window (2 input stages, 3 for the raw buffer read, 2 binning, 6
+divider, 1 window, 9 chroma, 3 output and 1 port register), and that beat is one
+beat after the one that holds the pair's own columns. So row ``k`` begins 28
+cycles after the first beat of its live row reaches the pins.
 
 Binned row ``k`` is emitted while raw row ``2k + 5`` arrives, one pixel pair per
 beat. After the frame ends, the sequencer runs two flush rows of 640 beats each
@@ -276,7 +283,11 @@ writes one word and an odd pair two. Reading pair ``p`` needs words
 overwritten by the live row ``k + 2`` at the same column, three pairs (at least
 four words) behind the read, so one address is never read and written in one
 cycle. The read data of these macros are undefined for that case, and the
-wrapper asserts against it in simulation.
+wrapper asserts against it in simulation. The write port's address, data and
+enables are registered once more before the macros, so a word is written one
+cycle after the window stage, and the address adders and the wires to the far
+corner macros fall in separate cycles (runs r19 and r25). The write then trails
+the read of its slot by at least five words.
 
 Read data leave the macros after the falling clock edge, so every read is
 captured in a register beside the macro with no logic before it, and unpacked in
@@ -285,10 +296,15 @@ the next cycle.
 Sizing
 ------
 
-``NEIGHBORS`` sets ``NEIGHBORS + min(NEIGHBORS, 8)`` weight lanes. It is set by
-the first synthesis at the 82.5 MHz constraints to bring the logic cell count
-nearest 38,000. The counts tried are recorded in runs/. Throughput does not
-depend on it.
+``NEIGHBORS`` sets ``NEIGHBORS + min(NEIGHBORS, 8)`` weight lanes, and
+throughput does not depend on it. The first synthesis at the 82.5 MHz
+constraints set it to 12, the largest allowed value and the one nearest the
+planned 38,000 logic cells (run r01). At 12 the base revision has about 24,000
+logic cells (23,965 in the sign-off size check at r01), and the final revision,
+with about 8% more logic, about 26,000. These are the corrected estimates. The
+size bound of the locked limits is 52,000 cells, twice the corrected estimate,
+because synthesis settings alone move the count by up to half. It is a bound,
+not an estimate.
 
 Clocks and resets
 -----------------
@@ -379,7 +395,27 @@ The readout input register and the stage after it, the mark detection, the
 sequencer, ``bay_*`` registers and both synchronizers run on the free clock. The
 readout gives no warning of a frame start, so the first gated stage is the third
 one: the enable decoded from s1 is registered at s2 and opens the gate for the
-edge that loads s3. Synthesis adds register-level gates inside the units.
+edge that loads s3.
+
+Three bank gates, in the same wrapper, clock registers that load only on an
+event, so that no clock reaches them between frames or between accesses.
+
+================  ======================================  ===========================
+gate              clocks                                  open
+================  ======================================  ===========================
+``u_gate_bus``    APB address, data, response and         from a setup phase to the
+                  staging registers                       cycle after the access, and
+                                                          in reset
+``u_gate_``       transfer set                            in the cycle that accepts a
+``transfer``                                              commit
+``u_gate_``       shadow set                              in the cycle that takes the
+``shadow``                                                transfer set, and in reset
+================  ======================================  ===========================
+
+A gate that is open in reset lets a two-state simulation, which starts with the
+reset low and so never sees it fall, reset the registers behind it. Synthesis
+adds no other clock gates, so every other register that holds its value does so
+through an enable.
 
 Power is judged as standard-cell power. The 60 fps figure is the average over a
 whole 60 fps frame of 1,375,000 cycles, of which 921,600 carry pixels. It weights
@@ -425,29 +461,283 @@ after the first global placement. In the ``shift`` mode (``test_mode`` and
 RTL freeze
 ----------
 
-The base revision's RTL is frozen at commit 1b6d59a. The files listed in
-design.json, and the macro and clock-gate models in sim/, have not changed
-since. From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, stated in its commit message. Coverage joins the
-landing checks at the freeze: the testbench's runs reach 99.7% of lines and
-99.6% of branches (run r15, no exclusions), against 90% for each. The outline
-is fixed at the same point (Floorplan).
+The base revision's RTL was frozen at commit 1b6d59a. From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test, stated in
+its commit message. Two changes followed, both in the closure in the fixed
+outline: the line buffer's write stage, for the write address into the far
+corner macros (runs r19 and r25), and the three bank clock gates, for the idle
+power breakdown (run r27). The base revision is tagged ``base``.
+
+Coverage joins the landing checks at the freeze: the testbench's runs reach
+99.7% of lines and 99.6% of branches (run r15, no exclusions), against 90% for
+each. The outline is fixed at the same point (Floorplan).
 
 Final revision
 --------------
 
-White pixels clip before colour ones. The final revision sets the spare bit of a
-bin with a clipped white sample (either ``We`` or ``Wo`` at 1,023, or ``Wo`` at
-1,023 in a moving bin) and stores its colour sum ``C`` in the ratio field. The
-chroma unit rebuilds the white sum of such a bin from ``C`` and the running
-ratio and leaves the bin out of the neighbor weights and the running ratio.
+White pixels clip before colour ones. In the final revision, a bin with a
+clipped white sample sets its spare bit and carries its colour sum ``C`` in place
+of its ratio. The chroma unit rebuilds the white sum of such a bin from ``C`` and
+the running ratio, and keeps the bin out of the neighbor weights and the running
+ratio. A frame with no clipped white sample gives the base revision's output.
+The ports, the register map, the outline, the pins, the memories and
+``NEIGHBORS`` are those of the base revision. The two changes seen at the
+boundary, in BUILD and in the Bayer latency, are given in the interface
+specification. The final revision is not built yet.
 
-For a clipped bin, ``R' = max(R, 256)`` (0.25) is used in both the rebuild and the
-output multiply, and the rebuilt white is ``min(8191, floor(C * 1024 / R'))``,
-13 bits. The largest colour sum then gives 8,184 and fits. A ratio of zero
-therefore never divides, and a low running ratio no longer turns a recovered
-highlight dark. A clipped centre bin leaves the running ratio of its colour
-unchanged. The final revision is not built yet.
+Clipped bins
+~~~~~~~~~~~~
+
+A bin is clipped when a white sample that enters its white sum ``W`` is at
+1,023, the 10-bit full scale. The readout is taken to deliver every saturated
+white pixel as 1,023, and a white that saturates below full scale is not
+recovered. The noise test, ``W`` and ``C`` are those of the
+base revision.
+
+==========  ==================================
+bin         clipped when
+==========  ==================================
+still       ``We = 1023`` or ``Wo = 1023``
+moving      ``Wo = 1023``
+==========  ==================================
+
+A moving bin does not use its even white, which therefore does not clip it. The
+colour samples are not tested, so a bin with colour samples at 1,023 and no white
+sample at 1,023 keeps its ratio. With ``MOTION_EN`` at 0 every bin is still.
+
+Bin format
+~~~~~~~~~~
+
+=========  ======================  ===========================================
+bits       bin not clipped         clipped bin
+=========  ======================  ===========================================
+10:0       ``W``                   ``W``, not used downstream
+22:11      ``ratio``               ``C`` at 21:11, bit 22 at 0
+23         0                       1
+=========  ======================  ===========================================
+
+The ratio divider still divides for a clipped bin, and its quotient is dropped.
+The line buffer and the window carry the 24-bit bins as in the base revision.
+
+Neighbor weights
+~~~~~~~~~~~~~~~~
+
+A neighbor entry that reads a clipped bin has ``w_i = 0``, whatever its ``q_i``
+and the table hold. It adds nothing to ``T`` or ``S``, which is the same as
+leaving it out of both sums, and the colour sum in its ratio field never reaches
+``S``. Each entry of the list is decided on its own. A clipped bin that two
+mirrored offsets reach gives two zero weights, and an offset that lands on the
+centre itself is clipped when the centre is and weighted as in the base revision
+when it is not. When every entry is clipped, ``T = 0``, no ``n`` is formed and the
+zero weight sum rules of the running ratio apply. A clipped centre uses no ``n``.
+
+Running ratio
+~~~~~~~~~~~~~
+
+The running ratio of each colour starts again in every row. The first site of a
+colour in the row is its first site that is not clipped, and the clipped sites
+of that colour ahead of it are leading sites.
+
+=================================  ===============================================
+site                               new ``R``
+=================================  ===============================================
+not clipped                        as in the base revision's table
+clipped, after the first           ``R`` unchanged
+clipped, leading                   0, and the next site of the colour is still
+                                   the first
+=================================  ===============================================
+
+A clipped site leaves the running ratio as it found it. The next site of its
+colour blends from the ``R`` of the last unclipped site before it or, when none
+came before it in the row, starts the row's ratio with ``n`` (its own ratio when
+``T = 0``). A clipped site in the row's first column pair is always a leading
+site, and no leading site takes the ``R`` of the row before.
+
+Output
+~~~~~~
+
+The output unit forms each pixel as in the base revision,
+``min(4095, (Wc * R * GAIN + 131072) >> 18)``, from the 13-bit white ``Wc`` and
+the 12-bit ratio that the chroma unit hands it:
+
+=============  =======================================  ========================
+site           ``Wc``                                   ratio
+=============  =======================================  ========================
+not clipped    ``W``, zero-extended                     ``R``
+clipped        ``min(8191, floor(C * 1024 / R'))``      ``R' = max(R, 256)``
+=============  =======================================  ========================
+
+``R`` is the site's new ``R`` from the running ratio table, so a leading site has
+``R' = 256`` and ``Wc = 4 * C``. With ``R'`` at least 256 (0.25) and ``C`` at most
+2,046, ``Wc`` is at most 8,184, so the clamp at 8,191 never acts and the rebuild
+never divides by zero. An unclipped site uses its ``R`` even below 256, as in the
+base revision. Because ``Wc * R'`` falls short of ``C * 1024`` by less than
+``R'``, the pixel of a clipped site at gain 1.0 lies between ``C - 4`` and ``C``,
+whatever its ``R``.
+
+Pipeline
+~~~~~~~~
+
+=====================  =========  ================================================
+unit                   latency    added work
+=====================  =========  ================================================
+``bin_unit``           2          clipped flag of each bin
+``ratio_divider``      6          ``C`` and the flag carried, fields selected
+``chroma_unit``        15         zero weights, hold, rebuild divider
+=====================  =========  ================================================
+
+The other units keep their latency and function. The bin unit registers whether
+``We`` and ``Wo`` are at 1,023 in its first stage and forms the flag in its
+second, with the moving select that picks ``W`` and ``C``. The ratio divider
+carries ``C`` and the flag beside its six stages and puts them in the ratio field
+and the spare bit in its output register.
+
+In the chroma unit, stage 1 loads a zero weight in every lane whose neighbor is
+clipped. The site's flag travels with it, together with its ``C``, or its ``W``
+when it is not clipped. Stages 2 to 6 are those of the base revision. Each colour
+group keeps a started bit, and its registers ahead of the loop load from stage 6
+as follows (``n`` is the normalization's quotient, the centre's own ratio when
+``T = 0``, as in the base revision):
+
+==============  ==================================================================
+register        value
+==============  ==================================================================
+started         on a valid site, set when the site is not clipped, otherwise
+                cleared in the row's first column pair and kept elsewhere
+first           site in the row's first column pair, or started bit clear
+update          site valid, and either first or ``T > 0`` with the site not
+                clipped
+blend offset    0 when first and clipped, ``16 * n`` when first and not clipped,
+                otherwise ``ALPHA * n + 8``
+==============  ==================================================================
+
+Stage 8 is the base revision's loop, with the registered first bit masking the
+old ratio. A clipped site after the first keeps the register through its
+enable, and a leading site loads 0 from the masked ratio and the zero offset.
+
+Stage 9 selects each site's ``R`` from the two groups as in the base revision,
+forms ``R'`` for a clipped site and takes the first step of the rebuild. The
+rebuild divider is a restoring division of ``C * 1024`` by ``R'``, one quotient
+bit a step from bit 12 down. It starts from the remainder ``C >> 3``, which is
+below 256 and so below ``R'``, so no quotient bit above 12 is set.
+
+===========  ======================  =====================
+stage        quotient bits           bits brought down
+===========  ======================  =====================
+9            12                      ``C[2]``
+10           11, 10                  ``C[1]``, ``C[0]``
+11 to 15     9 to 0, two a stage     0
+===========  ======================  =====================
+
+The rebuild divider thus has seven stages, 9 to 15, the first shared with the
+site select. Stage 15 also selects the white and ratio of the output table. An
+unclipped site carries its ``W`` and ``R`` through stages 10 to 15 beside the
+divider.
+
+With it, the chroma unit takes 15 cycles instead of 9. A Bayer beat leaves 33
+cycles after the readout beat that completes its window, and binned row ``k``
+begins 34 cycles after the first beat of raw row ``2k + 5`` reaches the pins. The
+last flush beat reaches the Bayer port 32 cycles after its s2 cycle. The back
+gate, open until 32 cycles after that beat, passes the last edge that the flush
+needs with two edges to spare, so the minimum vertical blanking stays 1,320
+cycles.
+
+Timing
+~~~~~~
+
+The running ratio loop keeps the base revision's path. The hold is the ratio
+register's existing enable, registered at stage 7 with the clipped flag among its
+inputs, and the masking bit is a register as before. No gate is added between the
+ratio register and its input. In the sign-off timing of run r23 the loop met its
+limit, the period less 1 ns, with 0.90 ns to spare at ss, and that limit is kept.
+A hold built as a multiplexer inside the loop would spend part of the 1 ns held
+back for it, and is not used.
+
+Each step of the rebuild compares a trial remainder with ``R'`` and keeps the
+difference when it is not negative. From bit 9 on, the bit brought down is 0, so
+the trial's lowest position needs no logic and its borrow chain has eleven
+working positions, like a step of the ratio divider. The steps of bits 12 to 10
+work on remainders of at most 9, 10 and 11 bits (``C >> 2``, ``C >> 1`` and
+``C``), and the registers of stages 9 and 10 keep those widths. No step is deeper
+than a step of the ratio divider, whose stages of two steps closed with at least
+1.17 ns of slack at ss in run r23, about 4.5 ns a step. Two steps a stage fit,
+and a third does not (a full adder alone takes about 1.2 ns at ss). Stage 9 had
+8.6 ns of slack in the base revision, which leaves room for the ``R'`` select and
+the narrow first step.
+
+A few paths of the base revision grow, and their slack is checked again at the
+final revision's first placement:
+
+===================================  ==========  =================================
+path                                 r23 slack   change
+===================================  ==========  =================================
+chroma lane weight lookup, stage 1   0.54 ns     zero for a clipped neighbor,
+                                                 one gate at most
+blend offset, stage 7                0.55 ns     zero on the ``16 * n`` input,
+                                                 off the ``ALPHA`` product
+output unit, white times ratio       0.72 ns     two more bits in the final adder
+output unit, gain and round          0.45 ns     two more bits in the final adder
+ratio divider output select          1.17 ns     clipped select, one gate
+===================================  ==========  =================================
+
+Synthesis removed the two constant top bits of the base revision's 13-bit white,
+so both multipliers of the output unit widen in the final revision. Their
+carry-save trees should keep five levels (13 rows reduce in as many levels as
+11), so that only the final adders grow.
+
+Examples
+~~~~~~~~
+
+The cases below use one frame of 20 raw rows (``Hb = 10``), the register
+defaults and ``NEIGHBORS = 12``. Every white sample is 400, every green 210,
+every red 300 and every blue 50, which gives green, red and blue ratios of 537,
+768 and 128, and pixels of 420, 600 and 100, except in these bins:
+
+================================  ====  ====  ====  ====  ===========  ==========
+bins ``(k, c)``                   We    Ce    Co    Wo    clipped      bin word
+================================  ====  ====  ====  ====  ===========  ==========
+(0, 2), (1, 1), (2, 0), (2, 2)    1023  700   701   1023  yes, still   0xABCFFE
+twelve around (5, 101)            1023  700   701   1023  yes, still   0xABCFFE
+(0, 0), (5, 101)                  400   250   250   400   no           0x140320
+(3, 6)                            1023  1023  1023  1023  yes, still   0xBFF7FE
+(5, 61)                           400   210   600   1023  yes, moving  0xA587FE
+(7, 1201)                         1023  100   260   400   no, moving   0x14CB20
+(8, 41)                           400   1023  1023  400   no           0x51D320
+================================  ====  ====  ====  ====  ===========  ==========
+
+The bins around (5, 101) are the twelve of its green neighbor list: (4, 100),
+(4, 102), (6, 100), (6, 102), (5, 99), (5, 103), (3, 101), (7, 101), (3, 99),
+(3, 103), (7, 99) and (7, 103). The Bayer pixels of these sites are then:
+
+==========  =====  =====  =====================================================
+site        pixel  base   rule checked
+==========  =====  =====  =====================================================
+(0, 0)      500    548    first site, every entry clipped: own ratio 640
+(0, 2)      1401   1397   clipped after the first: ``R' = 640``, ``Wc = 2241``
+(0, 4)      480    515    blend from 640, ``n = 537`` without (0, 2) and (2, 2)
+(1, 1)      1401   1381   leading: ``R = 0``, ``R' = 256``, ``Wc = 5604``
+(1, 3)      420    511    first unclipped site of row 1: ``R = n = 537``
+(2, 2)      1401   1373   second leading site of a row
+(3, 6)      2046   260    ``R = 128``: ``R' = 256``, ``Wc = 8184``
+(3, 8)      100    103    clipped blue neighbor left out
+(5, 61)     1200   1073   moving, clipped by ``Wo``: ``R' = 537``, ``Wc = 2288``
+(5, 101)    420    474    later site, every entry clipped: ``R`` stays 537
+(7, 1201)   421    422    moving bin with ``We`` at 1,023 is not clipped
+(8, 43)     775    775    colour samples at 1,023 are weighted as usual
+==========  =====  =====  =====================================================
+
+The base column is the base revision's output for the same frame. Single
+clipped sites, with the gain of the site's colour:
+
+=====  =====  =====  =====  =====  =====
+C      R      GAIN   R'     Wc     pixel
+=====  =====  =====  =====  =====  =====
+2046   4095   256    4095   511    2044
+1023   1000   256    1000   1047   1022
+7      4095   256    4095   1      4
+2046   300    600    300    6983   4095
+0      537    256    537    0      0
+=====  =====  =====  =====  =====  =====
 
 Floorplan
 ---------
@@ -458,20 +748,40 @@ over the core area less the macro area. The outline is fixed at RTL freeze so
 that the base revision's routed design measures 43.5% and the final revision's
 at most 47.0%.
 
-The outline fixed at RTL freeze is the one below: die 2,890.06 by 1,457.04 um
-(4,210,933 um2), core 2,869.94 by 1,436.16 um (4,121,693 um2). The base
-revision measures 27.9% in it (run r19), not 43.5%. The design has about
-0.36 mm2 of cells after scan, tree and repair, not the 0.55 mm2 planned, and
-the smallest outline that holds the macro grid with its channels and the west
-pins measures 32.0% (run r20). The final revision stays well under 47.0%.
+The design has about 0.36 mm2 of cells after scan, tree and repair, not the
+0.55 mm2 planned (run r01). At that size 43.5% needs a core of 3.66 mm2, and a
+2:1 core of that area is narrower than four macros side by side, while three
+macro rows leave too little height for the channels that the macros' two data
+edges need (run r20). The outline is therefore the tightest that holds the
+macro grid with channels that route: die 2,890.06 by 1,416.24 um (4,093,020 um2,
+within the 4,100,000 um2 of the locked limits), core 2,869.94 by 1,395.36 um
+(4,004,599 um2). The base revision measures 32.7% in it (run r25), and 43.5%
+stays a listed miss.
 
-Ten macros of 683.1 by 416.54 um take 2.845 mm2. About 0.55 mm2 of cells after
-scan, tree and repair at 43.5% need 1.26 mm2 of free core, so the core is about
-4.11 mm2, 2,870 by 1,435 um. The macros stand on a grid of three rows and four
-columns. Four macros take 2,732 um of the width, which leaves 138 um for the
-channels: 60 um for the centre column channel, 27 um for each of the other two,
-and 12 um at each core edge. Three macros take 1,250 um of the height, which
-leaves 185 um: 70 um for each row channel and about 22 um at each core edge.
+Ten macros of 683.1 by 416.54 um take 2.845 mm2 on a grid of three rows and
+four columns. Four macros take 2,732.4 um of the width and leave 137.5 um. Each
+core edge keeps an 18.4 um strip, which holds a tapped row beside the 4 um
+halo for the buffers of the outer macros' side pins. The centre column channel
+takes 40 um and the other two 30.4 um each. Three macros take 1,249.6 um of
+the height and leave 145.7 um. The macros' top edges stand 0.8 um above a
+multiple of 6.9 um, where their read pins were seen to route, so the row pitch
+is a whole number of 6.9 um steps. Row channels of 52.66 um then leave a
+21.88 um strip below the south row and an 18.54 um strip above the north row.
+Both strips hold tapped rows for the buffers of the write pins on the outer
+rows' outer edges.
+
+=====================  ========  =================================================
+space                  size      holds
+=====================  ========  =================================================
+west and east strips   18.4 um   buffers for the side pins of the outer columns
+column channels        30.4 um   side pins of the inner columns, routes to the
+                                 outer strips
+centre channel         40 um     read pins of the inner columns, the Bayer path
+row channels           52.66 um  read data and capture registers, APB front end
+south strip            21.88 um  write-pin buffers of the south row, low west pins
+north strip            18.54 um  write-pin buffers of the north row, high west
+                                 pins
+=====================  ========  =================================================
 
 ::
 
@@ -487,19 +797,21 @@ leaves 185 um: 70 um for each row channel and about 22 um at each core edge.
    west: APB and test pins at the row-channel mouths and corners
 
 The datapath is budgeted against the centre band: the two centre slots of the
-middle row with the centre parts of both row channels, about 1,480 by 557 um
-(0.82 mm2). About 0.51 mm2 of cells gives 62%, and the floorplan check holds
-the band's density to 65% at the base revision. Logic that is not datapath
-stays out of the band: the input registers and the raw buffer's write side in
-the north channel, each macro's capture and packing registers beside its own
-edges, the APB front end, its synchronizers and the port buffers in the west
-sections of the row channels, and the output registers at the south end of the
-centre column channel. Soft blockages at the mouths of the outer row-channel
-sections keep the placer from filling them with datapath. The clock root and
-the unit clock gates are at the centre of the band.
+middle row with the centre parts of both row channels, 1,467 by 522 um
+(0.77 mm2). The floorplan check holds the band's density to 65%, and the base
+revision places it at 39.2% (run r25). Logic that is not datapath stays out of
+the band: each macro's capture and packing registers beside its own edges, the
+APB front end, its synchronizers and the port buffers in the west sections of
+the row channels, and the output registers at the south end of the centre
+column channel. Soft blockages at the mouths of the outer row-channel sections
+keep the placer from filling them with datapath. The clock root and the unit
+clock gates are at the centre of the band.
 
-The 101 west pins need about 137 um of met3 edge at two tracks a pin, against
-185 um of openings at the two row-channel mouths and the corners.
+The 101 west pins take about 137 um of met3 edge at two tracks a pin, against
+about 143 um of openings at the two row-channel mouths and the two corners,
+where the pin row also uses the die margin. The APB clock, its reset and
+``test_mode`` enter at the north row channel's mouth, beside the two reset
+synchronizers that they reach.
 
 Signals route on met1 to met4. The power grid is met4 vertical straps over the
 standard-cell areas and met5 horizontal straps over the whole core, joined to
@@ -513,15 +825,28 @@ Timing budget
 Setup is signed at ss_100C_1v60 with maximum RC, 5% OCV and 0.36 ns of
 uncertainty (0.6 ns on APB), and hold at ss_100C_1v60 and ff_n40C_1v95 with
 50 ps. The macros have a typical view only, so they carry a 10% derate and every
-figure on an SRAM path is an estimate. The macros' address and mask pins have a
-0.04 ns transition limit that no cell meets at the slow corner. They are listed
-as macro pins with that reason, held to an SDC transition limit, and driven by
-buffers placed within about 100 um. Readout inputs arrive 4.8 ns after the
+figure on an SRAM path is an estimate. Readout inputs arrive 4.8 ns after the
 clock and Bayer outputs are due 6.1 ns before it, both counted from the mean
 clock arrival at the registers, and APB takes 10 ns each way. Every readout,
 Bayer and APB port is registered with no logic between pin and flip-flop. The
 test ports meet a buffer beside their pins (``test_mode`` feeds the reset
 bypass muxes, and each ``scan_out`` follows an AND gate with ``test_mode``).
+
+The macros' address and mask pins carry a 0.04 ns transition limit, which no
+cell meets at the slow corner, and every timing table of the macro's view ends
+at 0.04 ns of input transition. Every memory input other than the clocks
+(address, mask, data in, chip selects and write enable) is held to 0.15 ns
+instead. A buf_8 within about 100 um of a pin gives about 0.1 ns at ss, so
+0.15 ns leaves room for the spread between the flow's extraction and the
+sign-off's, and setup and hold into the macros are read at most about four
+times past the end of their tables, not twelve. The layout tool's
+set_max_transition takes no pins, so the constraints cannot name this limit.
+The flow holds it through its run-time copy of the macro view, which gives each
+of these pins 0.15 ns, and the routed change step gives the strongest size to
+the driver of any such pin above 0.12 ns on the extracted wires. The sign-off
+command lists the address and mask pins as macro pins held to the constraints'
+design-wide 0.75 ns, and the clock skew check measures the worst transition at
+all 570 memory inputs at each corner against 0.15 ns.
 
 The block is one flat level with no hardened partitions, so the sign-off
 command's timing of the routed layout is the flat timing of the whole block,
