@@ -28,13 +28,25 @@ if [ ! -s "$cell_models" ] || [ "$liberty" -nt "$cell_models" ]; then
     || fail "cell models not written, see $power_dir/cell_models.log"
 fi
 
+# The clock gate model of sim/ stands in for every drive of the gate that the
+# layout uses, since repair may resize a bank gate.
+gate_models=""
+for gate in $(grep -o 'sky130_fd_sc_hd__sdlclkp_[0-9]*' "$netlist" | sort -u); do
+  if [ "$gate" = sky130_fd_sc_hd__sdlclkp_4 ]; then
+    gate_models="$gate_models sim/$gate.v"
+  else
+    sed "s/sky130_fd_sc_hd__sdlclkp_4/$gate/" sim/sky130_fd_sc_hd__sdlclkp_4.v > "$power_dir/$gate.v"
+    gate_models="$gate_models $power_dir/$gate.v"
+  fi
+done
+
 # gate-level testbench
 # The models' asynchronous resets act on an edge. A register whose random
 # start value already matches its reset, behind a clock gate that starts
 # closed, then keeps its start value through reset, which broke the workload
 # at seed 1. --x-initial-edge gives every start value an edge at time zero.
 bench=$power_dir/obj/bench
-sources="checks/idle_power.vlt $netlist $cell_models sim/sky130_fd_sc_hd__sdlclkp_4.v
+sources="checks/idle_power.vlt $netlist $cell_models $gate_models
   sim/sky130_sram_2kbyte_1rw1r_32x512_8.v model/remosaic_model_pkg.sv tb/remosaic_tb.sv checks/idle_power.sv"
 stale=$([ -x "$bench" ] && find $sources -newer "$bench" | head -1 || echo none)
 if [ -n "$stale" ]; then
