@@ -33,6 +33,10 @@ r21    whole sign-off of r19       sign-off          +0.154   0        +0.111  0
 r22    mutants, reset cases        function checks   n/a      n/a      n/a     n/a       n/a    n/a
 r23    whole sign-off, r22 bench   sign-off          +0.154   0        +0.111  0         0      336,046
 r24    make signoff, clean clone   sign-off          +0.154   0        +0.111  0         0      336,046
+r25    fixed outline, pin limit    GDS               +0.988   0        +0.076  0         0      360,966
+r26    one full frame              simulation        n/a      n/a      n/a     n/a       n/a    n/a
+r27    idle breakdown, bank gates  own check         n/a      n/a      n/a     n/a       n/a    n/a
+r28    whole sign-off of r25       sign-off          +0.988   0        +0.076  0         0      360,966
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -64,4 +68,10 @@ r21        62b499d    rebuilt from the floorplan with the same DEF
 r22        a68b303    testbench as committed with this record
 r23        a68c659
 r24        a06f9c0    fresh clone, empty build folder and HOME
+r25        71c2f09    steps a to g made from working copies of the
+                      flow between 68270ba and 587edee; h is 71c2f09
+r26        68270ba    RTL of the freeze, with the full_frame case of
+                      a458a22
+r27        a3cb481    r25 layout, parasitics of a slack run of it
+r28        71c2f09
 =========  =========  ===============================================
