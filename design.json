@@ -18,6 +18,7 @@
     "rtl/bin_window.sv",
     "rtl/chroma_lane.sv",
     "rtl/chroma_divider.sv",
+    "rtl/white_rebuild.sv",
     "rtl/chroma_unit.sv",
     "rtl/output_unit.sv",
     "rtl/remosaic.sv"
@@ -65,11 +66,11 @@
       "+test=apb_reset",
       "+test=borders",
       "+test=no_lead_in",
-      "+test=zero_weight",
-      "+test=clamp",
+      "+test=zero_weight:clamp",
       "+test=malformed",
       "+test=flush_start",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=highlights:highlight_borders:highlight_reset:highlight_random"
     ]
   },
   "spec": "doc/spec.rst",

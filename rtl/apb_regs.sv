@@ -22,6 +22,7 @@ module apb_regs #(
   import remosaic_pkg::*;
 
   localparam logic [31:0] ID_VALUE = 32'h524D_0001;
+  localparam logic HIGHLIGHT_RECOVERY = 1'b1;
 
   // word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -101,6 +102,7 @@ module apb_regs #(
       end
       ADDR_BUILD: begin
         read_data[3:0] = 4'(NEIGHBORS);
+        read_data[8] = HIGHLIGHT_RECOVERY;
         error = pwrite_q;
       end
       ADDR_CTRL: begin

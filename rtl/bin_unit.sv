@@ -7,8 +7,10 @@ module bin_unit (
   input  logic [11:0] cfg_noise_offset,
   output logic [10:0] white0,
   output logic [10:0] colour0,
+  output logic        clipped0,
   output logic [10:0] white1,
-  output logic [10:0] colour1
+  output logic [10:0] colour1,
+  output logic        clipped1
 );
 
   logic [9:0]  difference [4];
@@ -18,6 +20,9 @@ module bin_unit (
   logic [1:0]  bin_moving;
   logic [10:0] white [2];
   logic [10:0] colour [2];
+  logic [1:0]  even_full;
+  logic [1:0]  odd_full;
+  logic [1:0]  clipped;
 
   // pair p takes even pixel p and odd pixel p ^ 1, white at even p
   for (genvar p = 0; p < 4; p++) begin : g_pair
@@ -45,17 +50,27 @@ module bin_unit (
 
   // bin sums
   for (genvar b = 0; b < 2; b++) begin : g_bin
+    // whites at full scale, even pixel 2b and odd pixel 2b + 1
+    always_ff @(posedge clk) begin
+      even_full[b] <= &even_pixels[20*b +: 10];
+      odd_full[b] <= &odd_pixels[20*b+10 +: 10];
+    end
+
     assign bin_moving[b] = cfg_motion_en & (pair_moving[2*b] | pair_moving[2*b+1]);
 
+    // a moving bin drops its even white, so only the odd one can clip it
     always_ff @(posedge clk) begin
       white[b] <= bin_moving[b] ? {odd_sample[2*b], 1'b0} : sum[2*b];
       colour[b] <= bin_moving[b] ? {odd_sample[2*b+1], 1'b0} : sum[2*b+1];
+      clipped[b] <= odd_full[b] | (even_full[b] & ~bin_moving[b]);
     end
   end
 
   assign white0 = white[0];
   assign colour0 = colour[0];
+  assign clipped0 = clipped[0];
   assign white1 = white[1];
   assign colour1 = colour[1];
+  assign clipped1 = clipped[1];
 
 endmodule

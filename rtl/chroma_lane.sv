@@ -3,6 +3,7 @@ module chroma_lane (
   input  logic [10:0] centre_white,
   input  logic [10:0] white,
   input  logic [11:0] ratio,
+  input  logic        clipped,
   input  logic [63:0] wtable,
   input  logic [2:0]  wshift,
   output logic [3:0]  weight,
@@ -19,9 +20,9 @@ module chroma_lane (
   assign distance_shifted = distance >> wshift;
   assign level = (|distance_shifted[10:4]) ? 4'd15 : distance_shifted[3:0];
 
-  // weight lookup
+  // weight lookup, zero for a clipped neighbor
   always_ff @(posedge clk) begin
-    weight <= wtable[{level, 2'b00} +: 4];
+    weight <= clipped ? 4'd0 : wtable[{level, 2'b00} +: 4];
     ratio_held <= ratio;
   end
 

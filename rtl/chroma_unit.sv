@@ -31,42 +31,50 @@ module chroma_unit #(
   // window fields
   logic [10:0] bin_white [5][6];
   logic [11:0] bin_ratio [5][6];
+  logic        bin_clipped [5][6];
 
   for (genvar row = 0; row < 5; row++) begin : g_row
     for (genvar column = 0; column < 6; column++) begin : g_column
       assign bin_white[row][column] = in_window[(row*6+column)*24 +: 11];
       assign bin_ratio[row][column] = in_window[(row*6+column)*24+11 +: 12];
+      assign bin_clipped[row][column] = in_window[(row*6+column)*24+23];
     end
   end
 
   // beat sideband
-  logic [8:1]       valid_stage;
+  logic [14:1]      valid_stage;
   logic [8:1]       odd_stage;
-  logic [7:1]       first_stage;
-  logic [TAG_W-1:0] tag_stage [1:8];
-  logic [10:0]      white0_stage [1:9];
-  logic [10:0]      white1_stage [1:9];
+  logic [6:1]       first_stage;
+  logic [TAG_W-1:0] tag_stage [1:14];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage <= '0;
     end else begin
-      valid_stage <= {valid_stage[7:1], in_valid};
+      valid_stage <= {valid_stage[13:1], in_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     odd_stage <= {odd_stage[7:1], in_row_odd};
-    first_stage <= {first_stage[6:1], in_first};
+    first_stage <= {first_stage[5:1], in_first};
     tag_stage[1] <= in_tag;
-    white0_stage[1] <= bin_white[2][2];
-    white1_stage[1] <= bin_white[2][3];
-    for (int stage = 2; stage <= 8; stage++) begin
+    for (int stage = 2; stage <= 14; stage++) begin
       tag_stage[stage] <= tag_stage[stage-1];
     end
-    for (int stage = 2; stage <= 9; stage++) begin
-      white0_stage[stage] <= white0_stage[stage-1];
-      white1_stage[stage] <= white1_stage[stage-1];
+  end
+
+  // centre sites, with the colour sum in place of the white when clipped
+  logic [8:1]  site_clipped [2];
+  logic [10:0] site_sum [2][1:8];
+
+  for (genvar site = 0; site < 2; site++) begin : g_site
+    always_ff @(posedge clk) begin
+      site_clipped[site] <= {site_clipped[site][7:1], bin_clipped[2][2+site]};
+      site_sum[site][1] <= bin_clipped[2][2+site] ? bin_ratio[2][2+site][10:0] : bin_white[2][2+site];
+      for (int stage = 2; stage <= 8; stage++) begin
+        site_sum[site][stage] <= site_sum[site][stage-1];
+      end
     end
   end
 
@@ -92,6 +100,10 @@ module chroma_unit #(
     logic [SUM_W-1:0]   sum_third;
     logic [6:3]         weighted;
     logic [11:0]        quotient;
+    logic               clipped;
+    logic               first_site;
+    logic               started;
+    logic               first;
     logic [15:0]        blend_offset;
     logic               update;
     logic [11:0]        ratio_kept;
@@ -117,6 +129,7 @@ module chroma_unit #(
         .centre_white (centre_white),
         .white        (in_row_odd ? bin_white[ROW][ODD_COLUMN+COLUMN] : bin_white[ROW][EVEN_COLUMN+COLUMN]),
         .ratio        (in_row_odd ? bin_ratio[ROW][ODD_COLUMN+COLUMN] : bin_ratio[ROW][EVEN_COLUMN+COLUMN]),
+        .clipped      (in_row_odd ? bin_clipped[ROW][ODD_COLUMN+COLUMN] : bin_clipped[ROW][EVEN_COLUMN+COLUMN]),
         .wtable       (cfg_wtable),
         .wshift       (cfg_wshift),
         .weight       (weight[lane]),
@@ -168,12 +181,28 @@ module chroma_unit #(
       .quotient (quotient)
     );
 
+    // clip flag of the group's site
+    assign clipped = odd_stage[6] ? site_clipped[1-group][6] : site_clipped[group][6];
+
+    // A row's ratio starts at its first unclipped site, so clipped sites ahead
+    // of it leave the started bit clear.
+    assign first_site = first_stage[6] | ~started;
+
+    always_ff @(posedge clk) begin
+      if (valid_stage[6]) begin
+        started <= ~clipped | (started & ~first_stage[6]);
+      end
+    end
+
     // blend terms ahead of the loop, stage 7
     // The first site of a row enters as 16 * n with the old ratio masked, so the
-    // loop needs no load path of its own.
+    // loop needs no load path of its own. A leading clipped site loads 0 the
+    // same way, and a later one is held by the enable, which keeps the loop free
+    // of added gates.
     always_ff @(posedge clk) begin
-      if (first_stage[6]) begin
-        blend_offset <= {quotient, 4'b0000};
+      first <= first_site;
+      if (first_site) begin
+        blend_offset <= clipped ? 16'd0 : {quotient, 4'b0000};
       end else begin
         blend_offset <= 16'(cfg_alpha) * 16'(quotient) + 16'd8;
       end
@@ -183,7 +212,7 @@ module chroma_unit #(
       if (!rst_n) begin
         update <= 1'b0;
       end else begin
-        update <= valid_stage[6] & (first_stage[6] | weighted[6]);
+        update <= valid_stage[6] & (first_site | (weighted[6] & ~clipped));
       end
     end
 
@@ -191,7 +220,7 @@ module chroma_unit #(
     // The blend is written as 16 * R - ALPHA * R so that the loop holds a 4 by
     // 12 bit product. The sum never exceeds 65,528, and the clamp is kept as the
     // specification asks.
-    assign ratio_kept = first_stage[7] ? 12'd0 : ratio;
+    assign ratio_kept = first ? 12'd0 : ratio;
     assign blend_sum = {1'b0, ratio_kept, 4'b0000} + {1'b0, blend_offset} - 17'(cfg_alpha) * 17'(ratio_kept);
     assign blend = blend_sum[16] ? 12'hfff : blend_sum[15:4];
 
@@ -204,22 +233,36 @@ module chroma_unit #(
     assign group_ratio[group] = ratio;
   end
 
-  // sites, stage 9
+  // white rebuild of clipped sites, stages 9 to 15
+  logic [12:0] site_white [2];
+  logic [11:0] site_ratio [2];
+
+  for (genvar site = 0; site < 2; site++) begin : g_rebuild
+    white_rebuild u_rebuild (
+      .clk        (clk),
+      .clipped_in (site_clipped[site][8]),
+      .sum_in     (site_sum[site][8]),
+      .ratio_in   (odd_stage[8] ? group_ratio[1-site] : group_ratio[site]),
+      .white      (site_white[site]),
+      .ratio      (site_ratio[site])
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_stage[8];
+      out_valid <= valid_stage[14];
     end
   end
 
   always_ff @(posedge clk) begin
-    out_tag <= tag_stage[8];
-    out_ratio0 <= odd_stage[8] ? group_ratio[1] : group_ratio[0];
-    out_ratio1 <= odd_stage[8] ? group_ratio[0] : group_ratio[1];
+    out_tag <= tag_stage[14];
   end
 
-  assign out_white0 = {2'b00, white0_stage[9]};
-  assign out_white1 = {2'b00, white1_stage[9]};
+  assign out_white0 = site_white[0];
+  assign out_ratio0 = site_ratio[0];
+  assign out_white1 = site_white[1];
+  assign out_ratio1 = site_ratio[1];
 
 endmodule

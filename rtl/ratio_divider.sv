@@ -2,16 +2,20 @@ module ratio_divider (
   input  logic        clk,
   input  logic [10:0] white0,
   input  logic [10:0] colour0,
+  input  logic        clipped0,
   input  logic [10:0] white1,
   input  logic [10:0] colour1,
+  input  logic        clipped1,
   output logic [23:0] bin0,
   output logic [23:0] bin1
 );
 
   logic [10:0] white_in [2];
   logic [10:0] colour_in [2];
+  logic        clipped_in [2];
   logic [10:0] white_out [2];
   logic [11:0] ratio_out [2];
+  logic        clipped_out [2];
 
   // two restoring steps, one dividend bit shifted in before each
   function automatic logic [12:0] divide_two(
@@ -38,11 +42,15 @@ module ratio_divider (
 
   assign white_in[0] = white0;
   assign colour_in[0] = colour0;
+  assign clipped_in[0] = clipped0;
   assign white_in[1] = white1;
   assign colour_in[1] = colour1;
+  assign clipped_in[1] = clipped1;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [10:0] white [1:5];
+    logic [10:0] colour [1:5];
+    logic        clipped [1:5];
     logic [10:0] rest [1:5];
     logic        full [1:5];
     logic [12:0] step [1:6];
@@ -77,6 +85,16 @@ module ratio_divider (
       end
     end
 
+    // colour sum and clip flag beside the division
+    always_ff @(posedge clk) begin
+      colour[1] <= colour_in[lane];
+      clipped[1] <= clipped_in[lane];
+      for (int s = 2; s <= 5; s++) begin
+        colour[s] <= colour[s-1];
+        clipped[s] <= clipped[s-1];
+      end
+    end
+
     // quotient, two bits a stage
     always_ff @(posedge clk) begin
       quotient1 <= step[1][12:11];
@@ -86,9 +104,11 @@ module ratio_divider (
       quotient5 <= {quotient4, step[5][12:11]};
     end
 
-    // zero divisor and saturation
+    // clipped bin, zero divisor and saturation
     always_comb begin
-      if (white[5] == 11'd0)
+      if (clipped[5])
+        ratio = {1'b0, colour[5]};
+      else if (white[5] == 11'd0)
         ratio = 12'd0;
       else if (full[5])
         ratio = 12'd4095;
@@ -99,11 +119,12 @@ module ratio_divider (
     always_ff @(posedge clk) begin
       white_out[lane] <= white[5];
       ratio_out[lane] <= ratio;
+      clipped_out[lane] <= clipped[5];
     end
   end
 
-  // spare bit of the base revision
-  assign bin0 = {1'b0, ratio_out[0], white_out[0]};
-  assign bin1 = {1'b0, ratio_out[1], white_out[1]};
+  // a clipped bin carries its colour sum in the ratio field
+  assign bin0 = {clipped_out[0], ratio_out[0], white_out[0]};
+  assign bin1 = {clipped_out[1], ratio_out[1], white_out[1]};
 
 endmodule

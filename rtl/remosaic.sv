@@ -230,8 +230,10 @@ module remosaic
 
   logic [10:0] white0;
   logic [10:0] colour0;
+  logic        clipped0;
   logic [10:0] white1;
   logic [10:0] colour1;
+  logic        clipped1;
 
   bin_unit u_bin (
     .clk              (front_clk),
@@ -242,21 +244,25 @@ module remosaic
     .cfg_noise_offset (cfg[CFG_NOISE_OFFSET +: 12]),
     .white0           (white0),
     .colour0          (colour0),
+    .clipped0         (clipped0),
     .white1           (white1),
-    .colour1          (colour1)
+    .colour1          (colour1),
+    .clipped1         (clipped1)
   );
 
   logic [23:0] live_bin0;
   logic [23:0] live_bin1;
 
   ratio_divider u_div (
-    .clk     (front_clk),
-    .white0  (white0),
-    .colour0 (colour0),
-    .white1  (white1),
-    .colour1 (colour1),
-    .bin0    (live_bin0),
-    .bin1    (live_bin1)
+    .clk      (front_clk),
+    .white0   (white0),
+    .colour0  (colour0),
+    .clipped0 (clipped0),
+    .white1   (white1),
+    .colour1  (colour1),
+    .clipped1 (clipped1),
+    .bin0     (live_bin0),
+    .bin1     (live_bin1)
   );
 
   // line buffer between the two halves
