@@ -73,7 +73,7 @@ package remosaic_model_pkg;
   endfunction
 
   function automatic void model_bin(input model_cfg_t cfg, input int we, input int ce, input int co, input int wo,
-                                    output int white, output int colour);
+                                    output int white, output int colour, output bit clipped);
     int white_even;
     int colour_even;
     int colour_odd;
@@ -94,6 +94,9 @@ package remosaic_model_pkg;
       white = white_even + white_odd;
       colour = colour_even + colour_odd;
     end
+
+    // a moving bin does not use its even white, so only the odd one clips it
+    clipped = white_odd == 1023 || (!moving && white_even == 1023);
   endfunction
 
   function automatic int model_ratio(input int white, input int colour);
@@ -110,8 +113,34 @@ package remosaic_model_pkg;
     return (product > 4095) ? 4095 : int'(product);
   endfunction
 
+  // the bin as the line buffer holds it, with the colour sum in place of the ratio when clipped
+  function automatic int model_bin_word(input model_cfg_t cfg, input int we, input int ce, input int co, input int wo,
+                                        input bit recovery = 1'b1);
+    int white;
+    int colour;
+    bit clipped;
+    model_bin(cfg, we, ce, co, wo, white, colour, clipped);
+    if (recovery && clipped)
+      return white | (colour << 11) | (1 << 23);
+    return white | (model_ratio(white, colour) << 11);
+  endfunction
+
+  function automatic int model_clipped_ratio(input int running);
+    return (running < 256) ? 256 : running;
+  endfunction
+
+  function automatic int model_rebuilt_white(input int colour, input int running);
+    int white;
+    white = (colour * 1024) / model_clipped_ratio(running);
+    return (white > 8191) ? 8191 : white;
+  endfunction
+
+  function automatic int model_clipped_pixel(input int colour, input int running, input int gain);
+    return model_output(model_rebuilt_white(colour, running), model_clipped_ratio(running), gain);
+  endfunction
+
   function automatic void model_frame(input int neighbors, input model_cfg_t cfg, input int rows,
-                                      ref int pixels[], ref int out_pixels[]);
+                                      ref int pixels[], ref int out_pixels[], input bit recovery = 1'b1);
     model_cfg_t fields;
     int binned_rows;
     int green_count;
@@ -140,19 +169,16 @@ package remosaic_model_pkg;
     wshift = fields.wshift;
     alpha = fields.alpha;
 
-    // bin words, white in 10:0 and ratio in 22:11
+    // bin words
     bin_words = new[binned_rows * MODEL_BIN_COLUMNS];
     for (int k = 0; k < binned_rows; k++) begin
       for (int c = 0; c < MODEL_BIN_COLUMNS; c++) begin
         int even_base;
         int odd_base;
-        int white;
-        int colour;
         even_base = 2 * k * MODEL_RAW_COLUMNS + 2 * c;
         odd_base = even_base + MODEL_RAW_COLUMNS;
-        model_bin(fields, pixels[even_base], pixels[even_base + 1], pixels[odd_base], pixels[odd_base + 1],
-                  white, colour);
-        bin_words[k * MODEL_BIN_COLUMNS + c] = white | (model_ratio(white, colour) << 11);
+        bin_words[k * MODEL_BIN_COLUMNS + c] = model_bin_word(fields, pixels[even_base], pixels[even_base + 1],
+                                                              pixels[odd_base], pixels[odd_base + 1], recovery);
       end
     end
 
@@ -172,6 +198,8 @@ package remosaic_model_pkg;
       for (int c = 0; c < MODEL_BIN_COLUMNS; c++) begin
         int centre;
         int centre_white;
+        int centre_field;
+        bit clipped;
         bit phase;
         bit green;
         int first;
@@ -183,6 +211,8 @@ package remosaic_model_pkg;
 
         centre = bin_words[k * MODEL_BIN_COLUMNS + c];
         centre_white = centre & 'h7ff;
+        centre_field = (centre >> 11) & 'hfff;
+        clipped = centre[23];
         phase = c[0];
         green = ((k ^ c) & 1) == 0;
 
@@ -197,6 +227,8 @@ package remosaic_model_pkg;
           int q;
           int weight;
           neighbor = bin_words[row_base[k + 2 + MODEL_ROW_OFFSET[i]] + column_index[c + 2 + MODEL_COLUMN_OFFSET[i]]];
+          if (neighbor[23])
+            continue;
           difference = centre_white - (neighbor & 'h7ff);
           if (difference < 0)
             difference = -difference;
@@ -205,13 +237,16 @@ package remosaic_model_pkg;
             q = 15;
           weight = wtable[q];
           total += weight;
-          weighted += weight * (neighbor >> 11);
+          weighted += weight * ((neighbor >> 11) & 'hfff);
         end
 
-        // running ratio
-        normalized = (total > 0) ? weighted / total : 0;
-        if (!started[phase]) begin
-          running[phase] = (total > 0) ? normalized : centre >> 11;
+        // running ratio, held by a clipped site and zero at a leading one
+        normalized = (total > 0) ? weighted / total : centre_field;
+        if (clipped) begin
+          if (!started[phase])
+            running[phase] = 0;
+        end else if (!started[phase]) begin
+          running[phase] = normalized;
           started[phase] = 1'b1;
         end else if (total > 0) begin
           running[phase] = ((16 - alpha) * running[phase] + alpha * normalized + 8) >> 4;
@@ -226,7 +261,10 @@ package remosaic_model_pkg;
           gain = fields.gain_r;
         else
           gain = fields.gain_b;
-        out_pixels[k * MODEL_BIN_COLUMNS + c] = model_output(centre_white, running[phase], gain);
+        if (clipped)
+          out_pixels[k * MODEL_BIN_COLUMNS + c] = model_clipped_pixel(centre_field, running[phase], gain);
+        else
+          out_pixels[k * MODEL_BIN_COLUMNS + c] = model_output(centre_white, running[phase], gain);
       end
     end
   endfunction

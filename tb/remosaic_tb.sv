@@ -67,12 +67,11 @@ package remosaic_tb_pkg;
   localparam int RAW_COLUMNS = 2560;
   localparam int BIN_COLUMNS = 1280;
   localparam int ROW_BEATS = 640;
-  localparam int LATENCY = 28;
+  localparam int LATENCY = 34;
+  localparam int BASE_LATENCY = 28;
   localparam int MIN_BLANKING = 1320;
   localparam int MAX_ROWS = 1440;
-
-  // the flush must be out within the minimum blanking plus the pipeline
-  localparam int FLUSH_START_LIMIT = MIN_BLANKING - 2 * ROW_BEATS + LATENCY;
+  localparam int FULL_SCALE = 1023;
 
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_BUILD = 12'h004;
@@ -88,6 +87,7 @@ package remosaic_tb_pkg;
   localparam bit [11:0] ADDR_WTABLE0 = 12'h040;
   localparam bit [11:0] ADDR_WTABLE1 = 12'h044;
   localparam bit [31:0] ID_VALUE = 32'h524D0001;
+  localparam int BUILD_HIGHLIGHT = 8;
 
   localparam int FLAG_SHORT_ROW = 0;
   localparam int FLAG_LONG_ROW = 1;
@@ -167,6 +167,7 @@ package remosaic_tb_pkg;
     // run state
     real pix_period = 12.121;
     string test_name = "";
+    int cases_left = 1;
     int seed = 1;
     int max_errors = 10;
     int errors = 0;
@@ -174,6 +175,17 @@ package remosaic_tb_pkg;
     bit idle_junk = 1'b1;
     bit monitor_on = 1'b0;
     bit [31:0] rng = 32'h2545F491;
+
+    // +revision=base expects the base revision's latency and BUILD, and +recovery=0 gives the model the base rule,
+    // so that the base RTL can be run against the same cases
+    int latency = LATENCY;
+    bit highlight_build = 1'b1;
+    bit recovery = 1'b1;
+
+    // the flush must be out within the minimum blanking plus the pipeline
+    function int flush_start_limit();
+      return MIN_BLANKING - 2 * ROW_BEATS + latency;
+    endfunction
 
     // reporting
     function void fail(string message);
@@ -257,7 +269,7 @@ package remosaic_tb_pkg;
         if (f.row_pin.size() <= 2 * monitor_row + 5)
           fail($sformatf("%s: output row %0d starts before raw row %0d", f.name, monitor_row, 2 * monitor_row + 5));
         else begin
-          expected = f.row_pin[2 * monitor_row + 5] + LATENCY;
+          expected = f.row_pin[2 * monitor_row + 5] + latency;
           if (vif.pix_cycle != expected)
             fail($sformatf("%s: output row %0d starts in cycle %0d, expected %0d", f.name, monitor_row, vif.pix_cycle,
                            expected));
@@ -265,7 +277,7 @@ package remosaic_tb_pkg;
       end else if (monitor_row == f.hb - 2 || monitor_row == 0) begin
         if (f.end_pin < 0)
           fail($sformatf("%s: flush row %0d starts before the frame end", f.name, monitor_row));
-        else if (vif.pix_cycle <= f.end_pin || vif.pix_cycle > f.end_pin + FLUSH_START_LIMIT)
+        else if (vif.pix_cycle <= f.end_pin || vif.pix_cycle > f.end_pin + flush_start_limit())
           fail($sformatf("%s: flush row %0d starts %0d cycles after the frame end", f.name, monitor_row,
                          vif.pix_cycle - f.end_pin));
       end else if (monitor_row == f.hb - 1) begin
@@ -585,6 +597,10 @@ package remosaic_tb_pkg;
         @(negedge vif.apb_clk);
     endtask
 
+    function bit [31:0] build_value();
+      return 32'(neighbors) | (32'(highlight_build) << BUILD_HIGHLIGHT);
+    endfunction
+
     // configuration
     function bit [31:0] ctrl_word(model_cfg_t c);
       return {30'd0, c.motion_en, c.enable};
@@ -687,14 +703,14 @@ package remosaic_tb_pkg;
 
     // expected output
     function void expect_frame(frame_rec f, model_cfg_t c);
-      model_frame(neighbors, c, f.rows, f.pixels, f.expect_a);
+      model_frame(neighbors, c, f.rows, f.pixels, f.expect_a, recovery);
       f.check_values = 1'b1;
       f.has_b = 1'b0;
     endfunction
 
     function void expect_either(frame_rec f, model_cfg_t old_set, model_cfg_t new_set);
-      model_frame(neighbors, old_set, f.rows, f.pixels, f.expect_a);
-      model_frame(neighbors, new_set, f.rows, f.pixels, f.expect_b);
+      model_frame(neighbors, old_set, f.rows, f.pixels, f.expect_a, recovery);
+      model_frame(neighbors, new_set, f.rows, f.pixels, f.expect_b, recovery);
       f.check_values = 1'b1;
       f.has_b = 1'b1;
     endfunction
@@ -837,6 +853,214 @@ package remosaic_tb_pkg;
         end
     endfunction
 
+    // one white and one colour level for each channel, both samples of a pair alike
+    function void fill_flat(frame_rec f, int green_white, int green, int red_white, int red, int blue_white, int blue);
+      for (int k = 0; k < f.hb; k++)
+        for (int c = 0; c < BIN_COLUMNS; c++)
+          case (site_colour(k, c))
+            0: set_bin(f, k, c, red_white, red, red, red_white);
+            1: set_bin(f, k, c, green_white, green, green, green_white);
+            default: set_bin(f, k, c, blue_white, blue, blue, blue_white);
+          endcase
+    endfunction
+
+    // Kinds 0 to 3 are clipped with the default noise test: both whites, the even or the odd one alone beside a
+    // white close enough to keep the pair still, and a moving bin's odd white. Kind 4 is a moving bin with only its
+    // even white at full scale, and kind 5 has full-scale colour samples, so neither is clipped.
+    function void highlight_bin(frame_rec f, int k, int c, int kind);
+      int colour;
+      int high_white;
+      if (k < 0 || k >= f.hb || c < 0 || c >= BIN_COLUMNS)
+        return;
+      colour = rand_range(0, FULL_SCALE);
+      high_white = FULL_SCALE - rand_range(1, 40);
+      case (kind)
+        0: set_bin(f, k, c, FULL_SCALE, colour, colour + rand_range(-2, 2), FULL_SCALE);
+        1: set_bin(f, k, c, FULL_SCALE, colour, colour + rand_range(-2, 2), high_white);
+        2: set_bin(f, k, c, high_white, colour, colour + rand_range(-2, 2), FULL_SCALE);
+        3: set_bin(f, k, c, rand_range(150, 600), colour, colour + rand_range(-2, 2), FULL_SCALE);
+        4: set_bin(f, k, c, FULL_SCALE, colour, colour + rand_range(-2, 2), rand_range(150, 600));
+        default: set_bin(f, k, c, high_white - 300, FULL_SCALE, FULL_SCALE, high_white - 300);
+      endcase
+    endfunction
+
+    // round highlights, mostly both whites clipped, with a rim just below full scale
+    function void add_highlights(frame_rec f, int count, int largest);
+      int row;
+      int column;
+      int radius;
+      int distance;
+      int kind;
+      int colour;
+      for (int n = 0; n < count; n++) begin
+        row = rand_range(0, f.hb - 1);
+        column = rand_range(0, BIN_COLUMNS - 1);
+        radius = rand_range(0, largest);
+        for (int k = row - radius - 1; k <= row + radius + 1; k++)
+          for (int c = column - radius - 1; c <= column + radius + 1; c++) begin
+            if (k < 0 || k >= f.hb || c < 0 || c >= BIN_COLUMNS)
+              continue;
+            distance = (k - row) * (k - row) + (c - column) * (c - column);
+            if (distance <= radius * radius) begin
+              kind = rand_range(0, 9);
+              highlight_bin(f, k, c, kind < 5 ? 0 : kind - 4);
+            end else if (distance <= (radius + 1) * (radius + 1)) begin
+              colour = rand_range(200, 900);
+              set_bin(f, k, c, FULL_SCALE - rand_range(1, 60), colour, colour, FULL_SCALE - rand_range(1, 60));
+            end
+          end
+      end
+    endfunction
+
+    // every kind of highlight bin, alone, in pairs of one colour and in 2x2 blocks
+    function void add_kinds(frame_rec f);
+      int c;
+      int kind;
+      for (int k = 0; k < f.hb; k++)
+        for (int j = 0; 5 + 19 * j + 2 < BIN_COLUMNS; j++) begin
+          c = 5 + 19 * j + (3 * k) % 7;
+          kind = (j + k) % 8;
+          if (kind < 6)
+            highlight_bin(f, k, c, kind);
+          else if (kind == 6) begin
+            highlight_bin(f, k, c, 0);
+            highlight_bin(f, k, c + 2, rand_range(0, 3));
+          end else begin
+            highlight_bin(f, k, c, 0);
+            highlight_bin(f, k, c + 1, 0);
+            highlight_bin(f, k + 1, c, 0);
+            highlight_bin(f, k + 1, c + 1, 0);
+          end
+        end
+    endfunction
+
+    // every entry of the site's neighbor list clipped, mirrored at the borders
+    function void clip_neighbors(frame_rec f, int k, int c);
+      int first;
+      int last;
+      first = (site_colour(k, c) == 1) ? 0 : 12;
+      last = (site_colour(k, c) == 1) ? 12 : 20;
+      for (int i = first; i < last; i++)
+        highlight_bin(f, model_mirror(k + MODEL_ROW_OFFSET[i], f.hb - 1),
+                      model_mirror(c + MODEL_COLUMN_OFFSET[i], BIN_COLUMNS - 1), 0);
+    endfunction
+
+    // whole binned rows clipped, by the even raw row, by the odd raw row, or in one colour only
+    function void clip_row(frame_rec f, int k, int how);
+      int base;
+      for (int c = 0; c < BIN_COLUMNS; c++) begin
+        base = 2 * k * RAW_COLUMNS + 2 * c;
+        case (how)
+          0: f.pixels[base] = FULL_SCALE;
+          1: f.pixels[base + RAW_COLUMNS + 1] = FULL_SCALE;
+          default:
+            if (site_colour(k, c) == 1)
+              highlight_bin(f, k, c, 0);
+        endcase
+      end
+    endfunction
+
+    // bins within three of an edge clipped at random
+    function void clip_border(frame_rec f, int percent);
+      for (int k = 0; k < f.hb; k++)
+        for (int c = 0; c < BIN_COLUMNS; c++)
+          if ((k < 3 || k >= f.hb - 3 || c < 3 || c >= BIN_COLUMNS - 3) && rand_range(0, 99) < percent)
+            highlight_bin(f, k, c, rand_range(0, 4));
+    endfunction
+
+    // the specification's examples: a flat field of twenty rows with clipped bins at a few sites
+    function frame_rec example_frame();
+      frame_rec f;
+      int ring_rows[12];
+      int ring_columns[12];
+      f = new("examples of the specification", 20);
+      fill_flat(f, 400, 210, 400, 300, 400, 50);
+      ring_rows = '{4, 4, 6, 6, 5, 5, 3, 7, 3, 3, 7, 7};
+      ring_columns = '{100, 102, 100, 102, 99, 103, 101, 101, 99, 103, 99, 103};
+      foreach (ring_rows[i])
+        set_bin(f, ring_rows[i], ring_columns[i], 1023, 700, 701, 1023);
+      set_bin(f, 0, 2, 1023, 700, 701, 1023);
+      set_bin(f, 1, 1, 1023, 700, 701, 1023);
+      set_bin(f, 2, 0, 1023, 700, 701, 1023);
+      set_bin(f, 2, 2, 1023, 700, 701, 1023);
+      set_bin(f, 0, 0, 400, 250, 250, 400);
+      set_bin(f, 5, 101, 400, 250, 250, 400);
+      set_bin(f, 3, 6, 1023, 1023, 1023, 1023);
+      set_bin(f, 5, 61, 400, 210, 600, 1023);
+      set_bin(f, 7, 1201, 1023, 100, 260, 400);
+      set_bin(f, 8, 41, 400, 1023, 1023, 400);
+      return f;
+    endfunction
+
+    // the model against the tables of the specification, which are given for twelve neighbors
+    function void example_check(frame_rec f);
+      model_cfg_t defaults;
+      int final_pixels[];
+      int base_pixels[];
+      int rows[12];
+      int columns[12];
+      int final_values[12];
+      int base_values[12];
+      int colours[5];
+      int ratios[5];
+      int gains[5];
+      int clipped_ratios[5];
+      int whites[5];
+      int values[5];
+
+      defaults = model_default_cfg();
+      if (model_bin_word(defaults, 1023, 700, 701, 1023) != 'hABCFFE ||
+          model_bin_word(defaults, 400, 250, 250, 400) != 'h140320 ||
+          model_bin_word(defaults, 1023, 1023, 1023, 1023) != 'hBFF7FE ||
+          model_bin_word(defaults, 400, 210, 600, 1023) != 'hA587FE ||
+          model_bin_word(defaults, 1023, 100, 260, 400) != 'h14CB20 ||
+          model_bin_word(defaults, 400, 1023, 1023, 400) != 'h51D320)
+        fail("model bin words differ from the examples");
+      if (model_bin_word(defaults, 400, 210, 210, 400) >> 11 != 537 ||
+          model_bin_word(defaults, 400, 300, 300, 400) >> 11 != 768 ||
+          model_bin_word(defaults, 400, 50, 50, 400) >> 11 != 128)
+        fail("model ratios of the flat field differ from the examples");
+
+      model_frame(12, defaults, f.rows, f.pixels, final_pixels);
+      model_frame(12, defaults, f.rows, f.pixels, base_pixels, 1'b0);
+      rows = '{0, 0, 0, 1, 1, 2, 3, 3, 5, 5, 7, 8};
+      columns = '{0, 2, 4, 1, 3, 2, 6, 8, 61, 101, 1201, 43};
+      final_values = '{500, 1401, 480, 1401, 420, 1401, 2046, 100, 1200, 420, 421, 775};
+      base_values = '{548, 1397, 515, 1381, 511, 1373, 260, 103, 1073, 474, 422, 775};
+      foreach (rows[i]) begin
+        if (final_pixels[rows[i] * BIN_COLUMNS + columns[i]] != final_values[i])
+          fail($sformatf("model gives %0d at site (%0d, %0d) of the examples, expected %0d",
+                         final_pixels[rows[i] * BIN_COLUMNS + columns[i]], rows[i], columns[i], final_values[i]));
+        if (base_pixels[rows[i] * BIN_COLUMNS + columns[i]] != base_values[i])
+          fail($sformatf("model gives %0d at site (%0d, %0d) of the examples by the base rule, expected %0d",
+                         base_pixels[rows[i] * BIN_COLUMNS + columns[i]], rows[i], columns[i], base_values[i]));
+      end
+      if (final_pixels[4 * BIN_COLUMNS + 641] != 600 || final_pixels[9 * BIN_COLUMNS + 640] != 100 ||
+          final_pixels[9 * BIN_COLUMNS + 641] != 420)
+        fail("model pixels of the flat field differ from the examples");
+
+      colours = '{2046, 1023, 7, 2046, 0};
+      ratios = '{4095, 1000, 4095, 300, 537};
+      gains = '{256, 256, 256, 600, 256};
+      clipped_ratios = '{4095, 1000, 4095, 300, 537};
+      whites = '{511, 1047, 1, 6983, 0};
+      values = '{2044, 1022, 4, 4095, 0};
+      foreach (colours[i])
+        if (model_clipped_ratio(ratios[i]) != clipped_ratios[i] || model_rebuilt_white(colours[i], ratios[i]) != whites[i]
+            || model_clipped_pixel(colours[i], ratios[i], gains[i]) != values[i])
+          fail($sformatf("model differs from the example of a single clipped site with C %0d and R %0d", colours[i],
+                         ratios[i]));
+    endfunction
+
+    // a pixel of the expected output against a value worked out by hand
+    function void site_check(frame_rec f, int k, int c, int expected, string rule);
+      if (!recovery)
+        return;
+      if (f.expect_a[k * BIN_COLUMNS + c] != expected)
+        fail($sformatf("%s: model gives %0d at (%0d, %0d), expected %0d (%s)", f.name,
+                       f.expect_a[k * BIN_COLUMNS + c], k, c, expected, rule));
+    endfunction
+
     function frame_rec scene_frame(string name, int rows);
       frame_rec f;
       f = new(name, rows);
@@ -911,10 +1135,12 @@ package remosaic_tb_pkg;
       reg_check(ADDR_ID, ID_VALUE);
       reg_read(ADDR_BUILD, build);
       neighbors = int'(build[3:0]);
-      if (build[31:4] != 0 || neighbors < 6 || neighbors > 12) begin
+      if (neighbors < 6 || neighbors > 12) begin
         fail($sformatf("BUILD 0x%08h", build));
         neighbors = 8;
       end
+      if (build != build_value())
+        fail($sformatf("BUILD 0x%08h, expected 0x%08h", build, build_value()));
       $display("NEIGHBORS %0d", neighbors);
       blank(16);
     endtask
@@ -924,6 +1150,12 @@ package remosaic_tb_pkg;
       apb_wait(20);
       flags_check(expected_flags, "at the end of the run");
       blank(8);
+      // a case followed by another in the same run ends here, and the next
+      // one starts from both resets
+      if (cases_left > 1) begin
+        cases_left--;
+        return;
+      end
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -951,6 +1183,7 @@ package remosaic_tb_pkg;
       c = model_default_cfg();
       f = new("workload", MAX_ROWS);
       fill_scene(f, 12, 97);
+      add_highlights(f, 64, 7);
       expect_frame(f, c);
       f.lead = 12;
       play_frame(f, 64);
@@ -1026,7 +1259,7 @@ package remosaic_tb_pkg;
 
       // reset values
       reg_check(ADDR_ID, ID_VALUE);
-      reg_check(ADDR_BUILD, 32'(neighbors));
+      reg_check(ADDR_BUILD, build_value());
       reg_check(ADDR_COMMIT, 32'd0);
       reg_check(ADDR_STATUS, 32'd0);
       reg_check(ADDR_FLAGS, 32'd0);
@@ -1059,7 +1292,7 @@ package remosaic_tb_pkg;
       reg_write(ADDR_BUILD, 32'hFFFFFFFF, 1'b1);
       reg_write(ADDR_STATUS, 32'hFFFFFFFF, 1'b1);
       reg_check(ADDR_ID, ID_VALUE);
-      reg_check(ADDR_BUILD, 32'(neighbors));
+      reg_check(ADDR_BUILD, build_value());
       reg_check(ADDR_STATUS, 32'd0);
 
       // a commit write without bit 0 does nothing
@@ -2024,6 +2257,8 @@ package remosaic_tb_pkg;
           2: fill_borders(f, rand_range(0, 30));
           default: fill_extremes(f, 2);
         endcase
+        if (kind != 3)
+          add_highlights(f, rand_range(1, 16), rand_range(0, 9));
         f.lead = (rand32() % 3 == 0) ? 0 : rand_range(1, 30);
         f.gap = (rand32() % 3 == 0) ? rand_range(1, 5) : 0;
         f.tail = rand_range(0, 4);
@@ -2077,6 +2312,326 @@ package remosaic_tb_pkg;
       finish_run(10'd0);
     endtask
 
+    task test_highlights();
+      model_cfg_t defaults;
+      model_cfg_t c;
+      frame_rec f;
+
+      defaults = model_default_cfg();
+
+      // examples of the specification
+      f = example_frame();
+      example_check(f);
+      run_frame(f, defaults);
+
+      // rebuilt whites at the ends of the ratio range: green 4095, red 300 at a gain of 600, blue 1000
+      c = defaults;
+      c.gain_r = 600;
+      stage_and_commit(c);
+      f = new("rebuild at the ends of the ratio range", 8);
+      fill_flat(f, 1, 10, 512, 150, 512, 500);
+      set_bin(f, 0, 100, 1023, 1023, 1023, 1023);
+      set_bin(f, 1, 301, 1023, 3, 4, 1023);
+      set_bin(f, 2, 201, 1023, 1023, 1023, 1023);
+      set_bin(f, 3, 400, 1023, 511, 512, 1023);
+      expect_frame(f, c);
+      site_check(f, 0, 100, 2044, "C 2046, R 4095");
+      site_check(f, 1, 301, 4, "C 7, R 4095");
+      site_check(f, 2, 201, 4095, "C 2046, R 300, gain 600");
+      site_check(f, 3, 400, 1022, "C 1023, R 1000");
+      play_frame(f, MIN_BLANKING);
+
+      // running ratios about 0.25: red 256 and blue 255, which is raised to 256
+      stage_and_commit(defaults);
+      f = new("rebuild about a ratio of 0.25", 8);
+      fill_flat(f, 400, 210, 512, 128, 1022, 255);
+      set_bin(f, 0, 50, 1023, 0, 0, 1023);
+      set_bin(f, 2, 51, 1023, 1023, 1023, 1023);
+      set_bin(f, 1, 60, 1023, 1023, 1023, 1023);
+      set_bin(f, 3, 62, 1023, 0, 1, 1023);
+      set_bin(f, 2, 0, 1023, 700, 701, 1023);
+      expect_frame(f, defaults);
+      site_check(f, 0, 50, 0, "C 0, R 537");
+      site_check(f, 2, 51, 2046, "C 2046, R 256");
+      site_check(f, 1, 60, 2046, "C 2046, R 255 raised to 256");
+      site_check(f, 3, 62, 1, "C 1, R 255 raised to 256");
+      site_check(f, 2, 0, 1401, "leading site, R 0 raised to 256");
+      play_frame(f, MIN_BLANKING);
+
+      // single and double clipped whites, moving bins, pairs and blocks, under several sets
+      for (int n = 0; n < 4; n++) begin
+        c = defaults;
+        case (n)
+          1: c.motion_en = 1'b0;
+          2: begin
+            c.alpha = 15;
+            c.wshift = 7;
+            for (int q = 0; q < 16; q++)
+              c.wtable[q] = 15;
+          end
+          3: c = random_cfg();
+          default: ;
+        endcase
+        stage_and_commit(c);
+        f = new($sformatf("highlight kinds, set %0d", n), 8 + 2 * n);
+        fill_scene(f, 10, 0);
+        add_kinds(f);
+        run_frame(f, c);
+      end
+
+      // Every neighbor clipped around clipped and unclipped centres: first in the row, first after leading sites,
+      // later, and at the last row and column. An unclipped centre one bin inside an edge reads itself through the
+      // mirror, so it never has every entry clipped.
+      stage_and_commit(defaults);
+      f = new("clipped neighborhoods", 16);
+      fill_scene(f, 6, 0);
+      clip_neighbors(f, 0, 0);
+      highlight_bin(f, 4, 1, 0);
+      clip_neighbors(f, 4, 5);
+      clip_neighbors(f, 3, 201);
+      clip_neighbors(f, 2, 301);
+      clip_neighbors(f, 5, 400);
+      clip_neighbors(f, 7, 700);
+      clip_neighbors(f, 2, BIN_COLUMNS - 1);
+      clip_neighbors(f, 2, 640);
+      highlight_bin(f, 2, 640, 0);
+      clip_neighbors(f, 4, 901);
+      highlight_bin(f, 4, 901, 2);
+      for (int k = 1; k <= 5; k++)
+        for (int col = 1100; col <= 1104; col++)
+          highlight_bin(f, k, col, 0);
+      run_frame(f, defaults);
+
+      // running ratios below 0.25 in every channel
+      f = new("clipped sites at low ratios", 10);
+      fill_flat(f, 512, 50, 512, 100, 512, 15);
+      add_kinds(f);
+      clip_neighbors(f, 2, 700);
+      clip_neighbors(f, 3, 800);
+      run_frame(f, defaults);
+
+      // highlights a whole row wide: by the even raw row, by the odd one, green alone, two rows, the last row
+      f = new("highlights a full row wide", 16);
+      fill_scene(f, 8, 0);
+      clip_row(f, 1, 0);
+      clip_row(f, 3, 1);
+      clip_row(f, 4, 2);
+      clip_row(f, 5, 1);
+      clip_row(f, 6, 1);
+      clip_row(f, 7, 1);
+      run_frame(f, defaults);
+
+      c = defaults;
+      c.alpha = 13;
+      c.wshift = 1;
+      stage_and_commit(c);
+      f = new("highlights a full row wide, odd rows", 8);
+      fill_scene(f, 8, 0);
+      clip_row(f, 0, 1);
+      clip_row(f, 2, 0);
+      clip_row(f, 3, 2);
+      run_frame(f, c);
+      finish_run(10'd0);
+    endtask
+
+    task test_highlight_borders();
+      model_cfg_t c;
+      frame_rec f;
+      int heights[8];
+      int span;
+
+      heights = '{8, 10, 12, 16, 8, 14, 10, 12};
+      c = model_default_cfg();
+      foreach (heights[i]) begin
+        if (i == 2) begin
+          c.alpha = 15;
+          c.wshift = 7;
+          for (int q = 0; q < 16; q++)
+            c.wtable[q] = 15;
+          stage_and_commit(c);
+        end
+        if (i >= 4) begin
+          c = random_cfg();
+          stage_and_commit(c);
+        end
+        f = new($sformatf("clipped borders, %0d rows, pattern %0d", heights[i], i % 4), heights[i]);
+        fill_borders(f, 6);
+        case (i % 4)
+          // leading streaks at the row start, of both colours or of one, and clipped ends of rows
+          0: for (int k = 0; k < f.hb; k++) begin
+            span = 2 * (k % 4) + 1;
+            for (int col = 0; col <= span; col++)
+              if (k % 2 == 0 || col % 2 == 1)
+                highlight_bin(f, k, col, rand_range(0, 3));
+            for (int col = BIN_COLUMNS - 1 - k % 3; col < BIN_COLUMNS; col++)
+              highlight_bin(f, k, col, 0);
+          end
+          // top and bottom rows, and the rows that the mirror reads twice
+          1: for (int col = 0; col < BIN_COLUMNS; col++) begin
+            if (rand_range(0, 99) < 30) highlight_bin(f, 0, col, 0);
+            if (rand_range(0, 99) < 30) highlight_bin(f, 1, col, 0);
+            if (rand_range(0, 99) < 10) highlight_bin(f, 2, col, 0);
+            if (rand_range(0, 99) < 10) highlight_bin(f, f.hb - 3, col, 0);
+            if (rand_range(0, 99) < 30) highlight_bin(f, f.hb - 2, col, 0);
+            if (rand_range(0, 99) < 30) highlight_bin(f, f.hb - 1, col, 0);
+          end
+          // corners, and the columns that the mirror reads twice
+          2: for (int k = 0; k < f.hb; k++) begin
+            for (int col = 0; col < 3; col++)
+              if (k < 3 || k >= f.hb - 3) begin
+                highlight_bin(f, k, col, 0);
+                highlight_bin(f, k, BIN_COLUMNS - 1 - col, 0);
+              end
+            if (k % 3 != 1) begin
+              highlight_bin(f, k, 2, 0);
+              highlight_bin(f, k, BIN_COLUMNS - 3, 0);
+            end
+          end
+          default: clip_border(f, 35);
+        endcase
+        f.lead = (i == 5) ? 0 : rand_range(1, 6);
+        f.gap = (i == 3) ? 3 : 0;
+        f.tail = rand_range(0, 4);
+        run_frame(f, c);
+      end
+      finish_run(10'd0);
+    endtask
+
+    task pix_reset_pulse(int cycles);
+      pix_reset_assert();
+      repeat (cycles)
+        @(negedge vif.pix_clk);
+      pix_reset_release();
+    endtask
+
+    task test_highlight_reset();
+      model_cfg_t defaults;
+      model_cfg_t set_x;
+      frame_rec f;
+      frame_rec g;
+
+      defaults = model_default_cfg();
+      set_x = random_cfg();
+
+      // reset while a clipped row is in the chroma unit, no commit made
+      f = new("reset in a clipped row", 12);
+      fill_scene(f, 8, 0);
+      clip_row(f, 3, 1);
+      add_highlights(f, 20, 5);
+      expect_frame(f, defaults);
+      fork
+        play_frame(f, MIN_BLANKING);
+        begin
+          wait_rows(f, 12);
+          wait_pix_cycle(vif.pix_cycle + 300);
+          pix_reset_pulse(3);
+        end
+      join
+      status_check(STATUS_IDLE, "after a pixel reset with no commit");
+      g = new("after the reset in a clipped row", 8);
+      fill_scene(g, 8, 0);
+      clip_row(g, 0, 1);
+      add_kinds(g);
+      run_frame(g, defaults);
+
+      // reset in a clipped flush after a commit, then the reload
+      stage_and_commit(set_x);
+      f = new("committed set", 8);
+      fill_scene(f, 8, 0);
+      add_highlights(f, 20, 5);
+      run_frame(f, set_x);
+      status_wait(STATUS_LOADED, 2000.0, "after the load");
+      f = new("reset in a clipped flush", 10);
+      fill_scene(f, 8, 0);
+      clip_row(f, 3, 1);
+      clip_row(f, 4, 0);
+      add_highlights(f, 20, 5);
+      expect_frame(f, set_x);
+      fork
+        play_frame(f, MIN_BLANKING);
+        begin
+          wait_frame_end(f);
+          wait_pix_cycle(f.end_pin + 700);
+          pix_reset_pulse(2);
+          apb_wait(40);
+          status_check(STATUS_PENDING, "while the reload waits");
+        end
+      join
+      g = new("reloaded after a clipped flush", 8);
+      fill_scene(g, 8, 0);
+      add_highlights(g, 30, 6);
+      clip_border(g, 20);
+      run_frame(g, set_x);
+      status_wait(STATUS_LOADED, 2000.0, "after the reload");
+
+      // reset just after the last row slot, with clipped bins in the binning unit and the divider
+      f = new("reset behind the last row", 8);
+      fill_scene(f, 8, 0);
+      clip_row(f, 3, 1);
+      add_highlights(f, 20, 5);
+      expect_frame(f, set_x);
+      fork
+        play_frame(f, MIN_BLANKING);
+        begin
+          wait_frame_end(f);
+          wait_pix_cycle(f.end_pin + 3);
+          pix_reset_pulse(1);
+        end
+      join
+      g = new("after the reset behind the last row", 10);
+      fill_scene(g, 8, 0);
+      clip_row(g, 0, 2);
+      add_kinds(g);
+      g.lead = 0;
+      run_frame(g, set_x);
+      status_wait(STATUS_LOADED, 2000.0, "after the second reload");
+      finish_run(10'd0);
+    endtask
+
+    task test_highlight_random();
+      model_cfg_t c;
+      model_cfg_t next;
+      frame_rec f;
+
+      c = model_default_cfg();
+      for (int n = 0; n < 10; n++) begin
+        next = random_cfg();
+        f = new($sformatf("random highlights %0d", n), 2 * rand_range(4, 8));
+        case (rand_range(0, 3))
+          0: fill_scene(f, rand_range(0, 30), (rand32() % 2 == 1) ? rand_range(7, 90) : 0);
+          1: fill_borders(f, rand_range(0, 20));
+          2: fill_isolated(f, rand_range(0, 8));
+          default: fill_random(f);
+        endcase
+        add_highlights(f, rand_range(1, 40), rand_range(0, 12));
+        if (rand32() % 3 == 0)
+          add_kinds(f);
+        if (rand32() % 3 == 0)
+          clip_row(f, rand_range(0, f.hb - 1), rand_range(0, 2));
+        if (rand32() % 3 == 0)
+          clip_border(f, rand_range(5, 50));
+        f.lead = (rand32() % 3 == 0) ? 0 : rand_range(1, 30);
+        f.gap = (rand32() % 3 == 0) ? rand_range(1, 5) : 0;
+        f.tail = rand_range(0, 4);
+        expect_frame(f, c);
+        fork
+          play_frame(f, MIN_BLANKING + rand_range(0, 300));
+          begin
+            wait_rows(f, rand_range(1, f.rows - 1));
+            write_config(next);
+            commit();
+          end
+        join
+        pending_check("between random frames");
+        c = next;
+      end
+      f = new("last random highlights", 8);
+      fill_scene(f, 10, 0);
+      add_highlights(f, 30, 8);
+      run_frame(f, c);
+      finish_run(10'd0);
+    endtask
+
     // A row every 916 cycles and a frame every 1,375,000, which is 60 fps with room for 1,500 rows. What the 1,440
     // rows leave of the frame is vertical blanking.
     task test_full_frame();
@@ -2090,6 +2645,7 @@ package remosaic_tb_pkg;
       stage_and_commit(c);
       f = new("full frame", MAX_ROWS);
       fill_scene(f, 12, 97);
+      add_highlights(f, 64, 7);
       expect_frame(f, c);
       hblank = 276;
       f.lead = hblank;
@@ -2146,27 +2702,59 @@ package remosaic_tb_pkg;
 
     task run();
       real cycles;
+      string revision;
+      string tests[$];
+      int rule;
       if (!$value$plusargs("test=%s", test_name))
         test_name = "workload";
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("max_errors=%d", max_errors));
+      if ($value$plusargs("revision=%s", revision) && revision == "base") begin
+        latency = BASE_LATENCY;
+        highlight_build = 1'b0;
+      end
+      if ($value$plusargs("recovery=%d", rule))
+        recovery = rule != 0;
       rng = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
       if (rng == 0)
         rng = 32'h1;
       monitor_clear();
 
-      case (test_name)
-        "workload": cycles = 1.1e6;
-        "malformed": cycles = 1.3e6;
-        "full_frame": cycles = 1.6e6;
-        default: cycles = 2.5e5;
-      endcase
+      // a run can hold several cases, separated by colons, one after another
+      tests = {};
+      begin
+        int start = 0;
+        for (int index = 0; index <= test_name.len(); index++) begin
+          if (index == test_name.len() || test_name[index] == ":") begin
+            tests.push_back(test_name.substr(start, index - 1));
+            start = index + 1;
+          end
+        end
+      end
+      cycles = 0;
+      foreach (tests[index]) begin
+        case (tests[index])
+          "workload": cycles += 1.1e6;
+          "malformed": cycles += 1.3e6;
+          "full_frame": cycles += 1.6e6;
+          default: cycles += 2.5e5;
+        endcase
+      end
       fork
         watchdog(cycles * pix_period);
       join_none
 
-      start_up();
-      case (test_name)
+      cases_left = tests.size();
+      foreach (tests[index]) begin
+        if (index > 0)
+          monitor_clear();
+        start_up();
+        run_case(tests[index]);
+      end
+    endtask
+
+    task run_case(string name);
+      case (name)
         "workload": test_workload();
         "registers": test_registers();
         "commit": test_commit();
@@ -2179,9 +2767,13 @@ package remosaic_tb_pkg;
         "malformed": test_malformed();
         "flush_start": test_flush_start();
         "random": test_random();
+        "highlights": test_highlights();
+        "highlight_borders": test_highlight_borders();
+        "highlight_reset": test_highlight_reset();
+        "highlight_random": test_highlight_random();
         "full_frame": test_full_frame();
         default: begin
-          $display("BENCH FAIL: unknown test %s", test_name);
+          $display("BENCH FAIL: unknown test %s", name);
           $finish;
         end
       endcase
