@@ -8,7 +8,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := model/remosaic_model_pkg.sv tb/remosaic_tb.sv
 SIM_MODELS := sim/sky130_sram_2kbyte_1rw1r_32x512_8.v sim/sky130_fd_sc_hd__sdlclkp_4.v
-BENCH_RUNS := workload registers commit pix_reset apb_reset borders no_lead_in zero_weight clamp malformed flush_start random
+BENCH_RUNS := workload registers commit pix_reset apb_reset borders no_lead_in zero_weight:clamp malformed \
+  flush_start random highlights:highlight_borders:highlight_reset:highlight_random
 
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/remosaic/synth
@@ -25,6 +26,37 @@ $(KIT_DIR)/.done: flow/kit_views.sh
 
 include tools/synth.mk
 include tools/flow.mk
+
+# The final revision keeps the base revision's outline, pins and macro
+# places. The base is rebuilt from its tag in a folder of its own, at eight
+# threads as it was signed, and the floorplan copies its pins.
+BASE_TAG ?= base
+BASE_DIR := $(BUILD)/base
+BASE_SOURCE := $(BASE_DIR)/source
+BASE_BUILD := $(BASE_DIR)/build
+BASE_DEF ?= $(BASE_BUILD)/remosaic/final/remosaic.def
+
+# the source is taken again only when the tag moves
+$(BASE_SOURCE)/.tag: base_tag_always
+	mkdir -p $(BASE_DIR)
+	git rev-parse $(BASE_TAG)^{commit} > $(BASE_DIR)/tag.new
+	if cmp -s $(BASE_DIR)/tag.new $@; then rm $(BASE_DIR)/tag.new; else \
+	  rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE) && \
+	  git archive $(BASE_TAG) | tar -x -C $(BASE_SOURCE) && mv $(BASE_DIR)/tag.new $@; fi
+
+$(BASE_BUILD)/remosaic/final/remosaic.def: $(BASE_SOURCE)/.tag
+	$(MAKE) -C $(BASE_SOURCE) finish BUILD=$(abspath $(BASE_BUILD)) LAYOUT_THREADS=8 THREADS=8
+
+base_layout: $(BASE_BUILD)/remosaic/final/remosaic.def
+
+base_views: $(BASE_SOURCE)/.tag
+	$(MAKE) -C $(BASE_SOURCE) views BUILD=$(abspath $(BASE_BUILD)) LAYOUT_THREADS=8 THREADS=8
+
+.PHONY: base_tag_always base_layout base_views
+
+$(LAYOUT_DIR)/1_floorplan.odb: LAYOUT_ENV += FLOW_PIN_DEF=$(abspath $(BASE_DEF))
+$(LAYOUT_DIR)/1_floorplan.odb: $(BASE_DEF)
+
 include tools/equiv.mk
 include tools/checks.mk
 include tools/scan.mk
@@ -44,7 +76,7 @@ bench: $(BENCH_DIR)/Vremosaic_tb
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/Vremosaic_tb $$args +period_ns=12.121 > $(BENCH_DIR)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  printf '%-12s %-12s %6.1f s\n' $$run "$$(grep -m1 "^BENCH" $(BENCH_DIR)/$$run.log)" $$(python3 -c "print($$end - $$start)"); \
+	  printf '%-32s %-12s %6.1f s\n' $$run "$$(grep -m1 "^BENCH" $(BENCH_DIR)/$$run.log)" $$(python3 -c "print($$end - $$start)"); \
 	done
 
 clean:
@@ -77,3 +109,6 @@ full_frame:
 	  grep -q '^BENCH PASS' $(FULL_FRAME_DIR)/full_frame.log
 
 .PHONY: full_frame
+
+# the floorplan check also holds the macros to the base revision's places
+floorplan_check floorplan_check_bad: export CHECK_BASE_DEF = $(abspath $(BASE_DEF))

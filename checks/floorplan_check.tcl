@@ -143,6 +143,39 @@ foreach {pattern row column facing} $slots {
     lappend problems "$pattern is [$inst getPlacementStatus]"
   }
 }
+# A later revision keeps the base revision's macro places and orientations.
+set base_def [expr {[info exists ::env(CHECK_BASE_DEF)] ? $::env(CHECK_BASE_DEF) : ""}]
+set base_compared 0
+if {$base_def ne ""} {
+  set base_macros {}
+  if {[file readable $base_def]} {
+    set channel [open $base_def]
+    set text [read $channel]
+    close $channel
+    foreach {match name x y orient} [regexp -all -inline \
+        {\n\s*-\s+(\S+)\s+sky130_sram_2kbyte_1rw1r_32x512_8\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $text] {
+      dict set base_macros [string map {\\ {}} $name] [list $x $y $orient]
+    }
+  }
+  if {[dict size $base_macros] != 10} {
+    lappend problems "[dict size $base_macros] macros read from $base_def"
+  }
+  set orient_names {R0 N R90 W R180 S R270 E MX FS MY FN MXR90 FE MYR90 FW}
+  foreach inst $macros {
+    set name [$inst getName]
+    if {![dict exists $base_macros $name]} {
+      lappend problems "$name not in the base revision"
+      continue
+    }
+    lassign [dict get $base_macros $name] x y orient
+    lassign [$inst getLocation] here_x here_y
+    if {$here_x != $x || $here_y != $y || [dict get $orient_names [$inst getOrient]] ne $orient} {
+      lappend problems "$name at [um $here_x] [um $here_y] [$inst getOrient], base [um $x] [um $y] $orient"
+    } else {
+      incr base_compared
+    }
+  }
+}
 foreach a $macros {
   foreach b $macros {
     set box_a [$a getBBox]
@@ -154,7 +187,7 @@ foreach a $macros {
   }
 }
 verdict macros [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join [lsort -unique $problems] {, }] : "10 in their slots, read edges facing the band"}]
+  [expr {[llength $problems] ? [join [lsort -unique $problems] {, }] : "10 in their slots, read edges facing the band[expr {$base_compared ? ", as in the base revision" : ""}]"}]
 
 # keep-outs: halos, hard blockages on edge strips too narrow for taps,
 # soft blockages at the four row-channel mouths

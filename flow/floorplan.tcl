@@ -158,6 +158,18 @@ foreach span $channel_spans {
   create_blockage -soft -region [list [expr {$core_ux - $mouth_depth}] $y1 $core_ux $y2]
 }
 
+# Soft blockages over the column channels of the north and south rows keep
+# the datapath out of them too. Logic placed there had its routes detour round
+# the macros, up to 2.5 mm for a net of 130 um (r30). The buffers of the
+# macros' side pins may still go there.
+foreach row {south north} {
+  foreach column {0 2} {
+    set x1 [expr {$column_x($column) + $sram_width + $macro_halo}]
+    set x2 [expr {$column_x([expr {$column + 1}]) - $macro_halo}]
+    create_blockage -soft -region [list $x1 $row_y($row) $x2 [expr {$row_y($row) + $sram_height}]]
+  }
+}
+
 # taps
 tapcell -tapcell_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $edge_min_row
@@ -184,34 +196,82 @@ if {[llength $north_ports] + [llength $south_ports] + [llength $west_ports] != [
   error "floorplan: ports outside the pin groups"
 }
 
-set raw_lx $column_x(1)
-set raw_ux [expr {$column_x(2) + $sram_width}]
-set_io_pin_constraint -pin_names $north_ports -region top:$raw_lx-$raw_ux
-set bay_lx [expr {$column_x(1) + $sram_width}]
-set bay_ux $column_x(2)
-set_io_pin_constraint -pin_names $south_ports -region bottom:$bay_lx-$bay_ux
-# The APB clock and reset and the test mode pin enter at the north row
-# channel's mouth, beside the two reset synchronizers that they reach.
-set channel_pins [ports_matching {apb_clk apb_rst_n test_mode}]
-lassign [lindex $channel_spans 1] mouth_ly mouth_uy
-set_io_pin_constraint -pin_names $channel_pins -region left:$mouth_ly-$mouth_uy
-set other_west_ports {}
-foreach name $west_ports {
-  if {$name ni $channel_pins} {
-    lappend other_west_ports $name
+set pin_def [env_or FLOW_PIN_DEF ""]
+if {$pin_def eq ""} {
+  set raw_lx $column_x(1)
+  set raw_ux [expr {$column_x(2) + $sram_width}]
+  set_io_pin_constraint -pin_names $north_ports -region top:$raw_lx-$raw_ux
+  set bay_lx [expr {$column_x(1) + $sram_width}]
+  set bay_ux $column_x(2)
+  set_io_pin_constraint -pin_names $south_ports -region bottom:$bay_lx-$bay_ux
+  # The APB clock and reset and the test mode pin enter at the north row
+  # channel's mouth, beside the two reset synchronizers that they reach.
+  set channel_pins [ports_matching {apb_clk apb_rst_n test_mode}]
+  lassign [lindex $channel_spans 1] mouth_ly mouth_uy
+  set_io_pin_constraint -pin_names $channel_pins -region left:$mouth_ly-$mouth_uy
+  set other_west_ports {}
+  foreach name $west_ports {
+    if {$name ni $channel_pins} {
+      lappend other_west_ports $name
+    }
   }
-}
-set_io_pin_constraint -pin_names $other_west_ports -region left:*
+  set_io_pin_constraint -pin_names $other_west_ports -region left:*
 
-# the west pins stay off the stretches beside the macro rows
-set excluded {}
-foreach row {south middle north} {
-  set y1 [expr {$row_y($row) - $macro_halo}]
-  set y2 [expr {$row_y($row) + $sram_height + $macro_halo}]
-  lappend excluded -exclude left:$y1-$y2
+  # the west pins stay off the stretches beside the macro rows
+  set excluded {}
+  foreach row {south middle north} {
+    set y1 [expr {$row_y($row) - $macro_halo}]
+    set y2 [expr {$row_y($row) + $sram_height + $macro_halo}]
+    lappend excluded -exclude left:$y1-$y2
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance 0 {*}$excluded
+} else {
+  # A later revision takes every signal pin's layer, place and size from the
+  # base revision's routed DEF, so that pins and pin order stay the same.
+  set channel [open $pin_def]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units] || $def_units != $dbu} {
+    error "floorplan: $pin_def is not in this database's units"
+  }
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < 0} {
+    error "floorplan: no PINS section in $pin_def"
+  }
+  set copied 0
+  foreach entry [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s.*\+ USE (?:SIGNAL|CLOCK).*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} \
+          [string trim $entry] -> name layer x1 y1 x2 y2 x y]} {
+      continue
+    }
+    set name [string map {\\ {}} $name]
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: $name of $pin_def is no port of this design"
+    }
+    # the shape is copied as it stands, because place_pin lengthens short pins
+    set bterm [$block findBTerm $name]
+    foreach old_pin [$bterm getBPins] {
+      odb::dbBPin_destroy $old_pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $pin setPlacementStatus PLACED
+    incr copied
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$copied != $signal_ports} {
+    error "floorplan: $copied pins copied from $pin_def for $signal_ports signal ports"
+  }
+  puts "floorplan: $copied pins as in $pin_def"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance 0 {*}$excluded
 
 report_design_area
 write_db $build_dir/1_floorplan.odb

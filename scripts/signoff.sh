@@ -28,10 +28,12 @@ signoff_run() {
   grep -q '^SIGNOFF PASS' build/signoff/remosaic.log
 }
 
+step base_layout make base_layout THREADS="$threads"
 step layout make finish final_picture LAYOUT_THREADS="$threads" THREADS="$threads"
 step views make views LAYOUT_THREADS="$threads" THREADS="$threads"
+step base_views make base_views THREADS="$threads"
 step signoff signoff_run
-step floorplan_check make floorplan_check LAYOUT_THREADS="$threads" LAYOUT_UTILIZATION=43.5
+step floorplan_check make floorplan_check LAYOUT_THREADS="$threads" LAYOUT_UTILIZATION=47.0
 step scan_shift make scan_shift SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 step reset_x make reset_x SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 

@@ -6,6 +6,12 @@ synth = "build/remosaic/synth/remosaic.v"
 def = "build/remosaic/final/remosaic.def"
 gds = "build/remosaic/final/remosaic.gds"
 
+# The final revision keeps the base revision's outline, ports and pins. Its
+# start is the base's routed layout, rebuilt from the tag by make base_layout.
+[frozen]
+start = "build/base/build/remosaic/final/remosaic.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
