@@ -5,7 +5,7 @@ Idle power passed at 14.93% of the 60 fps average in r17, 0.07 points from the
 limit, and the final revision changes the design. The idle power check now
 prints the idle window's power by group, by the clock that each cell traces
 back to. The first breakdown, on the r19 layout with the r17 activity (the
-power step in laypnr, see tools/README.rst), showed what ran between frames:
+power step in the layout tool, see tools/README.rst), showed what ran between frames:
 
 ====================================  =====  ========  ========
 group                                 cells  r19 (mW)  r25 (mW)
@@ -62,7 +62,7 @@ idle (I)                4.550 mW          2.949 mW
 I / F                   14.93%            9.49%
 ======================  ================  ================
 
-r17 was computed in OpenROAD, r27 in laypnr, which read the same r17 inputs
+r17 was computed in OpenROAD, r27 in the layout tool, which read the same r17 inputs
 3.3% higher in the active rows and the same in idle (14.47% there). The
 margin to the limit is now 5.5 points. The placement moved one bank gate to
 drive 1 (repair resized it), so the check now makes the clock gate model of
