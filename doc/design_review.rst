@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each finding below was shown with a failing case, and
 the plan was changed as stated. A second reading of the plan added R2-1 to R2-3.
-No requirement was eased.
+The final revision's specification was reviewed in the same way before its
+RTL, by a reviewer who had only the requirements and the specification, and
+added F-1 to F-3. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -19,27 +21,27 @@ No requirement was eased.
      - Clamped borders give a blue site three green neighbors: a flat G/W 0.45, B/W 0.15 field normalizes to 0.2625.
      - serious
      - Mirror about the edge bin, rows and columns alike.
-     - bench run ``borders`` against the model
+     - bench case ``borders`` against the model
    * - DR-2
      - The gate enable decoded from the frame mark opens two edges late, so beats 0 and 1 of every frame are lost.
      - serious
      - Input register and the stage after it on the free clock, gated pipeline from the third stage, ``bay_valid`` ungated.
-     - bench run ``no_lead_in``, on the RTL and in gatesim
+     - bench case ``no_lead_in``, on the RTL and in gatesim
    * - DR-3
      - One-domain resets leave the engine on defaults while APB reads the committed set, or copy staging reset values.
      - serious
      - Transfer set without reset, the APB side waits for the acknowledge low, pixel loaded flag and reload request.
-     - bench runs ``pix_reset`` and ``apb_reset``, each mid-frame and mid-handshake
+     - bench cases ``pix_reset`` and ``apb_reset``, each mid-frame and mid-handshake
    * - DR-4
      - A zero weight sum divides by zero (isolated bright bin, zero table).
      - serious
      - A zero sum leaves the running ratio, and the table resets to a nonzero shape.
-     - bench run ``zero_weight``, model
+     - bench case ``zero_weight``, model
    * - DR-5
      - A rebuilt white sum divides by a zero ratio and wraps in 11 bits.
      - serious
      - Rebuilt white of 13 bits with a clamp, and the output unit takes 13 bits from the base revision on.
-     - final revision (not built yet); the base output unit takes 13 bits
+     - final revision's bench cases ``highlights`` and ``highlight_random``; the base output unit takes 13 bits
    * - DR-6
      - 0.51 mm2 of datapath in the two centre slots is 86% dense.
      - serious
@@ -69,22 +71,22 @@ No requirement was eased.
      - A staging set locked for a frame stalls or loses writes.
      - minor
      - Staging stays writable, and only a second commit while one is open gets PSLVERR.
-     - bench run ``commit``
+     - bench case ``commit``
    * - DR-12
      - The throughput figure spans the frame gap.
      - minor
      - The figure is the largest interval between output rows within a frame, rows 0 to 717.
-     - bench run ``workload``
+     - bench case ``workload``
    * - DR-13
      - A frame start during the flush mixes two configurations in row 719.
      - minor
      - Minimum vertical blanking is stated, and a frame starting inside the flush is dropped whole.
-     - bench run ``flush_start``
+     - bench case ``flush_start``
    * - DR-14
      - The 12-bit output wraps at full scale.
      - minor
      - Round and clamp at 4,095.
-     - bench run ``clamp``, model
+     - bench case ``clamp``, model
    * - DR-15
      - A chain can end on a synchronizer's first stage.
      - minor
@@ -99,14 +101,29 @@ No requirement was eased.
      - Final revision: a clipped bin's white sum clamps at 8,191 when the running ratio is below 0.244, so a bluish lamp on an amber wall comes out black.
      - serious
      - Use ``max(R, 0.25)`` in the rebuild and in the output multiply, so the largest colour sum fits 13 bits.
-     - final revision's specification; a bench case of a clipped area on a low ratio (not built yet)
+     - final revision's specification; bench case ``highlights`` (clipped sites at running ratios below 256)
    * - R2-2
      - A commit during a reload after a pixel reset can load a mixed set, or be lost.
      - serious
      - A granted reload is an open commit: the pending bit is set and a commit gets PSLVERR until the handshake closes.
-     - bench run ``pix_reset``
+     - bench case ``pix_reset``
    * - R2-3
      - The idle target passes at about 21% if the 60 fps figure is a window of rows with no blanking (about 89 fps).
      - minor
      - The 60 fps figure is the average over a whole 1,375,000-cycle frame, so idle is held to about 10.6% of active-row power.
      - own idle power check from the workload's windows (r17, 14.93%)
+   * - F-1
+     - A clipped site's rebuilt white is multiplied by the same ``R'`` that divided it, so the pixel is about ``C * GAIN / 256`` whatever the ratio: at ``C = 3``, ``R' = 4095`` and 16x gain the rebuild gives 0 and the pixel 0, where 48 is meant. The divider adds 6 cycles of latency and most of the added logic for its truncation error alone.
+     - medium
+     - None in this revision. The rebuild from the colour sum and the running ratio, with ``R'`` in the rebuild and in the output multiply, is the requirement's rule and R2-1's, and the specification gives its truncation bit-exactly (at gain 1.0 the pixel lies between ``C - 4`` and ``C``). The exact alternative (``Wc = 4C`` at ratio 256, latency 28) goes to the customer with the highlight image-quality approval.
+     - bench cases ``highlights`` (the single-site table with ``C`` 7 at ``R`` 4095) and ``highlight_random``
+   * - F-2
+     - A 3x3 clipped block in a flat field changes 5,903 pixels, to the end of rows 3 to 7, because a disturbed running ratio settles at another fixed point of the blend; the interface text said pixels differ only in areas with clipped whites.
+     - low
+     - The interface specification says which pixels can differ, and no check compares the final revision with the base revision away from highlights.
+     - bench cases ``highlights`` and ``highlight_borders`` against the final model
+   * - F-3
+     - A readout that saturates whites at 1,015 leaves a blown-out bin unclipped, with its ratio in the weights and the running ratio.
+     - low
+     - The specification states that the readout delivers a saturated white as 1,023, an assumption for the customer to confirm, and a clip threshold register is left out.
+     - specification (Clipped bins); bench cases clip at exactly 1,023

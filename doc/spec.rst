@@ -483,7 +483,7 @@ ratio. A frame with no clipped white sample gives the base revision's output.
 The ports, the register map, the outline, the pins, the memories and
 ``NEIGHBORS`` are those of the base revision. The two changes seen at the
 boundary, in BUILD and in the Bayer latency, are given in the interface
-specification. The final revision is not built yet.
+specification.
 
 Clipped bins
 ~~~~~~~~~~~~
@@ -691,7 +691,8 @@ Examples
 The cases below use one frame of 20 raw rows (``Hb = 10``), the register
 defaults and ``NEIGHBORS = 12``. Every white sample is 400, every green 210,
 every red 300 and every blue 50, which gives green, red and blue ratios of 537,
-768 and 128, and pixels of 420, 600 and 100, except in these bins:
+768 and 128, and pixels of 420, 600 and 100 at sites whose window and running
+ratio no special bin reaches, except in these bins:
 
 ================================  ====  ====  ====  ====  ===========  ==========
 bins ``(k, c)``                   We    Ce    Co    Wo    clipped      bin word

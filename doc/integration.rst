@@ -1,0 +1,210 @@
+Remosaic engine integration
+===========================
+
+``remosaic`` is the RGBW binning remosaic engine of the sensor's digital
+periphery. One instance is placed on each die, between the column readout and
+the CSI-2 packer. It takes the 2560x1440 RGBW readout at four 10-bit pixels a
+beat, bins each 2x2 block into one site with a charge-sum motion test, estimates
+the colour of each site from white-weighted neighbors in a 5x5 window and sends
+a 1280x720 Bayer (GRBG) stream to the packer at two 12-bit pixels a beat. The
+packer must take every beat, because the Bayer port has no ready signal. The
+engine is configured over a 32-bit APB port. It is one flat sky130hd block with
+ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and no hardened partitions. The
+function is given in the specification, and the ports, protocols and registers
+in the interface specification.
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze and is the same in both revisions. The die
+is 2,890.06 by 1,416.24 um (4,093,020 um2) and the core 2,869.94 by 1,395.36 um
+(4,004,599 um2), with the width along the north and south edges. The ten macros
+of 683.1 by 416.54 um stand on a grid of three rows and four columns, and the
+middle row leaves its two centre slots to the datapath. Signals route on met1 to
+met4, and met5 carries only the supply straps.
+
+=====  ====================================  =====  =============================
+edge   pins                                  layer  place
+=====  ====================================  =====  =============================
+north  ``pix_clk``, ``pix_rst_n``,           met2   over the two raw-row macros
+       ``rdo_*`` (45 pins)
+south  ``bay_*`` (27 pins)                   met2   centre column channel
+west   ``apb_*``, ``test_mode``,             met3   mouths of both row channels
+       ``scan_en``, ``scan_in``,                    and both corners
+       ``scan_out`` (101 pins)
+=====  ====================================  =====  =============================
+
+The east edge has no signal pins. ``apb_clk``, ``apb_rst_n`` and ``test_mode``
+enter at the mouth of the north row channel, beside the two reset synchronizers
+that they reach.
+
+The order, places, layers and sizes of the pins were set by the base revision's
+layout. The final revision's floorplan copies each signal pin from the base
+revision's routed DEF, and its sign-off holds the ports, pins, pin order and
+outline to those of the base, with the macros at the base's places. The exact
+pin positions are read from the LEF abstract of the hand-off views, or from the
+routed DEF of the same layout in build/remosaic/final.
+
+Supply
+------
+
+The block has one supply pair, ``VPWR`` and ``VGND``, to which the macros'
+``vccd1`` and ``vssd1`` are joined. The grid has met1 rails along the cell rows,
+met4 vertical straps (1.6 um at a 27.14 um pitch) over the standard-cell areas,
+stopped at the macros, and met5 horizontal straps (1.6 um at a 27.2 um pitch)
+over the whole core, out to the west and east die edges. Each macro's met4
+supply pins are joined to the met5 straps that cross it. The supply enters at
+both ends of the met5 straps. A 10 um supply pin is placed at each end of every
+strap on the west and east die edges, and the chip grid must feed the pins on
+both edges because the drop is judged with the supply entering there. Static
+drop must be at most 3% of each rail, counting 5 mW for each macro.
+
+.. note::
+
+   The measured static drop of the delivered layout is not entered here yet.
+   Until it is, the figure is the one in the README's Targets table.
+
+Clocks and resets
+-----------------
+
+===========  =====================  ================  ================
+clock        function               shift             reset
+===========  =====================  ================  ================
+``pix_clk``  82.5 MHz (12.121 ns)   25 MHz (40 ns)    ``pix_rst_n``
+``apb_clk``  50 MHz (20 ns)         25 MHz (40 ns)    ``apb_rst_n``
+===========  =====================  ================  ================
+
+``apb_clk`` is asynchronous to ``pix_clk``. Each crossing between them goes
+through a two-stage synchronizer or is held data qualified by one. The insertion
+delay of each clock (its mean arrival at the registers) is reported at each
+corner by the clock skew check of the specification's Clock tree section.
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-stage synchronizer in its own domain. The chip can therefore
+release it at any time relative to the clock. A domain leaves reset on the
+second rising edge of its clock after its reset pin rises, and its clock must
+run for the release to take effect.
+
+The specifications set no order between the two resets at power-up. Each
+domain's reset is independent, and a reset of either domain alone has a defined
+outcome. ``pix_rst_n`` alone clears the pixel state, drops ``bay_*`` to 0 at
+once and applies the register defaults. Once any commit has been made, the last
+committed set is reloaded at the next frame start that is not dropped, and the
+APB registers are kept. ``apb_rst_n`` alone resets the staging set, FLAGS and
+the handshake, and the pixel domain goes on with the set that it holds.
+
+While the APB domain is in reset, ``apb_pready`` stays low and no transfer is
+accepted. An APB transfer while the pixel domain is in reset completes normally,
+and a commit then stays pending until the pixel domain takes it. Readout beats
+are ignored while the pixel domain is in reset. A readout beat or an APB setup
+phase in the first cycle after its domain leaves reset is taken. A frame start
+is accepted only after the engine has sampled ``rdo_frame`` at 0 once since its
+reset ended, so a frame already in progress at the release is ignored.
+
+Port timing
+-----------
+
+Every readout, Bayer and APB port is registered with no logic between the pin
+and its flip-flop. The delays below lie outside the block and are counted from
+the mean clock arrival at the block's registers. Inputs are assumed to be driven
+by a ``sky130_fd_sc_hd__buf_2`` and outputs to drive 10 fF.
+
+==============  ===================================  =======  =================
+interface       ports                                clock    delay
+==============  ===================================  =======  =================
+readout         ``rdo_*``                            pix      input 4.8 ns
+Bayer           ``bay_*``                            pix      output 6.1 ns
+APB             ``apb_p*`` inputs                    apb      input 10 ns
+APB             ``apb_p*`` outputs                   apb      output 10 ns
+scan            ``scan_in[6:0]``, ``scan_out[6:0]``  pix      40% of the period
+scan            ``scan_in[7]``, ``scan_out[7]``      apb      40% of the period
+==============  ===================================  =======  =================
+
+The minimum delay of every port is 0, and the shift mode keeps the functional
+delays of the readout, Bayer and APB ports. Each test pin meets a buffer beside
+its pin, and each ``scan_out`` follows an AND gate with ``test_mode``.
+
+The corners are ``ss_100C_1v60`` (slow, maximum RC), ``tt_025C_1v80`` (typical,
+nominal RC) and ``ff_n40C_1v95`` (fast, minimum RC). Setup is signed at the slow
+corner with 5% OCV (derates of 0.95 early and 1.05 late) and a setup uncertainty
+of 0.36 ns on ``pix_clk`` and 0.6 ns on ``apb_clk``. Hold is signed at the slow
+and fast corners with 0.05 ns of uncertainty. The macros have a typical view
+only, so they carry a 10% derate and every figure on an SRAM path is an
+estimate. Inside the block, paths between the two clocks are bounded at 10 ns
+with no hold check, the reset pins at 10 ns to their synchronizers, and the
+running ratio loop at the pixel period less 1 ns.
+
+Modes and scan
+--------------
+
+``test_mode`` and ``scan_en`` are static pins, and the chip must hold both at 0
+in function. The func constraints fix them there by case analysis, and no path
+from either is timed in that mode. ``scan_out`` is 0 while ``test_mode`` is 0.
+In the shift mode both pins are 1. The reset synchronizers are then bypassed, so
+that each domain leaves reset as its pin rises, and the tester holds both resets
+inactive. Every clock gate is open, and ``scan_in[i]`` shifts to ``scan_out[i]``
+through chain ``i``. Only the func and shift modes are signed.
+
+Every flip-flop is a scan flip-flop on one of eight chains, and no chain crosses
+a clock domain. Chain 7 holds the ``apb_clk`` flip-flops. Chains 0 to 6 hold the
+``pix_clk`` flip-flops and are within 5% of each other in length. Because the
+chains are stitched by location after placement, their lengths belong to each
+revision's netlist, and the specifications do not give them.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final revision into build/remosaic/views.
+``make base_views`` rebuilds the base revision from its tag and writes the same
+views into build/base/build/remosaic/views.
+
+======================  =========================================================
+view                    content
+======================  =========================================================
+GDS                     routed layout, macros included
+LEF abstract            outline, pins and obstructions
+netlist                 without supply connections, fill and tap cells left out
+netlist with supplies   with the ``VPWR`` and ``VGND`` connections
+SDC                     one file for each mode, func and shift
+SPEF                    extracted parasitics, one file for each corner
+Liberty                 timing model for each corner, under the func constraints
+======================  =========================================================
+
+The timing models leave out the constraints' driving cells and loads, and the
+path exceptions that name ``-to`` or ``-through`` points (the clock crossings
+and the running ratio loop), so they can be slightly tighter than the block.
+Every path through a macro rests on its typical-only view and is an estimate in
+each corner's model. DRC and LVS of the sign-off treat the macros as black
+boxes.
+
+Base and final revisions
+------------------------
+
+The final revision adds highlight recovery. It keeps the base revision's ports,
+pins, pin order, outline, memories and register map, with every field and reset
+value. As the interface specification's Final revision section gives, it
+differs at the boundary in two figures only:
+
+===================================  ==========  ==========
+figure                               base        final
+===================================  ==========  ==========
+BUILD bit 8, highlight recovery      0           1
+Bayer latency                        28 cycles   34 cycles
+===================================  ==========  ==========
+
+The latency runs from the first beat of raw row ``2k + 5`` at the pins to the
+first beat of binned row ``k``. Every Bayer beat and mark moves 6 cycles later.
+Rows still start every 1,280 cycles in a frame with no gaps, and the minimum
+vertical blanking stays 1,320 cycles. Pixel values differ only in frames with a
+white sample at 1,023.
+
+Open items
+----------
+
+The sign-off's list of open items holds one entry, the base revision's
+utilization of 32.7% routed (run r25) against 43.5%. The design has about
+0.36 mm2 of cells, not the 0.55 mm2 planned (run r01), and 43.5% at that size
+needs a 3.66 mm2 core, whose 2:1 shape is narrower than four macros side by side
+(run r20). The locked outline is the tightest that holds the macro grid with
+channels that route. The final revision is held to at most 47.0% in the same
+outline, and its measured figures stand in the README's Targets table.
