@@ -65,8 +65,8 @@ module chroma_unit #(
   end
 
   // centre sites, with the colour sum in place of the white when clipped
-  logic [8:1]  site_clipped [2];
-  logic [10:0] site_sum [2][1:8];
+  logic [1:0][8:1]       site_clipped;
+  logic [1:0][8:1][10:0] site_sum;
 
   for (genvar site = 0; site < 2; site++) begin : g_site
     always_ff @(posedge clk) begin

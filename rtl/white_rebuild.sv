@@ -43,12 +43,12 @@ module white_rebuild (
   logic [12:0] step2_high;
   logic [12:0] step2_low;
   logic [13:0] step [3:7];
-  logic        clipped [1:6];
-  logic [10:0] sum [1:6];
-  logic [11:0] divisor [1:6];
+  logic [6:1]        clipped;
+  logic [6:1][10:0]  sum;
+  logic [6:1][11:0]  divisor;
   logic [8:0]  rest1;
   logic [10:0] rest2;
-  logic [11:0] rest [3:6];
+  logic [6:3][11:0]  rest;
   logic        quotient1;
   logic [2:0]  quotient2;
   logic [4:0]  quotient3;
