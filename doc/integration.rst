@@ -59,10 +59,10 @@ strap on the west and east die edges, and the chip grid must feed the pins on
 both edges because the drop is judged with the supply entering there. Static
 drop must be at most 3% of each rail, counting 5 mW for each macro.
 
-.. note::
-
-   The measured static drop of the delivered layout is not entered here yet.
-   Until it is, the figure is the one in the README's Targets table.
+The sign-off command measured a static drop of 0.46% (8.33 mV) on the final
+revision and 0.44% (7.92 mV) on the base, with the supply entering at both
+edges (runs r32 and r28). The macros' power is the 5 mW each of the locked
+limits, so the drop is an estimate.
 
 Clocks and resets
 -----------------

@@ -483,7 +483,8 @@ ratio. A frame with no clipped white sample gives the base revision's output.
 The ports, the register map, the outline, the pins, the memories and
 ``NEIGHBORS`` are those of the base revision. The two changes seen at the
 boundary, in BUILD and in the Bayer latency, are given in the interface
-specification.
+specification. The final revision's RTL is that of commit 9adcdfe, built on the
+base revision's tag.
 
 Clipped bins
 ~~~~~~~~~~~~

@@ -37,6 +37,10 @@ r25    fixed outline, pin limit    GDS               +0.988   0        +0.076  0
 r26    one full frame              simulation        n/a      n/a      n/a     n/a       n/a    n/a
 r27    idle breakdown, bank gates  own check         n/a      n/a      n/a     n/a       n/a    n/a
 r28    whole sign-off of r25       sign-off          +0.988   0        +0.076  0         0      360,966
+r29    make signoff, base tag      sign-off          +0.988   0        +0.076  0         0      360,966
+r30    final revision layout       GDS               +1.018   0        +0.100  0         0      387,311
+r31    final sign-off, rtl fails   sign-off          +0.335   0        +0.076  0         n/a    n/a
+r32    whole sign-off of r30d      sign-off          +1.018   0        +0.100  0         0      387,311
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -74,4 +78,9 @@ r26        68270ba    RTL of the freeze, with the full_frame case of
                       a458a22
 r27        a3cb481    r25 layout, parasitics of a slack run of it
 r28        71c2f09
+r29        bfbfe06    the base tag, fresh clone, empty build and HOME
+r30        a77d34a    a to c on the flow of 12587c9 and working copies
+                      before it, d on a77d34a
+r31        ccff4de
+r32        a77d34a
 =========  =========  ===============================================
