@@ -45,5 +45,10 @@ three corners (worst sink 0.215 ns from the register mean and inputs at
   I / F 8.91 %, at most 15.00 %
   IDLE POWER PASS
 
+A second whole run on the same commit with ``--release`` (the release bars)
+also ended in ``SIGNOFF PASS``, 31 checks passed. The project's own open row,
+utilization against 43.5% for the base, is not an item of the command, so the
+release bars do not see it; it stays open all the same.
+
 Not checked: DRC and LVS inside the macros, DRC density, glitch power, and
 the other draws of mutants.
