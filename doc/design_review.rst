@@ -66,7 +66,7 @@ added F-1 to F-3. No requirement was eased.
      - The final revision has 0.15 points of utilization margin.
      - minor
      - The final revision's added area is held to 8.0% and checked at its first placement.
-     - floorplan check on the final revision's placement (not run yet)
+     - r30: the final revision adds 8.7% of standard-cell area at synthesis, over the 8.0% held here, and routes at 35.0% against 47%, so the margin the finding was about stands; floorplan check on its placement (31.2%)
    * - DR-11
      - A staging set locked for a frame stalls or loses writes.
      - minor

@@ -84,3 +84,8 @@ Commands
 
   make full_frame THREADS=4
   make bench BENCH_DIR=build/full_frame/bench THREADS=4
+
+The same target on the final revision's RTL (commit a77d34a), whose full frame
+carries 64 highlight blobs, passed against the final model: 921,600 pixels
+compared, the last Bayer beat 1,314 cycles after the frame end (limit 1,320),
+9.4 s of wall time.
