@@ -41,6 +41,7 @@ r29    make signoff, base tag      sign-off          +0.988   0        +0.076  0
 r30    final revision layout       GDS               +1.018   0        +0.100  0         0      387,311
 r31    final sign-off, rtl fails   sign-off          +0.335   0        +0.076  0         n/a    n/a
 r32    whole sign-off of r30d      sign-off          +1.018   0        +0.100  0         0      387,311
+r33    make signoff, v1.0 commit   sign-off          +1.018   0        +0.100  0         0      387,311
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -82,5 +83,6 @@ r29        bfbfe06    the base tag, fresh clone, empty build and HOME
 r30        a77d34a    a to c on the flow of 12587c9 and working copies
                       before it, d on a77d34a
 r31        ccff4de
-r32        a77d34a
+r32        a77d34a    --release run on 50a4007, the same configuration
+r33        4071099    fresh clone, empty build folder and HOME; v1.0
 =========  =========  ===============================================
