@@ -28,21 +28,31 @@ include tools/synth.mk
 include tools/flow.mk
 
 # The final revision keeps the base revision's outline, pins and macro
-# places. The base is rebuilt from its tag in a folder of its own, at eight
-# threads as it was signed, and the floorplan copies its pins.
+# places. Its floorplan and the floorplan check read them from the base
+# interface (flow/base_interface.def), which scripts/base_interface.py writes
+# from the base's routed layout, so that neither needs git history or tags.
+# make signoff rebuilds the base from its commit (tag base) in a folder of its
+# own, at eight threads as it was signed, for the sign-off command's frozen
+# check, and checks that the committed interface is what that layout gives.
+BASE_COMMIT := bfbfe067405df5e105e0896d96aac126323cc871
 BASE_TAG ?= base
+BASE_INTERFACE := flow/base_interface.def
 BASE_DIR := $(BUILD)/base
 BASE_SOURCE := $(BASE_DIR)/source
 BASE_BUILD := $(BASE_DIR)/build
 BASE_DEF ?= $(BASE_BUILD)/remosaic/final/remosaic.def
 
-# the source is taken again only when the tag moves
+# the source is taken again only when the commit changes; where the tag is
+# present it must name the same commit
 $(BASE_SOURCE)/.tag: base_tag_always
 	mkdir -p $(BASE_DIR)
-	git rev-parse $(BASE_TAG)^{commit} > $(BASE_DIR)/tag.new
+	if tag=$$(git rev-parse -q --verify $(BASE_TAG)^{commit}) && [ "$$tag" != $(BASE_COMMIT) ]; then \
+	  echo "tag $(BASE_TAG) is $$tag, not the base commit $(BASE_COMMIT)"; exit 1; fi
+	git cat-file -e $(BASE_COMMIT)^{commit} || { echo "base commit $(BASE_COMMIT) is not in this clone's history"; exit 1; }
+	echo $(BASE_COMMIT) > $(BASE_DIR)/tag.new
 	if cmp -s $(BASE_DIR)/tag.new $@; then rm $(BASE_DIR)/tag.new; else \
 	  rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE) && \
-	  git archive $(BASE_TAG) | tar -x -C $(BASE_SOURCE) && mv $(BASE_DIR)/tag.new $@; fi
+	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE) && mv $(BASE_DIR)/tag.new $@; fi
 
 $(BASE_BUILD)/remosaic/final/remosaic.def: $(BASE_SOURCE)/.tag
 	$(MAKE) -C $(BASE_SOURCE) finish BUILD=$(abspath $(BASE_BUILD)) LAYOUT_THREADS=8 THREADS=8
@@ -52,10 +62,26 @@ base_layout: $(BASE_BUILD)/remosaic/final/remosaic.def
 base_views: $(BASE_SOURCE)/.tag
 	$(MAKE) -C $(BASE_SOURCE) views BUILD=$(abspath $(BASE_BUILD)) LAYOUT_THREADS=8 THREADS=8
 
-.PHONY: base_tag_always base_layout base_views
+# writes the committed interface again (a generated file: commit it with
+# the run that changed it)
+base_interface: $(BASE_DEF)
+	python3 scripts/base_interface.py $(BASE_DEF) $(BASE_COMMIT) $(BASE_INTERFACE)
 
-$(LAYOUT_DIR)/1_floorplan.odb: LAYOUT_ENV += FLOW_PIN_DEF=$(abspath $(BASE_DEF))
-$(LAYOUT_DIR)/1_floorplan.odb: $(BASE_DEF)
+# the committed interface is what the rebuilt base gives; the bad input is a
+# copy with the first pin's place changed, which must fail
+base_interface_check: $(BASE_DEF)
+	python3 scripts/base_interface.py $(BASE_DEF) $(BASE_COMMIT) $(BASE_INTERFACE) --check
+
+base_interface_check_bad: $(BASE_DEF)
+	mkdir -p $(BASE_DIR)
+	sed '0,/+ PLACED ( \(-\?[0-9]*\) /s//+ PLACED ( \1 5/' $(BASE_INTERFACE) > $(BASE_DIR)/interface_bad.def
+	! cmp -s $(BASE_INTERFACE) $(BASE_DIR)/interface_bad.def
+	! python3 scripts/base_interface.py $(BASE_DEF) $(BASE_COMMIT) $(BASE_DIR)/interface_bad.def --check
+
+.PHONY: base_tag_always base_layout base_views base_interface base_interface_check base_interface_check_bad
+
+$(LAYOUT_DIR)/1_floorplan.odb: LAYOUT_ENV += FLOW_PIN_DEF=$(abspath $(BASE_INTERFACE))
+$(LAYOUT_DIR)/1_floorplan.odb: $(BASE_INTERFACE)
 
 include tools/equiv.mk
 include tools/checks.mk
@@ -111,4 +137,4 @@ full_frame:
 .PHONY: full_frame
 
 # the floorplan check also holds the macros to the base revision's places
-floorplan_check floorplan_check_bad: export CHECK_BASE_DEF = $(abspath $(BASE_DEF))
+floorplan_check floorplan_check_bad: export CHECK_BASE_DEF = $(abspath $(BASE_INTERFACE))

@@ -29,6 +29,7 @@ signoff_run() {
 }
 
 step base_layout make base_layout THREADS="$threads"
+step base_interface make base_interface_check base_interface_check_bad
 step layout make finish final_picture LAYOUT_THREADS="$threads" THREADS="$threads"
 step views make views LAYOUT_THREADS="$threads" THREADS="$threads"
 step base_views make base_views THREADS="$threads"
