@@ -31,19 +31,20 @@ clock_skew:
 	  sed -n '/^clock /,$$p' $(BUILD)/clock_skew_$$corner.log | grep -v '^pix_clk  u_\|^apb_clk  u_'; \
 	done; exit $$status
 
+# each bad input must fail the check with its own verdict line:
+# (settings, log name, verdict, what was damaged)
+define clock_skew_expect_fail
+	$(CLOCK_SKEW_ENV) CHECK_CORNERS=ss_100C_1v60 $(1) \
+	  laypnr -threads 4 -no_splash -exit checks/clock_skew.tcl > $(BUILD)/$(2).log 2>&1; \
+	  status=$$?; grep -E 'every sink|at most|$(3)' $(BUILD)/$(2).log; \
+	  if [ $$status -ne 0 ] && grep -q '^$(3) FAIL' $(BUILD)/$(2).log; \
+	  then echo "clock_skew_bad: failed on $(4), as expected"; \
+	  else echo "clock_skew_bad: $(4) passed"; exit 1; fi
+endef
+
 clock_skew_bad:
-	$(CLOCK_SKEW_ENV) CHECK_CORNERS=ss_100C_1v60 CHECK_BOUND_PS=20 \
-	  laypnr -threads 4 -no_splash -exit checks/clock_skew.tcl > $(BUILD)/clock_skew_bad.log 2>&1; \
-	  status=$$?; grep -E 'every sink|CLOCK SKEW' $(BUILD)/clock_skew_bad.log; \
-	  if [ $$status -ne 0 ] && grep -q '^CLOCK SKEW FAIL' $(BUILD)/clock_skew_bad.log; \
-	  then echo "clock_skew_bad: failed on a 20 ps bound, as expected"; \
-	  else echo "clock_skew_bad: a 20 ps bound passed"; exit 1; fi
-	$(CLOCK_SKEW_ENV) CHECK_CORNERS=ss_100C_1v60 CHECK_PIN_LIMIT_NS=0.05 \
-	  laypnr -threads 4 -no_splash -exit checks/clock_skew.tcl > $(BUILD)/clock_skew_bad_pins.log 2>&1; \
-	  status=$$?; grep -E 'at most 0.050|MEMORY PIN' $(BUILD)/clock_skew_bad_pins.log; \
-	  if [ $$status -ne 0 ] && grep -q '^MEMORY PIN SLEW FAIL' $(BUILD)/clock_skew_bad_pins.log; \
-	  then echo "clock_skew_bad: failed on a 0.05 ns pin limit, as expected"; \
-	  else echo "clock_skew_bad: a 0.05 ns pin limit passed"; exit 1; fi
+	$(call clock_skew_expect_fail,CHECK_BOUND_PS=20,clock_skew_bad,CLOCK SKEW,a 20 ps bound)
+	$(call clock_skew_expect_fail,CHECK_PIN_LIMIT_NS=0.05,clock_skew_bad_pins,MEMORY PIN SLEW,a 0.05 ns pin limit)
 
 # idle power against the 60 fps average, from the routed workload
 POWER_DEF ?= $(LAYOUT_FINAL_DIR)/remosaic.def
