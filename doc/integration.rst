@@ -40,8 +40,10 @@ that they reach.
 
 The order, places, layers and sizes of the pins were set by the base revision's
 layout. The final revision's floorplan copies each signal pin from the base
-revision's routed DEF, and its sign-off holds the ports, pins, pin order and
-outline to those of the base, with the macros at the base's places. The exact
+interface (flow/base_interface.def), a file generated from the base revision's
+routed DEF that holds its die area, macro places and signal pins. The sign-off
+of the final revision holds the ports, pins, pin order and outline to those of
+the base's rebuilt layout, with the macros at the base's places. The exact
 pin positions are read from the LEF abstract of the hand-off views, or from the
 routed DEF of the same layout in build/remosaic/final.
 
@@ -155,8 +157,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final revision into build/remosaic/views.
-``make base_views`` rebuilds the base revision from its tag and writes the same
-views into build/base/build/remosaic/views.
+``make base_views`` rebuilds the base revision from its commit (bfbfe06, tagged
+``base``) and writes the same views into build/base/build/remosaic/views.
 
 ======================  =========================================================
 view                    content

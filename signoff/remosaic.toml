@@ -7,7 +7,7 @@ def = "build/remosaic/final/remosaic.def"
 gds = "build/remosaic/final/remosaic.gds"
 
 # The final revision keeps the base revision's outline, ports and pins. Its
-# start is the base's routed layout, rebuilt from the tag by make base_layout.
+# start is the base's routed layout, rebuilt from its commit by make base_layout.
 [frozen]
 start = "build/base/build/remosaic/final/remosaic.def"
 keep = ["ports", "pins", "pin_order", "outline"]
