@@ -533,6 +533,24 @@ package remosaic_tb_pkg;
       end
     endtask
 
+    // setup and access phases of a transfer left open; a read leaves pwdata as it was
+    task apb_open_access(bit write, bit [11:0] addr, bit [31:0] wdata = 32'd0);
+      @(negedge vif.apb_clk);
+      vif.apb_psel = 1'b1;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite = write;
+      vif.apb_paddr = addr;
+      if (write)
+        vif.apb_pwdata = wdata;
+      @(negedge vif.apb_clk);
+      vif.apb_penable = 1'b1;
+    endtask
+
+    task apb_close();
+      vif.apb_psel = 1'b0;
+      vif.apb_penable = 1'b0;
+    endtask
+
     task reg_read(bit [11:0] addr, output bit [31:0] data, input bit expect_error = 1'b0);
       bit error;
       apb_transfer(1'b0, addr, 32'd0, data, error);
@@ -595,6 +613,18 @@ package remosaic_tb_pkg;
     task apb_wait(int cycles);
       repeat (cycles)
         @(negedge vif.apb_clk);
+    endtask
+
+    // output finished and the flags across to the APB domain before the read
+    task flags_settled_check(bit [9:0] expected, string when);
+      wait_output_done();
+      apb_wait(20);
+      flags_check(expected, when);
+    endtask
+
+    task flags_settled_clear(bit [9:0] expected, string when);
+      flags_settled_check(expected, when);
+      flags_clear(expected);
     endtask
 
     function bit [31:0] build_value();
@@ -669,8 +699,7 @@ package remosaic_tb_pkg;
         tries++;
       end while (error && tries < 400);
       @(negedge vif.apb_clk);
-      vif.apb_psel = 1'b0;
-      vif.apb_penable = 1'b0;
+      apb_close();
       if (error)
         fail($sformatf("commit still refused %s", when));
       pending_check(when);
@@ -1089,6 +1118,13 @@ package remosaic_tb_pkg;
       @(negedge vif.pix_clk);
     endtask
 
+    task pix_reset_pulse(int cycles);
+      pix_reset_assert();
+      repeat (cycles)
+        @(negedge vif.pix_clk);
+      pix_reset_release();
+    endtask
+
     // checked from the first edge in reset on, as for the pixel reset
     task apb_reset_drop();
       #2 vif.apb_rst_n = 1'b0;
@@ -1107,6 +1143,12 @@ package remosaic_tb_pkg;
       @(negedge vif.apb_clk);
       #2 vif.apb_rst_n = 1'b1;
       @(negedge vif.apb_clk);
+    endtask
+
+    task apb_reset_pulse(int cycles);
+      apb_reset_assert();
+      apb_wait(cycles);
+      apb_reset_release();
     endtask
 
     // reset pulse with pix_clk held low, from just after a falling edge
@@ -1146,9 +1188,7 @@ package remosaic_tb_pkg;
     endtask
 
     task finish_run(bit [9:0] expected_flags);
-      wait_output_done();
-      apb_wait(20);
-      flags_check(expected_flags, "at the end of the run");
+      flags_settled_check(expected_flags, "at the end of the run");
       blank(8);
       // a case followed by another in the same run ends here, and the next
       // one starts from both resets
@@ -1168,6 +1208,19 @@ package remosaic_tb_pkg;
       if (f.accept)
         expect_frame(f, c);
       play_frame(f, blanking);
+    endtask
+
+    // a scene frame with the set, then STATUS polled until the set is loaded
+    task loaded_frame(model_cfg_t c, string name, string when);
+      frame_rec f;
+      f = scene_frame(name, 8);
+      run_frame(f, c);
+      status_wait(STATUS_LOADED, 2000.0, when);
+    endtask
+
+    task commit_and_load(model_cfg_t c, string name, string when);
+      stage_and_commit(c);
+      loaded_frame(c, name, when);
     endtask
 
     // tests
@@ -1429,7 +1482,6 @@ package remosaic_tb_pkg;
       frame_rec f6;
       frame_rec f7;
       frame_rec f8;
-      frame_rec f9;
 
       defaults = model_default_cfg();
       set_x = defaults;
@@ -1523,9 +1575,7 @@ package remosaic_tb_pkg;
       status_wait(STATUS_LOADED, 2000.0, "after loading a disabled set");
       write_config(set_x);
       commit();
-      f9 = scene_frame("enabled again", 8);
-      run_frame(f9, set_x);
-      status_wait(STATUS_LOADED, 2000.0, "after enabling");
+      loaded_frame(set_x, "enabled again", "after enabling");
 
       // a commit retried from the frame start on is taken once the handshake has closed
       set_y = random_cfg();
@@ -1558,7 +1608,6 @@ package remosaic_tb_pkg;
       model_cfg_t set_y;
       model_cfg_t set_z;
       frame_rec f;
-      frame_rec g;
       int offsets[2];
 
       defaults = model_default_cfg();
@@ -1612,10 +1661,7 @@ package remosaic_tb_pkg;
         begin
           wait_rows(f, 7);
           wait_pix_cycle(vif.pix_cycle + 100);
-          pix_reset_assert();
-          repeat (4)
-            @(negedge vif.pix_clk);
-          pix_reset_release();
+          pix_reset_pulse(4);
         end
       join
       status_check(STATUS_IDLE, "after a pixel reset with no commit");
@@ -1623,20 +1669,14 @@ package remosaic_tb_pkg;
       run_frame(f, defaults);
 
       // a frame start in the first cycle after the reset is not accepted
-      pix_reset_assert();
-      repeat (3)
-        @(negedge vif.pix_clk);
-      pix_reset_release();
+      pix_reset_pulse(3);
       f = scene_frame("start in the first cycle", 8);
       f.accept = 1'b0;
       f.lead = 0;
       play_frame(f, MIN_BLANKING);
 
       // the second cycle is, with the row in it
-      pix_reset_assert();
-      repeat (3)
-        @(negedge vif.pix_clk);
-      pix_reset_release();
+      pix_reset_pulse(3);
       blank(1);
       f = scene_frame("start in the second cycle", 8);
       f.lead = 0;
@@ -1644,36 +1684,25 @@ package remosaic_tb_pkg;
       status_check(STATUS_IDLE, "with no commit");
 
       // reload of the last committed set
-      stage_and_commit(set_x);
-      f = scene_frame("committed set", 8);
-      run_frame(f, set_x);
-      status_wait(STATUS_LOADED, 2000.0, "after the load");
+      commit_and_load(set_x, "committed set", "after the load");
       f = scene_frame("reset mid-frame after a commit", 10);
       expect_frame(f, set_x);
       fork
         play_frame(f, MIN_BLANKING);
         begin
           wait_rows(f, 6);
-          pix_reset_assert();
-          repeat (2)
-            @(negedge vif.pix_clk);
-          pix_reset_release();
+          pix_reset_pulse(2);
           apb_wait(40);
           status_check(STATUS_PENDING, "while the reload waits");
         end
       join
-      f = scene_frame("reloaded set", 8);
-      run_frame(f, set_x);
-      status_wait(STATUS_LOADED, 2000.0, "after the reload");
+      loaded_frame(set_x, "reloaded set", "after the reload");
       f = scene_frame("reloaded set kept", 8);
       run_frame(f, set_x);
 
       // reset with a commit open, frame in the first acceptable cycle
       stage_and_commit(set_y);
-      pix_reset_assert();
-      repeat (2)
-        @(negedge vif.pix_clk);
-      pix_reset_release();
+      pix_reset_pulse(2);
       blank(1);
       f = scene_frame("open commit across the reset", 8);
       f.lead = 0;
@@ -1692,14 +1721,10 @@ package remosaic_tb_pkg;
           begin
             wait_frame_start(f);
             wait_pix_cycle(f.start_pin + offsets[i]);
-            pix_reset_assert();
-            @(negedge vif.pix_clk);
-            pix_reset_release();
+            pix_reset_pulse(1);
           end
         join
-        g = scene_frame("after the reset in the handshake", 8);
-        run_frame(g, set_z);
-        status_wait(STATUS_LOADED, 2000.0, "after the reset in the handshake");
+        loaded_frame(set_z, "after the reset in the handshake", "after the reset in the handshake");
       end
 
       // the reload is an open commit, so a commit beside it is refused
@@ -1710,14 +1735,10 @@ package remosaic_tb_pkg;
       commit(1'b1);
       pix_reset_release();
       blank(40);
-      f = scene_frame("reload beside a refused commit", 8);
-      run_frame(f, set_z);
-      status_wait(STATUS_LOADED, 2000.0, "after the reload");
+      loaded_frame(set_z, "reload beside a refused commit", "after the reload");
 
       // no reload without a commit since the APB reset, and a commit made in the pixel reset waits for it
-      apb_reset_assert();
-      apb_wait(2);
-      apb_reset_release();
+      apb_reset_pulse(2);
       apb_wait(10);
       pix_reset_assert();
       apb_wait(20);
@@ -1727,9 +1748,7 @@ package remosaic_tb_pkg;
       status_check(STATUS_PENDING, "with the pixel domain in reset");
       pix_reset_release();
       blank(40);
-      f = scene_frame("commit made in the pixel reset", 8);
-      run_frame(f, set_x);
-      status_wait(STATUS_LOADED, 2000.0, "after the commit made in the pixel reset");
+      loaded_frame(set_x, "commit made in the pixel reset", "after the commit made in the pixel reset");
       finish_run(10'd0);
     endtask
 
@@ -1747,21 +1766,11 @@ package remosaic_tb_pkg;
       set_y = random_cfg();
       set_z = random_cfg();
 
-      stage_and_commit(set_x);
-      f = scene_frame("committed set", 8);
-      run_frame(f, set_x);
-      status_wait(STATUS_LOADED, 2000.0, "after the load");
+      commit_and_load(set_x, "committed set", "after the load");
 
       // reset in the access phase of a write, bus held through the reset
       write_config(set_y);
-      @(negedge vif.apb_clk);
-      vif.apb_psel = 1'b1;
-      vif.apb_penable = 1'b0;
-      vif.apb_pwrite = 1'b1;
-      vif.apb_paddr = ADDR_GAIN_R;
-      vif.apb_pwdata = 32'h00000555;
-      @(negedge vif.apb_clk);
-      vif.apb_penable = 1'b1;
+      apb_open_access(1'b1, ADDR_GAIN_R, 32'h00000555);
       #2 vif.apb_rst_n = 1'b0;
       #1;
       if (vif.apb_pready !== 1'b0)
@@ -1771,8 +1780,7 @@ package remosaic_tb_pkg;
       if (vif.apb_pready !== 1'b0)
         fail("apb_pready rose in reset");
       apb_wait(4);
-      vif.apb_psel = 1'b0;
-      vif.apb_penable = 1'b0;
+      apb_close();
       apb_reset_release();
       reg_check(ADDR_GAIN_R, 32'h100);
       check_all_staging(defaults, "after the APB reset");
@@ -1780,20 +1788,12 @@ package remosaic_tb_pkg;
       reg_check(ADDR_FLAGS, 32'd0);
 
       // reset with pready up, then an access in the first cycle after it
-      @(negedge vif.apb_clk);
-      vif.apb_psel = 1'b1;
-      vif.apb_penable = 1'b0;
-      vif.apb_pwrite = 1'b1;
-      vif.apb_paddr = ADDR_BLEND;
-      vif.apb_pwdata = 32'h00000102;
-      @(negedge vif.apb_clk);
-      vif.apb_penable = 1'b1;
+      apb_open_access(1'b1, ADDR_BLEND, 32'h00000102);
       @(negedge vif.apb_clk);
       if (vif.apb_pready !== 1'b1)
         fail("no pready before the reset");
       apb_reset_drop();
-      vif.apb_psel = 1'b0;
-      vif.apb_penable = 1'b0;
+      apb_close();
       apb_wait(3);
       apb_reset_release();
       apb_transfer(1'b0, ADDR_ID, 32'd0, data, error);
@@ -1803,13 +1803,7 @@ package remosaic_tb_pkg;
 
       // reset with the read data up and the clock stopped: the bus outputs fall with the pin
       reg_write(ADDR_GAIN_G, 32'h00000155);
-      @(negedge vif.apb_clk);
-      vif.apb_psel = 1'b1;
-      vif.apb_penable = 1'b0;
-      vif.apb_pwrite = 1'b0;
-      vif.apb_paddr = ADDR_ID;
-      @(negedge vif.apb_clk);
-      vif.apb_penable = 1'b1;
+      apb_open_access(1'b0, ADDR_ID);
       @(negedge vif.apb_clk);
       if (vif.apb_pready !== 1'b1 || vif.apb_prdata !== ID_VALUE)
         fail("no read data before the reset");
@@ -1819,8 +1813,7 @@ package remosaic_tb_pkg;
       if (vif.apb_pready !== 1'b0 || vif.apb_prdata !== 32'd0 || vif.apb_pslverr !== 1'b0)
         fail($sformatf("pready %b, prdata 0x%08h, pslverr %b in reset with the clock stopped", vif.apb_pready,
                        vif.apb_prdata, vif.apb_pslverr));
-      vif.apb_psel = 1'b0;
-      vif.apb_penable = 1'b0;
+      apb_close();
       #40 vif.apb_rst_n = 1'b1;
       #40 vif.apb_clock_stop = 1'b0;
       apb_wait(2);
@@ -1831,9 +1824,7 @@ package remosaic_tb_pkg;
 
       // reset with the request open, before any frame start
       stage_and_commit(set_y);
-      apb_reset_assert();
-      apb_wait(3);
-      apb_reset_release();
+      apb_reset_pulse(3);
       status_wait(STATUS_LOADED, 1000.0, "after the request fell");
       f = scene_frame("request dropped by the APB reset", 8);
       run_frame(f, set_x);
@@ -1850,28 +1841,21 @@ package remosaic_tb_pkg;
         begin
           wait_frame_start(f);
           wait_pix_cycle(f.start_pin + 4);
-          apb_reset_assert();
-          apb_wait(2);
-          apb_reset_release();
+          apb_reset_pulse(2);
           status_wait(STATUS_LOADED, 1000.0, "after the APB reset in the handshake");
         end
       join
       f = scene_frame("copied set kept", 8);
       run_frame(f, set_y);
       check_all_staging(defaults, "after the second APB reset");
-      stage_and_commit(set_z);
-      f = scene_frame("commit after the APB reset", 8);
-      run_frame(f, set_z);
-      status_wait(STATUS_LOADED, 2000.0, "after the last load");
+      commit_and_load(set_z, "commit after the APB reset", "after the last load");
 
       // flags reset with the APB domain
       pix_step(1'b0, 1'b1, 1'b0, idle_word());
       blank(60);
       apb_wait(10);
       flags_check(10'h010, "after a line mark outside a frame");
-      apb_reset_assert();
-      apb_wait(2);
-      apb_reset_release();
+      apb_reset_pulse(2);
       apb_wait(4);
       flags_check(10'h000, "after the APB reset");
 
@@ -1880,17 +1864,9 @@ package remosaic_tb_pkg;
       apb_wait(2);
       @(negedge vif.apb_clk);
       #2 vif.apb_rst_n = 1'b1;
-      @(negedge vif.apb_clk);
-      vif.apb_psel = 1'b1;
-      vif.apb_penable = 1'b0;
-      vif.apb_pwrite = 1'b1;
-      vif.apb_paddr = ADDR_GAIN_R;
-      vif.apb_pwdata = 32'h00000ABC;
-      @(negedge vif.apb_clk);
-      vif.apb_penable = 1'b1;
+      apb_open_access(1'b1, ADDR_GAIN_R, 32'h00000ABC);
       apb_wait(2);
-      vif.apb_psel = 1'b0;
-      vif.apb_penable = 1'b0;
+      apb_close();
       reg_check(ADDR_GAIN_R, 32'h100);
 
       // in test mode a setup phase in the first cycle after the pin rises is taken
@@ -1971,58 +1947,58 @@ package remosaic_tb_pkg;
       finish_run(10'd0);
     endtask
 
+    // The set is committed before the frame is filled, since both draw on the random sequence.
+    task isolated_case(model_cfg_t c, string name, int rows, int noise);
+      frame_rec f;
+      stage_and_commit(c);
+      f = new(name, rows);
+      fill_isolated(f, noise);
+      run_frame(f, c);
+    endtask
+
+    task extremes_case(model_cfg_t c, string name, int rows, int kind);
+      frame_rec f;
+      stage_and_commit(c);
+      f = new(name, rows);
+      fill_extremes(f, kind);
+      run_frame(f, c);
+    endtask
+
     task test_zero_weight();
       model_cfg_t c;
-      frame_rec f;
 
       c = model_default_cfg();
       c.wshift = 0;
       for (int q = 0; q < 16; q++)
         c.wtable[q] = (q == 0) ? 15 : 0;
-      stage_and_commit(c);
-      f = new("edge-preserving table", 8);
-      fill_isolated(f, 0);
-      run_frame(f, c);
+      isolated_case(c, "edge-preserving table", 8, 0);
 
       for (int q = 0; q < 16; q++)
         c.wtable[q] = 0;
       c.alpha = 11;
-      stage_and_commit(c);
-      f = new("table of zeros", 10);
-      fill_isolated(f, 3);
-      run_frame(f, c);
+      isolated_case(c, "table of zeros", 10, 3);
 
       c.wshift = 1;
       for (int q = 0; q < 16; q++)
         c.wtable[q] = (q == 0) ? 9 : 0;
-      stage_and_commit(c);
-      f = new("edge-preserving table, noisy field", 8);
-      fill_isolated(f, 5);
-      run_frame(f, c);
+      isolated_case(c, "edge-preserving table, noisy field", 8, 5);
       finish_run(10'd0);
     endtask
 
     task test_clamp();
       model_cfg_t c;
-      frame_rec f;
 
       c = model_default_cfg();
       c.gain_r = 'hfff;
       c.gain_g = 'hfff;
       c.gain_b = 'hfff;
-      stage_and_commit(c);
-      f = new("full scale", 8);
-      fill_extremes(f, 0);
-      run_frame(f, c);
+      extremes_case(c, "full scale", 8, 0);
 
       c.wshift = 7;
       c.alpha = 15;
       c.gain_g = 'h100;
       c.gain_b = 'h800;
-      stage_and_commit(c);
-      f = new("bright beside full colour", 8);
-      fill_extremes(f, 1);
-      run_frame(f, c);
+      extremes_case(c, "bright beside full colour", 8, 1);
 
       c = model_default_cfg();
       c.noise_gain = 0;
@@ -2031,10 +2007,7 @@ package remosaic_tb_pkg;
       c.gain_g = 1;
       c.gain_b = 'hfff;
       c.alpha = 0;
-      stage_and_commit(c);
-      f = new("extremes, every pair moving", 10);
-      fill_extremes(f, 2);
-      run_frame(f, c);
+      extremes_case(c, "extremes, every pair moving", 10, 2);
 
       c.noise_gain = 255;
       c.noise_offset = 4095;
@@ -2044,101 +2017,72 @@ package remosaic_tb_pkg;
       c.wshift = 0;
       for (int q = 0; q < 16; q++)
         c.wtable[q] = 15;
-      stage_and_commit(c);
-      f = new("extremes, largest threshold", 8);
-      fill_extremes(f, 2);
-      run_frame(f, c);
+      extremes_case(c, "extremes, largest threshold", 8, 2);
       finish_run(10'd0);
     endtask
 
     task malformed_case(int flag, frame_rec f, int blanking = MIN_BLANKING, bit [9:0] other = 10'd0);
-      model_cfg_t defaults;
       frame_rec check;
-      defaults = model_default_cfg();
       f.check_values = 1'b0;
       play_frame(f, blanking);
-      wait_output_done();
-      apb_wait(20);
-      flags_check((10'd1 << flag) | other, $sformatf("after the case of flag %0d", flag));
-      flags_clear((10'd1 << flag) | other);
+      flags_settled_clear((10'd1 << flag) | other, $sformatf("after the case of flag %0d", flag));
       check = scene_frame($sformatf("well-formed after flag %0d", flag), 8);
-      run_frame(check, defaults);
+      run_frame(check, model_default_cfg());
+    endtask
+
+    function frame_rec defect_frame(string name, int defect, int row = 0, int beat = 0);
+      frame_rec f;
+      f = scene_frame(name, 8);
+      f.defect = defect;
+      f.defect_row = row;
+      f.defect_beat = beat;
+      return f;
+    endfunction
+
+    // a defect that raises its own flag alone
+    task defect_case(int flag, string name, int row = 0, int beat = 0);
+      malformed_case(flag, defect_frame(name, flag, row, beat));
+    endtask
+
+    // a valid beat or a line mark in blanking, then a well-formed frame
+    task stray_mark_case(int flag, string name);
+      frame_rec f;
+      pix_step(1'b0, flag == FLAG_LINE_OUTSIDE, flag == FLAG_VALID_OUTSIDE, idle_word());
+      blank(30);
+      f = scene_frame(name, 8);
+      run_frame(f, model_default_cfg());
+      flags_settled_clear(10'd1 << flag, name);
     endtask
 
     task test_malformed();
       model_cfg_t defaults;
       frame_rec f;
       frame_rec g;
-      frame_rec check;
       bit [31:0] data;
 
       defaults = model_default_cfg();
 
-      f = scene_frame("short row", 8);
-      f.defect = FLAG_SHORT_ROW;
-      f.defect_row = 3;
-      f.defect_beat = 600;
-      malformed_case(FLAG_SHORT_ROW, f);
+      defect_case(FLAG_SHORT_ROW, "short row", 3, 600);
+      defect_case(FLAG_LONG_ROW, "long row", 4);
+      defect_case(FLAG_LINE_IN_ROW, "line mark in a row", 2, 100);
 
-      f = scene_frame("long row", 8);
-      f.defect = FLAG_LONG_ROW;
-      f.defect_row = 4;
-      malformed_case(FLAG_LONG_ROW, f);
-
-      f = scene_frame("line mark in a row", 8);
-      f.defect = FLAG_LINE_IN_ROW;
-      f.defect_row = 2;
-      f.defect_beat = 100;
-      malformed_case(FLAG_LINE_IN_ROW, f);
-
-      // a valid beat in blanking, the frame itself is well-formed
-      pix_step(1'b0, 1'b0, 1'b1, idle_word());
-      blank(30);
-      f = scene_frame("after a valid beat outside a frame", 8);
-      expect_frame(f, defaults);
-      play_frame(f, MIN_BLANKING);
-      wait_output_done();
-      apb_wait(20);
-      flags_check(10'd1 << FLAG_VALID_OUTSIDE, "after a valid beat outside a frame");
-      flags_clear(10'd1 << FLAG_VALID_OUTSIDE);
-
-      f = scene_frame("valid beat before the first row", 8);
-      f.defect = FLAG_VALID_OUTSIDE;
+      stray_mark_case(FLAG_VALID_OUTSIDE, "after a valid beat outside a frame");
+      f = defect_frame("valid beat before the first row", FLAG_VALID_OUTSIDE, 0, 2);
       f.lead = 6;
-      f.defect_beat = 2;
       malformed_case(FLAG_VALID_OUTSIDE, f);
 
-      pix_step(1'b0, 1'b1, 1'b0, idle_word());
-      blank(30);
-      f = scene_frame("after a line mark outside a frame", 8);
-      expect_frame(f, defaults);
-      play_frame(f, MIN_BLANKING);
-      wait_output_done();
-      apb_wait(20);
-      flags_check(10'd1 << FLAG_LINE_OUTSIDE, "after a line mark outside a frame");
-      flags_clear(10'd1 << FLAG_LINE_OUTSIDE);
+      stray_mark_case(FLAG_LINE_OUTSIDE, "after a line mark outside a frame");
+      defect_case(FLAG_LINE_OUTSIDE, "line mark with the frame end");
 
-      f = scene_frame("line mark with the frame end", 8);
-      f.defect = FLAG_LINE_OUTSIDE;
-      malformed_case(FLAG_LINE_OUTSIDE, f);
-
-      f = scene_frame("frame end in a row", 8);
-      f.defect = FLAG_FRAME_IN_ROW;
-      f.defect_beat = 300;
-      malformed_case(FLAG_FRAME_IN_ROW, f);
+      defect_case(FLAG_FRAME_IN_ROW, "frame end in a row", 0, 300);
 
       // the frame mark low for one cycle in a row ends the frame there and starts one that is dropped
-      f = scene_frame("frame mark low for one cycle in a row", 8);
-      f.defect = FLAG_FRAME_DROPPED;
-      f.defect_row = 7;
-      f.defect_beat = 300;
+      f = defect_frame("frame mark low for one cycle in a row", FLAG_FRAME_DROPPED, 7, 300);
       malformed_case(FLAG_FRAME_DROPPED, f, MIN_BLANKING, 10'd1 << FLAG_FRAME_IN_ROW);
 
       // A frame end on the last beat of a row closes the slot and the frame together, so flag 5 may be set or
       // not. The flush must still follow.
-      f = scene_frame("frame end on the last beat", 8);
-      f.defect = FLAG_FRAME_IN_ROW;
-      f.defect_beat = ROW_BEATS - 1;
+      f = defect_frame("frame end on the last beat", FLAG_FRAME_IN_ROW, 0, ROW_BEATS - 1);
       play_frame(f, MIN_BLANKING);
       wait_output_done();
       apb_wait(20);
@@ -2186,10 +2130,7 @@ package remosaic_tb_pkg;
       malformed_case(FLAG_MISSING_END, f);
 
       // the next frame starts with the row limit cleared
-      f = scene_frame("long row after the overlong frame", 8);
-      f.defect = FLAG_LONG_ROW;
-      f.defect_row = 2;
-      malformed_case(FLAG_LONG_ROW, f);
+      defect_case(FLAG_LONG_ROW, "long row after the overlong frame", 2);
       finish_run(10'd0);
     endtask
 
@@ -2203,10 +2144,7 @@ package remosaic_tb_pkg;
 
       set_x = random_cfg();
       gaps = '{700, 100, 1200};
-      stage_and_commit(set_x);
-      f = scene_frame("before the flush", 8);
-      run_frame(f, set_x);
-      status_wait(STATUS_LOADED, 2000.0, "after the load");
+      commit_and_load(set_x, "before the flush", "after the load");
 
       foreach (gaps[i]) begin
         set_y = random_cfg();
@@ -2228,16 +2166,28 @@ package remosaic_tb_pkg;
             status_check(STATUS_BOTH, "after a dropped frame start");
           end
         join
-        f = scene_frame("after the dropped frame", 8);
-        run_frame(f, set_y);
-        status_wait(STATUS_LOADED, 2000.0, "after the load");
-        wait_output_done();
-        apb_wait(20);
-        flags_check(10'd1 << FLAG_FRAME_DROPPED, "after a frame start in the flush");
-        flags_clear(10'd1 << FLAG_FRAME_DROPPED);
+        loaded_frame(set_y, "after the dropped frame", "after the load");
+        flags_settled_clear(10'd1 << FLAG_FRAME_DROPPED, "after a frame start in the flush");
         set_x = set_y;
       end
       finish_run(10'd0);
+    endtask
+
+    // random timing, with the next set committed at a random row of the frame
+    task random_commit_frame(frame_rec f, model_cfg_t c, model_cfg_t next);
+      f.lead = (rand32() % 3 == 0) ? 0 : rand_range(1, 30);
+      f.gap = (rand32() % 3 == 0) ? rand_range(1, 5) : 0;
+      f.tail = rand_range(0, 4);
+      expect_frame(f, c);
+      fork
+        play_frame(f, MIN_BLANKING + rand_range(0, 300));
+        begin
+          wait_rows(f, rand_range(1, f.rows - 1));
+          write_config(next);
+          commit();
+        end
+      join
+      pending_check("between random frames");
     endtask
 
     task test_random();
@@ -2259,19 +2209,7 @@ package remosaic_tb_pkg;
         endcase
         if (kind != 3)
           add_highlights(f, rand_range(1, 16), rand_range(0, 9));
-        f.lead = (rand32() % 3 == 0) ? 0 : rand_range(1, 30);
-        f.gap = (rand32() % 3 == 0) ? rand_range(1, 5) : 0;
-        f.tail = rand_range(0, 4);
-        expect_frame(f, c);
-        fork
-          play_frame(f, MIN_BLANKING + rand_range(0, 300));
-          begin
-            wait_rows(f, rand_range(1, f.rows - 1));
-            write_config(next);
-            commit();
-          end
-        join
-        pending_check("between random frames");
+        random_commit_frame(f, c, next);
         c = next;
       end
       f = scene_frame("last random set", 8);
@@ -2497,13 +2435,6 @@ package remosaic_tb_pkg;
       finish_run(10'd0);
     endtask
 
-    task pix_reset_pulse(int cycles);
-      pix_reset_assert();
-      repeat (cycles)
-        @(negedge vif.pix_clk);
-      pix_reset_release();
-    endtask
-
     task test_highlight_reset();
       model_cfg_t defaults;
       model_cfg_t set_x;
@@ -2610,19 +2541,7 @@ package remosaic_tb_pkg;
           clip_row(f, rand_range(0, f.hb - 1), rand_range(0, 2));
         if (rand32() % 3 == 0)
           clip_border(f, rand_range(5, 50));
-        f.lead = (rand32() % 3 == 0) ? 0 : rand_range(1, 30);
-        f.gap = (rand32() % 3 == 0) ? rand_range(1, 5) : 0;
-        f.tail = rand_range(0, 4);
-        expect_frame(f, c);
-        fork
-          play_frame(f, MIN_BLANKING + rand_range(0, 300));
-          begin
-            wait_rows(f, rand_range(1, f.rows - 1));
-            write_config(next);
-            commit();
-          end
-        join
-        pending_check("between random frames");
+        random_commit_frame(f, c, next);
         c = next;
       end
       f = new("last random highlights", 8);
