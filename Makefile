@@ -138,3 +138,20 @@ full_frame:
 
 # the floorplan check also holds the macros to the base revision's places
 floorplan_check floorplan_check_bad: export CHECK_BASE_DEF = $(abspath $(BASE_INTERFACE))
+
+# each corner's timing model has its own clock-to-output; the bad input gives
+# the fast corner the slow model, which must fail
+VIEWS_CHECK_DIRS ?= $(BUILD)/remosaic/views $(BASE_BUILD)/remosaic/views
+views_check:
+	status=0; for dir in $(VIEWS_CHECK_DIRS); do echo "views in $$dir"; \
+	  python3 scripts/views_check.py $$dir || status=1; done; exit $$status
+
+views_check_bad:
+	rm -rf $(BUILD)/views_bad && mkdir -p $(BUILD)/views_bad
+	cp $(BUILD)/remosaic/views/remosaic_ss_100C_1v60.lib $(BUILD)/remosaic/views/remosaic_tt_025C_1v80.lib $(BUILD)/views_bad/
+	cp $(BUILD)/remosaic/views/remosaic_ss_100C_1v60.lib $(BUILD)/views_bad/remosaic_ff_n40C_1v95.lib
+	! python3 scripts/views_check.py $(BUILD)/views_bad > $(BUILD)/views_bad/check.log
+	grep -q '^VIEWS FAIL' $(BUILD)/views_bad/check.log
+	echo "views_check_bad: the slow model as the fast one failed, as expected"
+
+.PHONY: views_check views_check_bad

@@ -33,6 +33,7 @@ step base_interface make base_interface_check base_interface_check_bad
 step layout make finish final_picture LAYOUT_THREADS="$threads" THREADS="$threads"
 step views make views LAYOUT_THREADS="$threads" THREADS="$threads"
 step base_views make base_views THREADS="$threads"
+step views_check make views_check views_check_bad
 step signoff signoff_run
 step floorplan_check make floorplan_check LAYOUT_THREADS="$threads" LAYOUT_UTILIZATION=47.0
 step scan_shift make scan_shift SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
