@@ -63,7 +63,7 @@ I / F                   14.93%            9.49%
 ======================  ================  ================
 
 r17 was computed in OpenROAD, r27 in the layout tool, which read the same r17 inputs
-3.3% higher in the active rows and the same in idle (14.47% there). The
+3.3% higher in the active rows and the same in idle (14.47% there, cause in r35). The
 margin to the limit is now 5.5 points. The placement moved one bank gate to
 drive 1 (repair resized it), so the check now makes the clock gate model of
 sim/ stand in for every drive that the netlist uses.

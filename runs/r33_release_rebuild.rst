@@ -27,3 +27,6 @@ make signoff                exit 0, 10 steps passed, 3,179 s
 The lock check is not applicable in a clone outside the project's usual
 place, where the locked copy it compares with is absent. ``--release`` was
 run on the same commit's configuration in the project (r32) and passed.
+
+The ``v1.0`` tag was moved to the commit of r34, because this commit never
+landed: CI clones main without tags and failed on it.

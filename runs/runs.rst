@@ -42,6 +42,8 @@ r30    final revision layout       GDS               +1.018   0        +0.100  0
 r31    final sign-off, rtl fails   sign-off          +0.335   0        +0.076  0         n/a    n/a
 r32    whole sign-off of r30d      sign-off          +1.018   0        +0.100  0         0      387,311
 r33    make signoff, v1.0 commit   sign-off          +1.018   0        +0.100  0         0      387,311
+r34    make signoff, no tags       sign-off          +1.018   0        +0.100  0         0      387,311
+r35    power step in two tools     own check         n/a      n/a      n/a     n/a       n/a    n/a
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -84,5 +86,10 @@ r30        a77d34a    a to c on the flow of 12587c9 and working copies
                       before it, d on a77d34a
 r31        ccff4de
 r32        a77d34a    --release run on 50a4007, the same configuration
-r33        4071099    fresh clone, empty build folder and HOME; v1.0
+r33        4071099    fresh clone, empty build folder and HOME; the
+                      first v1.0, moved to r34's commit
+r34        26760ab    fresh clone without tags, empty build folder
+                      and HOME; v1.0
+r35        cf07a56    r32 layout, parasitics and activity; scratch
+                      scripts described in the record
 =========  =========  ===============================================
