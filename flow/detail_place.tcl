@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
-read_db $build_dir/5_stitch.odb
+read_db $build_dir/5_spares.odb
 set timed [file exists $sdc_file]
 if {$timed} {
   read_sdc $sdc_file

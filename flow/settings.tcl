@@ -71,6 +71,25 @@ set supply_pin_length 10.0
 set tap_distance 14
 set place_density 0.55
 
+# Spare gates for metal-only changes sit in clusters, each row site within
+# the reach of one (Floorplan in the specification).
+set spare_reach 150.0
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_cells {
+  nand2 sky130_fd_sc_hd__nand2_1
+  nand2 sky130_fd_sc_hd__nand2_1
+  nor2 sky130_fd_sc_hd__nor2_1
+  nor2 sky130_fd_sc_hd__nor2_1
+  and2 sky130_fd_sc_hd__and2_1
+  or2 sky130_fd_sc_hd__or2_1
+  inv sky130_fd_sc_hd__inv_1
+  inv sky130_fd_sc_hd__inv_1
+  xor2 sky130_fd_sc_hd__xor2_1
+  mux2 sky130_fd_sc_hd__mux2_1
+  buf sky130_fd_sc_hd__buf_2
+  buf sky130_fd_sc_hd__buf_2
+}
+
 # corners: setup and hold at the slow one, hold at the fast one
 set fast_lib $cell_kit_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set slow_corner ss_100C_1v60
