@@ -33,7 +33,10 @@ $(LAYOUT_DIR)/4_gplace.odb: flow/place.tcl $(LAYOUT_DIR)/3_scan.odb $(wildcard $
 $(LAYOUT_DIR)/5_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/4_gplace.odb
 	$(call layout_stage,flow/scan_stitch.tcl,5_stitch)
 
-$(LAYOUT_DIR)/6_dplace.odb $(LAYOUT_DIR)/6_dplace.def &: flow/detail_place.tcl $(LAYOUT_DIR)/5_stitch.odb
+$(LAYOUT_DIR)/5_spares.odb: flow/spares.tcl $(LAYOUT_DIR)/5_stitch.odb
+	$(call layout_stage,flow/spares.tcl,5_spares)
+
+$(LAYOUT_DIR)/6_dplace.odb $(LAYOUT_DIR)/6_dplace.def &: flow/detail_place.tcl $(LAYOUT_DIR)/5_spares.odb
 	$(call layout_stage,flow/detail_place.tcl,6_dplace)
 
 $(LAYOUT_DIR)/6_dplace.png: flow/picture.tcl $(LAYOUT_DIR)/6_dplace.def
@@ -45,6 +48,7 @@ pdn: $(LAYOUT_DIR)/2_pdn.odb
 scan_insert: $(LAYOUT_DIR)/3_scan.odb
 place: $(LAYOUT_DIR)/4_gplace.odb
 scan_stitch: $(LAYOUT_DIR)/5_stitch.odb
+spares: $(LAYOUT_DIR)/5_spares.odb
 detail_place: $(LAYOUT_DIR)/6_dplace.odb
 layout_picture: $(LAYOUT_DIR)/6_dplace.png
 
@@ -58,7 +62,7 @@ floorplan_check_bad: $(LAYOUT_DIR)/6_dplace.odb
 	  CHECK_BAD_DB=$(abspath $(LAYOUT_DIR))/damaged.odb \
 	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit checks/floorplan_check_bad.tcl
 
-.PHONY: floorplan pdn scan_insert place scan_stitch detail_place layout_picture floorplan_check floorplan_check_bad
+.PHONY: floorplan pdn scan_insert place scan_stitch spares detail_place layout_picture floorplan_check floorplan_check_bad
 
 # clock tree to GDS
 LAYOUT_FINAL_DIR ?= $(BUILD)/remosaic/final
