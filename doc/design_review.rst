@@ -6,7 +6,9 @@ concrete cases through it. Each finding below was shown with a failing case, and
 the plan was changed as stated. A second reading of the plan added R2-1 to R2-3.
 The final revision's specification was reviewed in the same way before its
 RTL, by a reviewer who had only the requirements and the specification, and
-added F-1 to F-3. No requirement was eased.
+added F-1 to F-3. Release 1.1's metal-only change was reviewed before its
+netlist work in the same way, from the requirements, the specification and the
+change alone, and added M-1 to M-5. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -125,5 +127,30 @@ added F-1 to F-3. No requirement was eased.
    * - F-3
      - A readout that saturates whites at 1,015 leaves a blown-out bin unclipped, with its ratio in the weights and the running ratio.
      - low
-     - The specification states that the readout delivers a saturated white as 1,023, an assumption for the customer to confirm, and a clip threshold register is left out.
-     - specification (Clipped bins); bench cases clip at exactly 1,023
+     - Closed in release 1.1: a white at 1,008 or above (its six upper bits all ones) clips its bin, made as a metal-only change; BUILD's METAL_REV reads 1. A clip threshold register is left out. Release 1.0 clipped at exactly 1,023 and took the readout to deliver a saturated white as 1,023.
+     - specification (Clipped bins); bench case ``clip_level`` (whites at 1,007, 1,008, 1,015, 1,022 and 1,023 in each white sample, both bins of a beat, still and moving)
+   * - M-1
+     - Four places in the specification still set the clip level at exactly 1,023: a still bin with ``We = Wo = 1015`` read as unclipped (pixel 1,065 in the example field) where the change clips it (pixel 420).
+     - medium
+     - The Clipped bins table, the colour-sample sentence and the bin unit's pipeline text give 1,008 or above (bits 9:4 all ones). A white that saturates below 1,008 is still not recovered (``We = Wo = 1000`` stays unclipped).
+     - bench case ``clip_level`` (1,007 to 1,023 in each white sample, both bins, still and moving)
+   * - M-2
+     - The interface specification's Final revision section said that a frame with no white at 1,023 gives the base revision's pixels, which a flat frame of whites at 1,010 breaks in release 1.1 (420/600/100 against 418/600/99).
+     - medium
+     - The sentence reads "at or above the clip level", and the figures table has base, 1.0 and 1.1 columns with METAL_REV and the clip level.
+     - bench case ``clip_level``; the flat frames at 1,007, 1,008 and 1,010 that the review proposed were not added
+   * - M-3
+     - BUILD reads 0x0000110C in release 1.1 against 0x0000010C in 1.0, so software that compares the whole word takes 1.1 for an unknown build, and a metal revision alone does not say which revision it counts.
+     - medium
+     - The interface specification gives the BUILD fields and their values in each release, software decodes BUILD by field and ignores bits it does not know, the metal revision counts within the revision that bit 8 names, and the 1,008 clip level is present where bit 8 is 1 and METAL_REV is 1 or more.
+     - bench case ``clip_level`` (BUILD against the model, ID unchanged) and ``registers`` (a write to BUILD ends with PSLVERR)
+   * - M-4
+     - Whites from 1,008 to 1,022 that are not saturated clip too: an isolated still bin at (1007, 1007) gives pixel 1,056 and one at (1008, 1008) gives 420.
+     - low
+     - None in the design, since the step is that of the recovery rule at any level. The specification says so, for the customer's highlight image-quality approval.
+     - bench case ``clip_level``
+   * - M-5
+     - Every white in the specification's examples is 400 or 1,023, so a netlist without the change, with it in one white sample or one bin only, or with the wrong bits (a level of 992) would pass them.
+     - serious
+     - The bench gives each threshold in each white sample and each bin of a beat, still and moving, and whites with one of bits 9:4 cleared (991, 959, 895, 767, 511), which must stay unclipped.
+     - bench case ``clip_level`` against the model, and a hand-written table of the expected clip flags

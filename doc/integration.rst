@@ -185,20 +185,27 @@ Base and final revisions
 The final revision adds highlight recovery. It keeps the base revision's ports,
 pins, pin order, outline, memories and register map, with every field and reset
 value. As the interface specification's Final revision section gives, it
-differs at the boundary in two figures only:
+differs at the boundary in these figures only:
 
-===================================  ==========  ==========
-figure                               base        final
-===================================  ==========  ==========
-BUILD bit 8, highlight recovery      0           1
-Bayer latency                        28 cycles   34 cycles
-===================================  ==========  ==========
+===================================  ==========  ==========  ==========
+figure                               base        final 1.0   final 1.1
+===================================  ==========  ==========  ==========
+BUILD bit 8, highlight recovery      0           1           1
+BUILD [15:12], METAL_REV             0           0           1
+white clip level                     none        1,023       1,008
+Bayer latency                        28 cycles   34 cycles   34 cycles
+===================================  ==========  ==========  ==========
+
+Release 1.1 is a metal-only change of release 1.0: a white sample clips its bin
+from 1,008 up (its six upper bits all ones) in place of exactly 1,023, and
+METAL_REV reads 1. Every later metal-only change of a revision increments
+METAL_REV.
 
 The latency runs from the first beat of raw row ``2k + 5`` at the pins to the
 first beat of binned row ``k``. Every Bayer beat and mark moves 6 cycles later.
 Rows still start every 1,280 cycles in a frame with no gaps, and the minimum
 vertical blanking stays 1,320 cycles. Pixel values differ only in frames with a
-white sample at 1,023.
+white sample at or above the clip level.
 
 Open items
 ----------

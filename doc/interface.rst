@@ -138,7 +138,8 @@ completes normally.
 address     register    type  fields
 ==========  ==========  ====  ==============================================
 0x000       ID          RO    0x524D0001
-0x004       BUILD       RO    [3:0] NEIGHBORS, [8] highlight recovery (0)
+0x004       BUILD       RO    [3:0] NEIGHBORS, [8] highlight recovery,
+                              [15:12] METAL_REV (table below)
 0x008       CTRL        RW    [0] ENABLE, [1] MOTION_EN
 0x00C       COMMIT      WO    [0] 1: commit the staging set; reads 0
 0x010       STATUS      RO    [0] commit pending, [1] pixel domain loaded
@@ -157,6 +158,26 @@ one the pixel domain is using. Unused bits read 0. A write to ID, BUILD or
 STATUS, and any access to an address not listed, completes with
 ``apb_pslverr`` high and changes nothing (reads return 0). A write to COMMIT
 with bit 0 at 0 does nothing.
+
+BUILD gives the build's fixed choices:
+
+=======  ==========  ==========================================================
+bits     field       value
+=======  ==========  ==========================================================
+3:0      NEIGHBORS   the parameter ``NEIGHBORS``, 6 to 12
+8        highlight   0 in the base revision, 1 in the final revision
+         recovery
+15:12    METAL_REV   metal revision: 0 in the base revision and in release 1.0
+                     of the final revision, 1 in release 1.1. Every later
+                     metal-only change of a revision increments it.
+=======  ==========  ==========================================================
+
+Software decodes BUILD field by field and ignores bits that it does not know.
+METAL_REV counts within the revision that bit 8 names, so the base revision and
+the final revision keep their own counts. The clip level of 1,008 is present
+where bit 8 is 1 and METAL_REV is 1 or more. With NEIGHBORS at 12, BUILD reads
+0x0000000C in the base revision, 0x0000010C in release 1.0 and 0x0000110C in
+release 1.1.
 
 The reset values of the staging set are the defaults of the specification:
 CTRL 0x3, gains 0x100, NOISE 0x00400010, BLEND 0x304, WTABLE0 0x89ABCDEF,
@@ -239,19 +260,27 @@ Final revision
 
 The final revision, with highlight recovery, keeps every port, protocol,
 register, field and reset value of this document. It differs at the boundary in
-the two figures below and in pixel values. A frame with no white sample at
-1,023 gives the base revision's pixels. A clipped bin changes the pixels of
-every site whose window or running ratio it reaches, and a running ratio that
-it disturbs can differ from the base revision's to the end of the row.
+the figures below and in pixel values. A frame with no white sample at or above
+the clip level gives the base revision's pixels. A clipped bin changes the
+pixels of every site whose window or running ratio it reaches, and a running
+ratio that it disturbs can differ from the base revision's to the end of the
+row. Release 1.1 is a metal-only change of release 1.0 and differs from it only
+in the clip level and in METAL_REV.
 
-=======================================  ==========  ==========
-figure                                   base        final
-=======================================  ==========  ==========
-BUILD bit 8, highlight recovery          0           1
-Bayer latency                            28 cycles   34 cycles
-=======================================  ==========  ==========
+=======================================  ==========  ==========  ==========
+figure                                   base        final 1.0   final 1.1
+=======================================  ==========  ==========  ==========
+BUILD bit 8, highlight recovery          0           1           1
+BUILD [15:12], METAL_REV                 0           0           1
+white clip level                         none        1,023       1,008
+Bayer latency                            28 cycles   34 cycles   34 cycles
+=======================================  ==========  ==========  ==========
+
+A white sample at or above the clip level clips its bin (specification, Clipped
+bins). In release 1.1 these are the whites with their six upper bits all ones.
 
 The Bayer latency is the time from the first beat of raw row ``2k + 5`` at the
 pins to the first beat of binned row ``k``. Every Bayer beat and mark moves 6
 cycles later, rows still start every 1,280 cycles in a frame with no gaps, and
-the minimum vertical blanking stays 1,320 cycles. ID keeps 0x524D0001.
+the minimum vertical blanking stays 1,320 cycles. ID keeps 0x524D0001, and
+BUILD's other fields keep their values.

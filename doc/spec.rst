@@ -486,25 +486,32 @@ boundary, in BUILD and in the Bayer latency, are given in the interface
 specification. The final revision's RTL is that of commit 9adcdfe, built on the
 base revision's tag.
 
+Release 1.1 is a metal-only change of the final revision. It lowers the clip
+level of a white sample from exactly 1,023 to 1,008 (Clipped bins) and sets
+BUILD's metal revision to 1. Nothing else changes.
+
 Clipped bins
 ~~~~~~~~~~~~
 
-A bin is clipped when a white sample that enters its white sum ``W`` is at
-1,023, the 10-bit full scale. The readout is taken to deliver every saturated
-white pixel as 1,023, and a white that saturates below full scale is not
-recovered. The noise test, ``W`` and ``C`` are those of the
-base revision.
+A bin is clipped when a white sample that enters its white sum ``W`` is at full
+scale, which is 1,008 or above: its six upper bits are all ones. A white that
+saturates a few codes below the 10-bit full scale of 1,023 therefore clips its
+bin, which closes review finding F-3. A white that saturates below 1,008 is not
+recovered, and a white from 1,008 to 1,022 clips its bin even where it is not
+saturated. The noise test, ``W`` and ``C`` are those of the base revision.
 
 ==========  ==================================
 bin         clipped when
 ==========  ==================================
-still       ``We = 1023`` or ``Wo = 1023``
-moving      ``Wo = 1023``
+still       ``We >= 1008`` or ``Wo >= 1008``
+moving      ``Wo >= 1008``
 ==========  ==================================
 
 A moving bin does not use its even white, which therefore does not clip it. The
 colour samples are not tested, so a bin with colour samples at 1,023 and no white
-sample at 1,023 keeps its ratio. With ``MOTION_EN`` at 0 every bin is still.
+sample at 1,008 or above keeps its ratio. With ``MOTION_EN`` at 0 every bin is
+still. In release 1.0 the clip level was exactly 1,023 (``We = 1023`` or
+``Wo = 1023``).
 
 Bin format
 ~~~~~~~~~~
@@ -588,10 +595,10 @@ unit                   latency    added work
 =====================  =========  ================================================
 
 The other units keep their latency and function. The bin unit registers whether
-``We`` and ``Wo`` are at 1,023 in its first stage and forms the flag in its
-second, with the moving select that picks ``W`` and ``C``. The ratio divider
-carries ``C`` and the flag beside its six stages and puts them in the ratio field
-and the spare bit in its output register.
+``We`` and ``Wo`` are at 1,008 or above (bits 9:4 all ones) in its first stage
+and forms the flag in its second, with the moving select that picks ``W`` and
+``C``. The ratio divider carries ``C`` and the flag beside its six stages and
+puts them in the ratio field and the spare bit in its output register.
 
 In the chroma unit, stage 1 loads a zero weight in every lane whose neighbor is
 clipped. The site's flag travels with it, together with its ``C``, or its ``W``

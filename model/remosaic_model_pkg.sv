@@ -16,6 +16,18 @@ package remosaic_model_pkg;
   localparam int MODEL_RAW_COLUMNS = 2560;
   localparam int MODEL_BIN_COLUMNS = 1280;
 
+  // a white sample clips its bin from this level up, its six upper bits all ones (1,023 alone in release 1.0)
+  localparam int MODEL_CLIP_LEVEL = 1008;
+
+  // BUILD: NEIGHBORS at 3:0, highlight recovery at 8 and the metal revision at 15:12, which is 0 in the base
+  // revision and in release 1.0 and 1 in release 1.1
+  localparam int MODEL_METAL_REVISION = 1;
+
+  function automatic bit [31:0] model_build(input int neighbors, input bit recovery = 1'b1,
+                                            input int metal_revision = MODEL_METAL_REVISION);
+    return 32'(neighbors & 'hf) | (32'(recovery) << 8) | (32'(metal_revision & 'hf) << 12);
+  endfunction
+
   // neighbor lists, green sites at 0 to 11 and red or blue sites at 12 to 19
   localparam int MODEL_ROW_OFFSET[20] = '{-1, -1, 1, 1, 0, 0, -2, 2, -2, -2, 2, 2,
                                           0, 0, -2, 2, -2, -2, 2, 2};
@@ -96,7 +108,7 @@ package remosaic_model_pkg;
     end
 
     // a moving bin does not use its even white, so only the odd one clips it
-    clipped = white_odd == 1023 || (!moving && white_even == 1023);
+    clipped = white_odd >= MODEL_CLIP_LEVEL || (!moving && white_even >= MODEL_CLIP_LEVEL);
   endfunction
 
   function automatic int model_ratio(input int white, input int colour);
