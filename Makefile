@@ -9,7 +9,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_FILES := model/remosaic_model_pkg.sv tb/remosaic_tb.sv
 SIM_MODELS := sim/sky130_sram_2kbyte_1rw1r_32x512_8.v sim/sky130_fd_sc_hd__sdlclkp_4.v
 BENCH_RUNS := workload registers commit pix_reset apb_reset borders no_lead_in zero_weight:clamp malformed \
-  flush_start random highlights:highlight_borders:highlight_reset:highlight_random
+  flush_start random highlights:highlight_borders:highlight_reset:highlight_random:clip_level
 
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/remosaic/synth

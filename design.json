@@ -70,7 +70,7 @@
       "+test=malformed",
       "+test=flush_start",
       "+test=random +seed=1",
-      "+test=highlights:highlight_borders:highlight_reset:highlight_random"
+      "+test=highlights:highlight_borders:highlight_reset:highlight_random:clip_level"
     ]
   },
   "spec": "doc/spec.rst",

@@ -23,6 +23,7 @@ module apb_regs #(
 
   localparam logic [31:0] ID_VALUE = 32'h524D_0001;
   localparam logic HIGHLIGHT_RECOVERY = 1'b1;
+  localparam logic [3:0] METAL_REVISION = 4'd1;
 
   // word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -103,6 +104,7 @@ module apb_regs #(
       ADDR_BUILD: begin
         read_data[3:0] = 4'(NEIGHBORS);
         read_data[8] = HIGHLIGHT_RECOVERY;
+        read_data[15:12] = METAL_REVISION;
         error = pwrite_q;
       end
       ADDR_CTRL: begin

@@ -50,10 +50,10 @@ module bin_unit (
 
   // bin sums
   for (genvar b = 0; b < 2; b++) begin : g_bin
-    // whites at full scale, even pixel 2b and odd pixel 2b + 1
+    // whites at full scale (1,008 and up: six upper bits all ones), even pixel 2b and odd pixel 2b + 1
     always_ff @(posedge clk) begin
-      even_full[b] <= &even_pixels[20*b +: 10];
-      odd_full[b] <= &odd_pixels[20*b+10 +: 10];
+      even_full[b] <= &even_pixels[20*b+4 +: 6];
+      odd_full[b] <= &odd_pixels[20*b+14 +: 6];
     end
 
     assign bin_moving[b] = cfg_motion_en & (pair_moving[2*b] | pair_moving[2*b+1]);

@@ -72,6 +72,7 @@ package remosaic_tb_pkg;
   localparam int MIN_BLANKING = 1320;
   localparam int MAX_ROWS = 1440;
   localparam int FULL_SCALE = 1023;
+  localparam int CLIP_LEVEL = MODEL_CLIP_LEVEL;
 
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_BUILD = 12'h004;
@@ -88,6 +89,7 @@ package remosaic_tb_pkg;
   localparam bit [11:0] ADDR_WTABLE1 = 12'h044;
   localparam bit [31:0] ID_VALUE = 32'h524D0001;
   localparam int BUILD_HIGHLIGHT = 8;
+  localparam int BUILD_METAL = 12;
 
   localparam int FLAG_SHORT_ROW = 0;
   localparam int FLAG_LONG_ROW = 1;
@@ -177,9 +179,10 @@ package remosaic_tb_pkg;
     bit [31:0] rng = 32'h2545F491;
 
     // +revision=base expects the base revision's latency and BUILD, and +recovery=0 gives the model the base rule,
-    // so that the base RTL can be run against the same cases
+    // so that the base RTL can be run against the same cases. +metal=N expects the metal revision N in BUILD.
     int latency = LATENCY;
     bit highlight_build = 1'b1;
+    int metal_revision = MODEL_METAL_REVISION;
     bit recovery = 1'b1;
 
     // the flush must be out within the minimum blanking plus the pipeline
@@ -628,7 +631,7 @@ package remosaic_tb_pkg;
     endtask
 
     function bit [31:0] build_value();
-      return 32'(neighbors) | (32'(highlight_build) << BUILD_HIGHLIGHT);
+      return model_build(neighbors, highlight_build, metal_revision);
     endfunction
 
     // configuration
@@ -893,27 +896,35 @@ package remosaic_tb_pkg;
           endcase
     endfunction
 
+    // a white at full scale: 1,023 half the time, otherwise from the clip level up
+    function int clip_white();
+      if (rand32() % 2 == 0)
+        return FULL_SCALE;
+      return rand_range(CLIP_LEVEL, FULL_SCALE - 1);
+    endfunction
+
     // Kinds 0 to 3 are clipped with the default noise test: both whites, the even or the odd one alone beside a
-    // white close enough to keep the pair still, and a moving bin's odd white. Kind 4 is a moving bin with only its
-    // even white at full scale, and kind 5 has full-scale colour samples, so neither is clipped.
+    // white just below the clip level and close enough to keep the pair still, and a moving bin's odd white. Kind 4
+    // is a moving bin with only its even white at full scale, and kind 5 has full-scale colour samples, so neither
+    // is clipped.
     function void highlight_bin(frame_rec f, int k, int c, int kind);
       int colour;
       int high_white;
       if (k < 0 || k >= f.hb || c < 0 || c >= BIN_COLUMNS)
         return;
       colour = rand_range(0, FULL_SCALE);
-      high_white = FULL_SCALE - rand_range(1, 40);
+      high_white = CLIP_LEVEL - rand_range(1, 40);
       case (kind)
-        0: set_bin(f, k, c, FULL_SCALE, colour, colour + rand_range(-2, 2), FULL_SCALE);
-        1: set_bin(f, k, c, FULL_SCALE, colour, colour + rand_range(-2, 2), high_white);
-        2: set_bin(f, k, c, high_white, colour, colour + rand_range(-2, 2), FULL_SCALE);
-        3: set_bin(f, k, c, rand_range(150, 600), colour, colour + rand_range(-2, 2), FULL_SCALE);
-        4: set_bin(f, k, c, FULL_SCALE, colour, colour + rand_range(-2, 2), rand_range(150, 600));
+        0: set_bin(f, k, c, clip_white(), colour, colour + rand_range(-2, 2), clip_white());
+        1: set_bin(f, k, c, clip_white(), colour, colour + rand_range(-2, 2), high_white);
+        2: set_bin(f, k, c, high_white, colour, colour + rand_range(-2, 2), clip_white());
+        3: set_bin(f, k, c, rand_range(150, 600), colour, colour + rand_range(-2, 2), clip_white());
+        4: set_bin(f, k, c, clip_white(), colour, colour + rand_range(-2, 2), rand_range(150, 600));
         default: set_bin(f, k, c, high_white - 300, FULL_SCALE, FULL_SCALE, high_white - 300);
       endcase
     endfunction
 
-    // round highlights, mostly both whites clipped, with a rim just below full scale
+    // round highlights, mostly both whites clipped, with a rim just below the clip level
     function void add_highlights(frame_rec f, int count, int largest);
       int row;
       int column;
@@ -935,7 +946,7 @@ package remosaic_tb_pkg;
               highlight_bin(f, k, c, kind < 5 ? 0 : kind - 4);
             end else if (distance <= (radius + 1) * (radius + 1)) begin
               colour = rand_range(200, 900);
-              set_bin(f, k, c, FULL_SCALE - rand_range(1, 60), colour, colour, FULL_SCALE - rand_range(1, 60));
+              set_bin(f, k, c, CLIP_LEVEL - rand_range(1, 60), colour, colour, CLIP_LEVEL - rand_range(1, 60));
             end
           end
       end
@@ -980,8 +991,8 @@ package remosaic_tb_pkg;
       for (int c = 0; c < BIN_COLUMNS; c++) begin
         base = 2 * k * RAW_COLUMNS + 2 * c;
         case (how)
-          0: f.pixels[base] = FULL_SCALE;
-          1: f.pixels[base + RAW_COLUMNS + 1] = FULL_SCALE;
+          0: f.pixels[base] = clip_white();
+          1: f.pixels[base + RAW_COLUMNS + 1] = clip_white();
           default:
             if (site_colour(k, c) == 1)
               highlight_bin(f, k, c, 0);
@@ -2279,10 +2290,13 @@ package remosaic_tb_pkg;
       site_check(f, 3, 400, 1022, "C 1023, R 1000");
       play_frame(f, MIN_BLANKING);
 
-      // running ratios about 0.25: red 256 and blue 255, which is raised to 256
+      // running ratios about 0.25: red 256 and blue 255, which is raised to 256, with blue whites below the clip
+      // level
       stage_and_commit(defaults);
       f = new("rebuild about a ratio of 0.25", 8);
-      fill_flat(f, 400, 210, 512, 128, 1022, 255);
+      fill_flat(f, 400, 210, 512, 128, 1005, 251);
+      if (model_bin_word(defaults, 1005, 251, 251, 1005) != (255 << 11 | 2010))
+        fail("model: a blue bin of whites at 1,005 is not an unclipped bin of ratio 255");
       set_bin(f, 0, 50, 1023, 0, 0, 1023);
       set_bin(f, 2, 51, 1023, 1023, 1023, 1023);
       set_bin(f, 1, 60, 1023, 1023, 1023, 1023);
@@ -2551,6 +2565,131 @@ package remosaic_tb_pkg;
       finish_run(10'd0);
     endtask
 
+    // The clip level: whites at 1,007, 1,008, 1,015, 1,022 and 1,023, and at 991, 959, 895, 767 and 511, each with
+    // one of bits 9:4 cleared, in the even and the odd white sample, in bin 0 and bin 1 of a beat, in still bins and
+    // in bins moving by their white pair or by their colour pair, and colour samples at the same levels. A bin clips
+    // from 1,008 up (release 1.1), no longer at 1,023 alone (release 1.0).
+    // The patterns, with v the level under test and h a white 10 to 60 below it that keeps the pair still:
+    //   0  still, We = v, Wo = h                     4  moving by the whites, We = 300, Wo = v
+    //   1  still, We = h, Wo = v                     5  moving by the colours, We = v, Wo = h
+    //   2  still, We = Wo = v                        6  moving by the colours, We = 1023, Wo = v
+    //   3  moving by the whites, We = v, Wo = 300    7  still, whites 600, Ce = Co = v
+    // Each case is a bin of its own column, 6 bins from the next in the same row, bin 0 in the left half of the
+    // row and bin 1 in the right half. The frame runs with motion detection on and again with it off, where every
+    // bin is still.
+    task test_clip_level();
+      localparam int PATTERNS = 8;
+      localparam int LEVELS = 10;
+      int levels[LEVELS];
+      bit clips[LEVELS];
+      bit [31:0] id;
+      bit [31:0] build;
+      bit [31:0] build_base;
+      model_cfg_t c;
+      frame_rec f;
+      frame_rec g;
+      int we[PATTERNS][LEVELS][2];
+      int ce[PATTERNS][LEVELS][2];
+      int co[PATTERNS][LEVELS][2];
+      int wo[PATTERNS][LEVELS][2];
+      int rows[PATTERNS][LEVELS][2];
+      int columns[PATTERNS][LEVELS][2];
+
+      levels = '{1007, 1008, 1015, 1022, 1023, 991, 959, 895, 767, 511};
+      clips = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+
+      // BUILD: the metal revision at 15:12, and ID and the other fields as in release 1.0
+      reg_read(ADDR_ID, id);
+      if (id !== ID_VALUE)
+        fail($sformatf("ID 0x%08h, expected 0x%08h", id, ID_VALUE));
+      reg_read(ADDR_BUILD, build);
+      build_base = 32'(neighbors) | (32'(highlight_build) << BUILD_HIGHLIGHT);
+      if (int'(build[BUILD_METAL +: 4]) != metal_revision)
+        fail($sformatf("BUILD metal revision %0d, expected %0d", build[BUILD_METAL +: 4], metal_revision));
+      if ((build & ~(32'hf << BUILD_METAL)) !== build_base)
+        fail($sformatf("BUILD 0x%08h without the metal revision, expected 0x%08h", build & ~(32'hf << BUILD_METAL),
+                       build_base));
+      if (build !== model_build(neighbors, highlight_build, metal_revision))
+        fail($sformatf("BUILD 0x%08h, the model gives 0x%08h", build,
+                       model_build(neighbors, highlight_build, metal_revision)));
+
+      f = new("clip level", 16);
+      fill_flat(f, 500, 250, 500, 300, 500, 200);
+      for (int p = 0; p < PATTERNS; p++)
+        for (int l = 0; l < LEVELS; l++)
+          for (int b = 0; b < 2; b++) begin
+            int v;
+            int partner;
+            int colour;
+            v = levels[l];
+            partner = v - rand_range(10, 60);
+            colour = rand_range(80, 240);
+            rows[p][l][b] = 1 + (p + l + b) % 6;
+            columns[p][l][b] = 8 + 6 * (p * LEVELS + l) + b * (BIN_COLUMNS / 2 + 1);
+            ce[p][l][b] = colour;
+            co[p][l][b] = colour + rand_range(-2, 2);
+            case (p)
+              0, 2, 3, 5: we[p][l][b] = v;
+              1: we[p][l][b] = partner;
+              4: we[p][l][b] = 300;
+              6: we[p][l][b] = FULL_SCALE;
+              default: we[p][l][b] = 600;
+            endcase
+            case (p)
+              0, 5: wo[p][l][b] = partner;
+              1, 2, 4, 6: wo[p][l][b] = v;
+              3: wo[p][l][b] = 300;
+              default: wo[p][l][b] = 600;
+            endcase
+            if (p == 5 || p == 6) begin
+              ce[p][l][b] = 100;
+              co[p][l][b] = 700;
+            end
+            if (p == 7) begin
+              ce[p][l][b] = v;
+              co[p][l][b] = v;
+            end
+            set_bin(f, rows[p][l][b], columns[p][l][b], we[p][l][b], ce[p][l][b], co[p][l][b], wo[p][l][b]);
+          end
+
+      for (int n = 0; n < 2; n++) begin
+        c = model_default_cfg();
+        c.motion_en = n == 0;
+        stage_and_commit(c);
+        if (n == 1) begin
+          g = new("clip level, motion detection off", 16);
+          g.pixels = f.pixels;
+          f = g;
+        end
+
+        // the model's bins against the rule, worked out by hand for each pattern
+        if (recovery)
+          for (int p = 0; p < PATTERNS; p++)
+            for (int l = 0; l < LEVELS; l++)
+              for (int b = 0; b < 2; b++) begin
+                int white;
+                int colour;
+                bit clipped;
+                bit moving;
+                bit expected;
+                moving = c.motion_en && p >= 3 && p <= 6;
+                case (p)
+                  3, 5: expected = !moving && clips[l];
+                  6: expected = moving ? clips[l] : 1'b1;
+                  7: expected = 1'b0;
+                  default: expected = clips[l];
+                endcase
+                model_bin(c, we[p][l][b], ce[p][l][b], co[p][l][b], wo[p][l][b], white, colour, clipped);
+                if (clipped != expected || white != (moving ? 2 * wo[p][l][b] : we[p][l][b] + wo[p][l][b]))
+                  fail($sformatf("%s: model bin (%0d, %0d) of pattern %0d at %0d is %sclipped with white %0d",
+                                 f.name, rows[p][l][b], columns[p][l][b], p, levels[l], clipped ? "" : "not ",
+                                 white));
+              end
+        run_frame(f, c);
+      end
+      finish_run(10'd0);
+    endtask
+
     // A row every 916 cycles and a frame every 1,375,000, which is 60 fps with room for 1,500 rows. What the 1,440
     // rows leave of the frame is vertical blanking.
     task test_full_frame();
@@ -2631,7 +2770,9 @@ package remosaic_tb_pkg;
       if ($value$plusargs("revision=%s", revision) && revision == "base") begin
         latency = BASE_LATENCY;
         highlight_build = 1'b0;
+        metal_revision = 0;
       end
+      void'($value$plusargs("metal=%d", metal_revision));
       if ($value$plusargs("recovery=%d", rule))
         recovery = rule != 0;
       rng = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
@@ -2690,6 +2831,7 @@ package remosaic_tb_pkg;
         "highlight_borders": test_highlight_borders();
         "highlight_reset": test_highlight_reset();
         "highlight_random": test_highlight_random();
+        "clip_level": test_clip_level();
         "full_frame": test_full_frame();
         default: begin
           $display("BENCH FAIL: unknown test %s", name);
