@@ -14,6 +14,14 @@ BENCH_RUNS := workload registers commit pix_reset apb_reset borders no_lead_in z
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/remosaic/synth
 
+# start of the final revision's metal-only changes (the ECO stage below)
+START_COMMIT := d518fd7bc916edf30bafe13176d7a1f0b89e309d
+START_DIR := $(BUILD)/start
+START_SOURCE := $(START_DIR)/source
+START_BUILD := $(START_DIR)/build
+START_FINAL_DIR := $(START_BUILD)/remosaic/final
+ECO_DIR := $(BUILD)/remosaic/metal_eco
+
 .PHONY: all kit synth bench ci signoff clean
 
 all: synth
@@ -27,39 +35,38 @@ $(KIT_DIR)/.done: flow/kit_views.sh
 include tools/synth.mk
 include tools/flow.mk
 
+# Earlier layouts are rebuilt from their commits, each in a folder of its
+# own, at eight threads as they were signed. The commit's files are taken
+# again only when the commit changes.
+define commit_source
+$(1)/source/.commit: commit_source_always
+	mkdir -p $(1)
+	git cat-file -e $(2)^{commit} || { echo "commit $(2) is not in this clone's history"; exit 1; }
+	echo $(2) > $(1)/commit.new
+	if cmp -s $(1)/commit.new $$@; then rm $(1)/commit.new; else \
+	  rm -rf $(1)/source && mkdir -p $(1)/source && \
+	  git archive $(2) | tar -x -C $(1)/source && mv $(1)/commit.new $$@; fi
+endef
+
 # The final revision keeps the base revision's outline, pins and macro
 # places. Its floorplan and the floorplan check read them from the base
 # interface (flow/base_interface.def), which scripts/base_interface.py writes
-# from the base's routed layout, so that neither needs git history or tags.
-# make signoff rebuilds the base from its commit (tag base) in a folder of its
-# own, at eight threads as it was signed, for the sign-off command's frozen
-# check, and checks that the committed interface is what that layout gives.
+# from the base's routed layout, so that neither needs git history. make
+# signoff rebuilds the base for the checks that compare with it.
 BASE_COMMIT := bfbfe067405df5e105e0896d96aac126323cc871
-BASE_TAG ?= base
 BASE_INTERFACE := flow/base_interface.def
 BASE_DIR := $(BUILD)/base
 BASE_SOURCE := $(BASE_DIR)/source
 BASE_BUILD := $(BASE_DIR)/build
 BASE_DEF ?= $(BASE_BUILD)/remosaic/final/remosaic.def
+$(eval $(call commit_source,$(BASE_DIR),$(BASE_COMMIT)))
 
-# the source is taken again only when the commit changes; where the tag is
-# present it must name the same commit
-$(BASE_SOURCE)/.tag: base_tag_always
-	mkdir -p $(BASE_DIR)
-	if tag=$$(git rev-parse -q --verify $(BASE_TAG)^{commit}) && [ "$$tag" != $(BASE_COMMIT) ]; then \
-	  echo "tag $(BASE_TAG) is $$tag, not the base commit $(BASE_COMMIT)"; exit 1; fi
-	git cat-file -e $(BASE_COMMIT)^{commit} || { echo "base commit $(BASE_COMMIT) is not in this clone's history"; exit 1; }
-	echo $(BASE_COMMIT) > $(BASE_DIR)/tag.new
-	if cmp -s $(BASE_DIR)/tag.new $@; then rm $(BASE_DIR)/tag.new; else \
-	  rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE) && \
-	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE) && mv $(BASE_DIR)/tag.new $@; fi
-
-$(BASE_BUILD)/remosaic/final/remosaic.def: $(BASE_SOURCE)/.tag
+$(BASE_BUILD)/remosaic/final/remosaic.def: $(BASE_SOURCE)/.commit
 	$(MAKE) -C $(BASE_SOURCE) finish BUILD=$(abspath $(BASE_BUILD)) LAYOUT_THREADS=8 THREADS=8
 
 base_layout: $(BASE_BUILD)/remosaic/final/remosaic.def
 
-base_views: $(BASE_SOURCE)/.tag
+base_views: $(BASE_SOURCE)/.commit
 	$(MAKE) -C $(BASE_SOURCE) views BUILD=$(abspath $(BASE_BUILD)) LAYOUT_THREADS=8 THREADS=8
 
 # writes the committed interface again (a generated file: commit it with
@@ -78,10 +85,44 @@ base_interface_check_bad: $(BASE_DEF)
 	! cmp -s $(BASE_INTERFACE) $(BASE_DIR)/interface_bad.def
 	! python3 scripts/base_interface.py $(BASE_DEF) $(BASE_COMMIT) $(BASE_DIR)/interface_bad.def --check
 
-.PHONY: base_tag_always base_layout base_views base_interface base_interface_check base_interface_check_bad
+.PHONY: commit_source_always base_layout base_views base_interface base_interface_check base_interface_check_bad
 
 $(LAYOUT_DIR)/1_floorplan.odb: LAYOUT_ENV += FLOW_PIN_DEF=$(abspath $(BASE_INTERFACE))
 $(LAYOUT_DIR)/1_floorplan.odb: $(BASE_INTERFACE)
+
+# Release 1.1 and later changes of the final revision are metal-only. Their
+# start is the routed layout of the start commit, whose base layers hold the
+# spare gates. The patch comes from the start's synthesized netlist, the new
+# one and the start's routed netlist, and the ECO stage (tools/flow.mk)
+# connects it on the start layout.
+$(eval $(call commit_source,$(START_DIR),$(START_COMMIT)))
+
+$(START_FINAL_DIR)/remosaic.def: $(START_SOURCE)/.commit
+	$(MAKE) -C $(START_SOURCE) finish BUILD=$(abspath $(START_BUILD)) LAYOUT_THREADS=8 THREADS=8
+
+start_layout: $(START_FINAL_DIR)/remosaic.def
+
+ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+ECO_PATCH = python3 scripts/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY)) \
+  --drive-liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  --layout $(ECO_DIR)/start.v --def $(START_FINAL_DIR)/remosaic.def --hold scan_en=0 --hold test_mode=0
+
+$(ECO_DIR)/patch.tcl: scripts/eco_patch.py $(SYNTH_DIR)/remosaic.v $(ECO_DIR)/start.v $(START_FINAL_DIR)/remosaic.def
+	$(ECO_PATCH) --old $(START_BUILD)/remosaic/synth/remosaic.v --new $(SYNTH_DIR)/remosaic.v \
+	  --out $@ --report $(ECO_DIR)/patch.rpt
+
+eco_patch: $(ECO_DIR)/patch.tcl
+
+# the bad input is the start's own netlist as the new one, which changes no
+# endpoint and must fail
+eco_patch_bad: $(ECO_DIR)/start.v $(START_FINAL_DIR)/remosaic.def
+	! $(ECO_PATCH) --old $(START_BUILD)/remosaic/synth/remosaic.v --new $(START_BUILD)/remosaic/synth/remosaic.v \
+	  --out $(ECO_DIR)/patch_bad.tcl --report $(ECO_DIR)/patch_bad.rpt
+	grep -q '^ECO FAIL' $(ECO_DIR)/patch_bad.rpt
+	echo "eco_patch_bad: an unchanged netlist failed, as expected"
+
+.PHONY: start_layout eco_patch eco_patch_bad
 
 include tools/equiv.mk
 include tools/checks.mk

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/9_eco.odb
+read_db [env_or FLOW_FINISH_DB $build_dir/9_eco.odb]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

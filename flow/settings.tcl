@@ -148,6 +148,8 @@ set antenna_rounds 3
 # routed changes
 set eco_setup_margin 0.0
 set eco_hold_margin 0.03
+# a spare gate drives at most this far, in um, before a spare buffer
+set eco_buffer_distance 40.0
 set memory_pin_slew 0.12
 
 # fill and stream out

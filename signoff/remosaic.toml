@@ -6,11 +6,12 @@ synth = "build/remosaic/synth/remosaic.v"
 def = "build/remosaic/final/remosaic.def"
 gds = "build/remosaic/final/remosaic.gds"
 
-# The final revision keeps the base revision's outline, ports and pins. Its
-# start is the base's routed layout, rebuilt from its commit by make base_layout.
+# Release 1.1 is a metal-only change of the start layout, which holds the
+# spare gates and keeps the base revision's outline, ports and pins. make
+# start_layout rebuilds the start from its commit.
 [frozen]
-start = "build/base/build/remosaic/final/remosaic.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/start/build/remosaic/final/remosaic.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
