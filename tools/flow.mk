@@ -53,11 +53,12 @@ detail_place: $(LAYOUT_DIR)/6_dplace.odb
 layout_picture: $(LAYOUT_DIR)/6_dplace.png
 
 # floorplan and scan check, and its own test on a damaged copy
-floorplan_check: $(LAYOUT_DIR)/6_dplace.odb
+FLOORPLAN_DB ?= $(LAYOUT_DIR)/6_dplace.odb
+floorplan_check: $(FLOORPLAN_DB)
 	CHECK_DB=$(abspath $<) CHECK_UTILIZATION=$(LAYOUT_UTILIZATION) \
 	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit checks/floorplan_check.tcl
 
-floorplan_check_bad: $(LAYOUT_DIR)/6_dplace.odb
+floorplan_check_bad: $(FLOORPLAN_DB)
 	CHECK_DB=$(abspath $<) CHECK_UTILIZATION=$(LAYOUT_UTILIZATION) \
 	  CHECK_BAD_DB=$(abspath $(LAYOUT_DIR))/damaged.odb \
 	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit checks/floorplan_check_bad.tcl
@@ -80,9 +81,33 @@ $(LAYOUT_DIR)/8_route.odb: flow/route.tcl $(LAYOUT_DIR)/7_cts.odb $(wildcard $(L
 $(LAYOUT_DIR)/9_eco.odb: flow/eco.tcl $(LAYOUT_DIR)/8_route.odb $(wildcard $(LAYOUT_SDC))
 	$(call layout_stage,flow/eco.tcl,9_eco)
 
-$(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds: LAYOUT_ENV += FLOW_FINAL_DIR=$(abspath $(LAYOUT_FINAL_DIR))
-$(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds &: flow/finish.tcl flow/stream.py $(LAYOUT_DIR)/9_eco.odb
+# The full flow's own layout of the current RTL, for a change of the base
+# layers. Releases of the final revision from 1.1 on are the start layout
+# with metal-only changes, below.
+LAYOUT_FULL_DIR ?= $(BUILD)/remosaic/full
+LAYOUT_FULL = $(LAYOUT_FULL_DIR)/remosaic
+$(LAYOUT_FULL).odb $(LAYOUT_FULL).def $(LAYOUT_FULL).gds: LAYOUT_ENV += FLOW_FINAL_DIR=$(abspath $(LAYOUT_FULL_DIR))
+$(LAYOUT_FULL).odb $(LAYOUT_FULL).def $(LAYOUT_FULL).gds &: flow/finish.tcl flow/stream.py $(LAYOUT_DIR)/9_eco.odb
 	$(call layout_stage,flow/finish.tcl,10_finish)
+
+# metal-only change: the start layout's routed netlist for the patch, the
+# patch connected on the start layout, then the final files
+$(ECO_DIR)/start.v: $(START_FINAL_DIR)/remosaic.def
+	mkdir -p $(ECO_DIR)
+	printf 'read_db %s\nwrite_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_*} %s\n' \
+	  $(abspath $(START_FINAL_DIR)/remosaic.odb) $(abspath $@) | laypnr -threads 1 -no_splash > $(ECO_DIR)/start_netlist.log 2>&1
+	test -s $@ || (tail -20 $(ECO_DIR)/start_netlist.log; false)
+
+$(ECO_DIR)/eco.odb: LAYOUT_ENV += FLOW_BUILD_DIR=$(abspath $(ECO_DIR)) FLOW_ECO_START_DB=$(abspath $(START_FINAL_DIR)/remosaic.odb) \
+  FLOW_ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) FLOW_ECO_DIR=$(abspath $(ECO_DIR))
+$(ECO_DIR)/eco.odb: flow/eco_metal.tcl $(ECO_DIR)/patch.tcl $(wildcard $(LAYOUT_SDC))
+	$(LAYPNR) flow/eco_metal.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; false)
+
+$(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds: LAYOUT_ENV += FLOW_FINAL_DIR=$(abspath $(LAYOUT_FINAL_DIR)) \
+  FLOW_FINISH_DB=$(abspath $(ECO_DIR)/eco.odb)
+$(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds &: flow/finish.tcl flow/stream.py $(ECO_DIR)/eco.odb
+	mkdir -p $(LAYOUT_FINAL_DIR)
+	$(LAYPNR) flow/finish.tcl > $(LAYOUT_FINAL_DIR)/finish.log 2>&1 || (tail -30 $(LAYOUT_FINAL_DIR)/finish.log; false)
 
 $(LAYOUT_FINAL).png: flow/picture.tcl $(LAYOUT_FINAL).def
 	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $(LAYOUT_FINAL).def) QT_QPA_PLATFORM=offscreen \
@@ -115,6 +140,8 @@ cts: $(LAYOUT_DIR)/7_cts.odb
 route: $(LAYOUT_DIR)/8_route.odb
 eco: $(LAYOUT_DIR)/9_eco.odb
 finish: $(LAYOUT_FINAL).gds
+full_finish: $(LAYOUT_FULL).gds
+metal_eco: $(ECO_DIR)/eco.odb
 final_picture: $(LAYOUT_FINAL).png
 
-.PHONY: cts route eco finish final_picture views
+.PHONY: cts route eco finish full_finish metal_eco final_picture views
