@@ -93,8 +93,8 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(BASE_INTERFACE)
 # Release 1.1 and later changes of the final revision are metal-only. Their
 # start is the routed layout of the start commit, whose base layers hold the
 # spare gates. The patch comes from the start's synthesized netlist, the new
-# one and the start's routed netlist, and the ECO stage (tools/flow.mk)
-# connects it on the start layout.
+# one, and the start's routed netlist and driver slews, and the ECO stage
+# (tools/flow.mk) connects it on the start layout.
 $(eval $(call commit_source,$(START_DIR),$(START_COMMIT)))
 
 $(START_FINAL_DIR)/remosaic.def: $(START_SOURCE)/.commit
@@ -106,7 +106,8 @@ ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
   $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 ECO_PATCH = python3 scripts/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY)) \
   --drive-liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-  --layout $(ECO_DIR)/start.v --def $(START_FINAL_DIR)/remosaic.def --hold scan_en=0 --hold test_mode=0
+  --layout $(ECO_DIR)/start.v --slews $(ECO_DIR)/start_slew.txt --def $(START_FINAL_DIR)/remosaic.def \
+  --hold scan_en=0 --hold test_mode=0
 
 $(ECO_DIR)/patch.tcl: scripts/eco_patch.py $(SYNTH_DIR)/remosaic.v $(ECO_DIR)/start.v $(START_FINAL_DIR)/remosaic.def
 	$(ECO_PATCH) --old $(START_BUILD)/remosaic/synth/remosaic.v --new $(SYNTH_DIR)/remosaic.v \
@@ -116,7 +117,7 @@ eco_patch: $(ECO_DIR)/patch.tcl
 
 # the bad input is the start's own netlist as the new one, which changes no
 # endpoint and must fail
-eco_patch_bad: $(ECO_DIR)/start.v $(START_FINAL_DIR)/remosaic.def
+eco_patch_bad: $(ECO_DIR)/start.v $(ECO_DIR)/start_slew.txt $(START_FINAL_DIR)/remosaic.def
 	! $(ECO_PATCH) --old $(START_BUILD)/remosaic/synth/remosaic.v --new $(START_BUILD)/remosaic/synth/remosaic.v \
 	  --out $(ECO_DIR)/patch_bad.tcl --report $(ECO_DIR)/patch_bad.rpt
 	grep -q '^ECO FAIL' $(ECO_DIR)/patch_bad.rpt

@@ -117,20 +117,99 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# a spare buffer ahead of a sink that lies beyond the buffer distance
+# Spare buffers ahead of a sink that lies beyond the buffer distance of a
+# gate or the buffer span of a buffer: the chain with the fewest buffers, the
+# first within that distance of the driver and each next within the span of
+# the last, and the shortest such chain among them.
 proc buffered {net driver sink} {
-  global block used eco_buffer_distance
-  if {[distance [inst_centre $driver] $sink] <= $eco_buffer_distance * 1000} {
+  global block used free_spares eco_buffer_distance eco_buffer_span
+  set from [inst_centre $driver]
+  set reach [expr {$eco_buffer_span * 1000}]
+  set first [expr {[regexp {_buf_\d+$} [$driver getName]] ? $reach : $eco_buffer_distance * 1000}]
+  if {[distance $from $sink] <= $first} {
     return $net
   }
-  set buffer [take_spare buf [inst_centre $driver]]
+  set buffers [dict get $free_spares buf]
+  # fewest hops, then least length, from the gate to each buffer
+  set best [dict create]
+  set queue {}
+  foreach inst $buffers {
+    set span [distance $from [inst_centre $inst]]
+    if {$span <= $first} {
+      dict set best $inst [list 1 $span ""]
+      lappend queue $inst
+    }
+  }
+  set finish ""
+  while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+      lassign [dict get $best $inst] hops length
+      set centre [inst_centre $inst]
+      set to_sink [distance $centre $sink]
+      if {$to_sink <= $reach && ($finish eq "" || [lindex $finish 0] > $hops
+          || ([lindex $finish 0] == $hops && [lindex $finish 1] > $length + $to_sink))} {
+        set finish [list $hops [expr {$length + $to_sink}] $inst]
+      }
+      foreach other $buffers {
+        set span [distance $centre [inst_centre $other]]
+        if {$span > $reach || $other eq $inst} {
+          continue
+        }
+        set candidate [list [expr {$hops + 1}] [expr {$length + $span}] $inst]
+        if {![dict exists $best $other] || [lindex [dict get $best $other] 0] > $hops + 1
+            || ([lindex [dict get $best $other] 0] == $hops + 1 && [lindex [dict get $best $other] 1] > $length + $span)} {
+          dict set best $other $candidate
+          lappend next $other
+        }
+      }
+    }
+    if {$finish ne ""} {
+      break
+    }
+    set queue [lsort -unique $next]
+  }
+  if {$finish eq ""} {
+    error "eco: no chain of spare buffers from [$driver getName]"
+  }
+  set chain {}
+  for {set inst [lindex $finish 2]} {$inst ne ""} {set inst [lindex [dict get $best $inst] 2]} {
+    set chain [linsert $chain 0 $inst]
+  }
+  foreach buffer $chain {
+    dict set free_spares buf [lsearch -all -inline -not -exact [dict get $free_spares buf] $buffer]
+    lassign [spare_pins $buffer] input_pins output_pin
+    connect_spare $buffer $input_pins [list $net]
+    set net [odb::dbNet_create $block "eco_[$buffer getName]"]
+    connect_spare $buffer [list $output_pin] [list $net]
+    lappend used [list [$buffer getName] buf [$driver getName]]
+    puts "eco: [$buffer getName] (buf) after [$driver getName], [format %.0f [expr {[distance [inst_centre $buffer] $sink] / 1000.0}]] um to the sink"
+    set driver $buffer
+  }
+  return $net
+}
+
+# A net too weak for a long branch reaches the gate through a spare buffer
+# of the cluster nearest to its pins.
+proc isolated {net sink} {
+  global block used free_spares
+  set best ""
+  foreach inst [dict get $free_spares buf] {
+    set centre [inst_centre $inst]
+    set span [distance $centre [nearest_pin $net $centre]]
+    if {$best eq "" || $span < [lindex $best 0]} {
+      set best [list $span $inst]
+    }
+  }
+  set buffer [lindex $best 1]
+  dict set free_spares buf [lsearch -all -inline -not -exact [dict get $free_spares buf] $buffer]
   lassign [spare_pins $buffer] input_pins output_pin
   connect_spare $buffer $input_pins [list $net]
   set out [odb::dbNet_create $block "eco_[$buffer getName]"]
   connect_spare $buffer [list $output_pin] [list $out]
-  lappend used [list [$buffer getName] buf [$driver getName]]
-  puts "eco: [$buffer getName] (buf) after [$driver getName], [format %.0f [expr {[distance [inst_centre $driver] $sink] / 1000.0}]] um to its sink"
-  return $out
+  lappend used [list [$buffer getName] buf [$net getName]]
+  puts "eco: [$buffer getName] (buf) takes [$net getName], [format %.0f [expr {[distance [inst_centre $buffer] $sink] / 1000.0}]] um to its sink"
+  return [buffered $out $buffer $sink]
 }
 
 # the pin of a net nearest to a point
@@ -146,14 +225,14 @@ proc nearest_pin {net point} {
 }
 
 # One endpoint. Its gates take spares from one cluster where they can: the
-# cluster with the least sum of distances from the nearest pin of each input
-# net, weighted by the transition per load of the net's driver, and from the
-# endpoint. A kind that the cluster lacks comes from the next best cluster,
+# patch's cluster, which has the least sum of distances from the nearest pin
+# of each input net, weighted by the transition per load of the net's driver,
+# and from the endpoint. A kind that the cluster lacks comes from the next best cluster,
 # and a gate output whose sink lies beyond the buffer distance gets a spare
 # buffer.
 set used {}
-proc eco_endpoint {inst_name pin_name final gates} {
-  global block used free_spares
+proc eco_endpoint {inst_name pin_name final first_cluster gates} {
+  global block used free_spares eco_buffer_slope
   set endpoint [$block findInst $inst_name]
   set endpoint_pin [$endpoint findITerm $pin_name]
 
@@ -166,7 +245,7 @@ proc eco_endpoint {inst_name pin_name final gates} {
   set scored {}
   foreach tie $ties {
     lassign $tie cluster centre
-    set sum [expr {20.0 * [distance $centre [inst_centre $endpoint]]}]
+    set sum [expr {$eco_buffer_slope * [distance $centre [inst_centre $endpoint]]}]
     foreach gate $gates {
       foreach input [lindex $gate 1] weight [lindex $gate 3] {
         set net [$block findNet $input]
@@ -178,10 +257,11 @@ proc eco_endpoint {inst_name pin_name final gates} {
     lappend scored [list $sum $cluster]
   }
   set order [lmap item [lsort -real -index 0 $scored] {lindex $item 1}]
+  set order [concat [list $first_cluster] [lsearch -all -inline -not -exact $order $first_cluster]]
 
   set made [dict create]
   foreach gate $gates {
-    lassign $gate kind inputs output weights
+    lassign $gate kind inputs output weights isolated
     set spare ""
     foreach cluster $order {
       foreach inst [dict get $free_spares $kind] {
@@ -208,6 +288,9 @@ proc eco_endpoint {inst_name pin_name final gates} {
         set net [$block findNet $input]
         if {$net eq "NULL"} {
           error "eco: no net $input"
+        }
+        if {[lindex $isolated [lsearch -exact $inputs $input]]} {
+          set net [isolated $net [inst_centre $spare]]
         }
         lappend nets $net
       }
@@ -248,7 +331,9 @@ puts "eco: [llength $used] spare gates used, [dict size $touched] nets to route 
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
 global_connect
-set route_options [route_options $eco_dir/drc.rpt]
+# The router may add no cell here, so its own cure of antenna violations
+# takes options from the environment that keep it to metal (tools/flow.mk).
+set route_options [concat [route_options $eco_dir/drc.rpt] [env_or FLOW_ECO_ROUTE_OPTIONS ""]]
 detailed_route {*}$route_options
 check_antennas -report_file $eco_dir/antennas.rpt
 
@@ -274,8 +359,34 @@ foreach kind [lsort [dict keys $free_spares]] {
 }
 close $report
 
-write_db $eco_dir/eco.odb
-
 extract_corners eco
 puts "after the change"
 report_timing_summary
+
+# On a trial of this change the sign-off extraction read the slews of touched
+# nets 3% above this one (0.761 against 0.74 ns, r37), so every pin of a
+# touched net is held to a share of the limit.
+set touched_pins [dict create]
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    dict set touched_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+  }
+}
+set limit [expr {$eco_slew_share * $max_slew}]
+set_max_transition $limit [current_design]
+report_check_types -max_slew -violators > $eco_dir/slew.rpt
+set slow_pins 0
+set report [open $eco_dir/slew.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew] && [dict exists $touched_pins $pin]} {
+    puts "eco: $pin at $slew ns, over [format %.3f $limit] ns"
+    incr slow_pins
+  }
+}
+close $report
+if {$slow_pins} {
+  error "eco: $slow_pins pins of touched nets over [format %.3f $limit] ns"
+}
+puts "eco: every pin of the touched nets within [format %.3f $limit] ns"
+
+write_db $eco_dir/eco.odb

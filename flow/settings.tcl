@@ -148,8 +148,15 @@ set antenna_rounds 3
 # routed changes
 set eco_setup_margin 0.0
 set eco_hold_margin 0.03
-# a spare gate drives at most this far, in um, before a spare buffer
+# A spare gate drives at most this far, in um, before a spare buffer, and a
+# spare buffer at most the span. The buffer's transition per load (ns/pF)
+# weighs the endpoint's distance when a cluster is chosen. Touched nets are
+# held to a share of the design's slew limit, which the constraints set.
 set eco_buffer_distance 40.0
+set eco_buffer_span 250.0
+set eco_buffer_slope 7.4
+set eco_slew_share 0.9
+set max_slew 0.75
 set memory_pin_slew 0.12
 
 # fill and stream out

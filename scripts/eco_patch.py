@@ -85,7 +85,7 @@ def drive_slopes(paths):
 
 def compile_function(expression, mask):
     """Liberty function to a Python function of a dict of input values."""
-    names = sorted(set(re.findall(r'[A-Za-z_]\w*', expression)), key=len, reverse=True)
+    names = sorted(set(re.findall(r'[A-Za-z_]\w*', expression)), key=lambda name: (-len(name), name))
     body = expression.replace('!', ' ~').replace('+', '|').replace('*', '&')
     body = re.sub(r'([A-Za-z_]\w*)', r'v["\1"]', body)
     body = re.sub(r'\b1\b', 'mask', body)
@@ -549,8 +549,10 @@ def main():
     parser.add_argument('--layout', required=True)
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--drive-liberty', action='append', required=True)
+    parser.add_argument('--slews', required=True)
     parser.add_argument('--slew-limit', type=float, default=0.75)
-    parser.add_argument('--slew-share', type=float, default=0.8)
+    parser.add_argument('--slew-share', type=float, default=0.9)
+    parser.add_argument('--buffer-slope', type=float, default=7.4)
     parser.add_argument('--cluster', default='nand2=2,nor2=2,and2=1,or2=1,inv=2,xor2=1')
     parser.add_argument('--spares', default='inv,nand2,nor2,and2,or2,xor2')
     parser.add_argument('--hold', action='append', default=[])
@@ -620,26 +622,59 @@ def main():
                     places[match.group(1).replace('\\', '')] = (int(match.group(2)), int(match.group(3)))
 
     # A net of the design may take a branch to a spare cluster only where its
-    # driver keeps the slew within a share of the limit: its transition per
-    # load times the load that it has (3 fF a pin, 0.25 fF/um of half
-    # perimeter) and the branch (0.3 fF/um from its pin nearest to a cluster,
-    # and a pin).
-    clusters = [place for name, place in places.items() if re.fullmatch(r'spare_\d+_tie', name)]
+    # slew stays within the share of the limit that the ECO stage holds
+    # touched nets to: its slew in the start layout, and its driver's
+    # transition per load times the branch (0.3 fF/um from its pin nearest to
+    # the cluster, and a pin), a little above what the ECO stage's extraction
+    # gave for such branches. A net that the start's report leaves out has its
+    # load estimated at 3 fF a pin and 0.25 fF/um of half perimeter.
+    clusters = {name[:-4]: place for name, place in places.items() if re.fullmatch(r'spare_\d+_tie', name)}
     slopes = drive_slopes(arguments.drive_liberty)
 
-    def predicted_slew(net):
+    def members_of(net):
+        driver = layout.driver.get(net)
+        return [m[0] for m in [driver] + layout.loads.get(net, []) if m and m[0] in places]
+
+    def branch(net, point):
+        return min(abs(point[0] - places[m][0]) + abs(point[1] - places[m][1]) for m in members_of(net)) / 1000.0
+
+    def slope_of(net):
         driver = layout.driver.get(net)
         if driver is None or driver[0] in ('port', 'assign') or driver[0] not in places:
             return 0.0
-        members = [m[0] for m in [driver] + layout.loads.get(net, []) if m[0] in places]
+        return slopes.get(layout.instances[driver[0]][0], 15.0)
+
+    start_slews = {}
+    for line in open(arguments.slews):
+        net, slew = line.split()
+        start_slews[net] = float(slew)
+
+    def predicted_slew(net, point):
+        members = members_of(net)
+        if not members or slope_of(net) == 0.0:
+            return 0.0
+        added = slope_of(net) * (0.3 * branch(net, point) + 3.0) / 1000.0
+        if net in start_slews:
+            return start_slews[net] + added
         xs = [places[m][0] for m in members]
         ys = [places[m][1] for m in members]
         existing = 3.0 * (len(members) - 1) + 0.25 * (max(xs) - min(xs) + max(ys) - min(ys)) / 1000.0
-        reach = min(abs(cx - places[m][0]) + abs(cy - places[m][1])
-                    for m in members for cx, cy in clusters) / 1000.0 if clusters else 0.0
-        branch = 0.3 * reach + 3.0
-        slope = slopes.get(layout.instances[driver[0]][0], 15.0)
-        return slope * (existing + branch) / 1000.0
+        return slope_of(net) * existing / 1000.0 + added
+
+    # The cluster: the least excess of any input's slew over the share, then
+    # the least sum of branch lengths, each weighted by the driver's transition
+    # per load, and of the way to the endpoint, weighted by a spare buffer's.
+    def choose_cluster(inputs, origin, needs):
+        limit = arguments.slew_limit * arguments.slew_share
+        fitting = [name for name in sorted(clusters)
+                   if all(cluster_free[name].get(kind, 0) >= number for kind, number in needs.items())]
+
+        def score(name):
+            point = clusters[name]
+            excess = max([predicted_slew(net, point) - limit for net in inputs] + [0.0])
+            total = arguments.buffer_slope * (abs(point[0] - origin[0]) + abs(point[1] - origin[1])) / 1000.0
+            return round(excess, 3), total + sum(max(slope_of(net), 1.0) * branch(net, point) for net in inputs)
+        return min(fitting or sorted(clusters), key=score)
 
     def distance(net, origin):
         members = [layout.driver.get(net)] + layout.loads.get(net, [])
@@ -648,6 +683,8 @@ def main():
         return min(spans) if spans else float('inf')
 
     layout_points = endpoints(layout, cells)
+    content = {kind: int(number) for kind, number in (item.split('=') for item in arguments.cluster.split(','))}
+    cluster_free = {name: dict(content) for name in clusters}
     patch = open(arguments.out, 'w')
     patch.write('# generated by scripts/eco_patch.py from %s and %s on %s\n' %
                 (arguments.old, arguments.new, arguments.layout))
@@ -661,8 +698,8 @@ def main():
         # that support is small, random values elsewhere
         support_sim = Simulator(new, cells, width, random_value, held)
         support_sim.evaluate(new_points[point])
-        support = [leaf for leaf, index in support_sim.leaf_index.items()
-                   if support_sim.supports[new_points[point]] >> index & 1]
+        support = sorted(leaf for leaf, index in support_sim.leaf_index.items()
+                         if support_sim.supports[new_points[point]] >> index & 1)
         exhaustive = len(support) <= 16
         size = 1 << len(support) if exhaustive else width
 
@@ -688,54 +725,95 @@ def main():
             allowed |= 1 << layout_sim.leaf_index[leaf]
         for net in list(layout.driver):
             layout_sim.evaluate(net)
-        candidates = []
-        weak = []
+        pool = []
         for net, value in layout_sim.values.items():
             driver = layout.driver.get(net)
             if net in ("1'b0", "1'b1") or driver is None or layout_sim.supports[net] & ~allowed:
                 continue
             if layout_sim.supports[net] == 0:
                 continue
-            if predicted_slew(net) > arguments.slew_limit * arguments.slew_share:
-                weak.append((net, value))
+            if driver[0] not in ('port', 'assign') and driver[0].startswith(arguments.exclude):
                 continue
-            if driver[0] != 'port' and driver[0] != 'assign' and driver[0].startswith(arguments.exclude):
-                continue
-            candidates.append((net, value))
+            pool.append((net, value))
         origin = places[point.rsplit('/', 1)[0]]
-        candidates.sort(key=lambda item: (distance(item[0], origin), item[0]))
-        say('%s: support %d leaves (%s), %d candidate nets, %d more left out for their drivers' %
-            (point, len(support), 'every combination' if exhaustive else 'random values', len(candidates), len(weak)))
+        pool.sort(key=lambda item: (distance(item[0], origin), item[0]))
+        say('%s: support %d leaves (%s), %d candidate nets' %
+            (point, len(support), 'every combination' if exhaustive else 'random values', len(pool)))
         leaves = [(value_of(leaf), 1 << index) for index, leaf in enumerate(support)] if exhaustive else []
-        weak.sort(key=lambda item: (distance(item[0], origin), item[0]))
         budget = {kind: int(number) for kind, number in (item.split('=') for item in arguments.cluster.split(','))}
+
+        # Solve, choose the cluster as the ECO stage does, and leave out the
+        # net whose driver would pass the slew share with its branch to that
+        # cluster, until none does.
+        excluded = []
+        forced = set()
         solution = None
-        for limit in (budget, None):
-            decomposer = Decomposer(candidates, (1 << size) - 1, gates, lambda net: distance(net, origin), leaves,
-                                    weak, limit)
-            try:
-                solution, output = decomposer.build(target)
-                break
-            except ValueError:
-                say('  no patch within one cluster\'s gates' if limit else '  no patch with spares from several clusters')
-        if solution is None:
-            # the weak nets too, each spare placed by its inputs' drive
-            say('  no patch from nets with strong drivers: the weak ones are taken too')
-            decomposer = Decomposer(candidates + weak, (1 << size) - 1, gates, lambda net: distance(net, origin), leaves)
-            try:
-                solution, output = decomposer.build(target)
-            except ValueError:
-                failed.append(point + ' (no patch found)')
+        cluster = None
+        while solution is None:
+            candidates = [item for item in pool if item[0] not in excluded]
+            for limit in (budget, None):
+                decomposer = Decomposer(candidates, (1 << size) - 1, gates, lambda net: distance(net, origin),
+                                        leaves, (), limit)
+                try:
+                    solution, output = decomposer.build(target)
+                    break
+                except ValueError:
+                    solution = None
+            if solution is None:
+                # the net left out last is needed: it is taken, and the ECO
+                # stage's own check on the routed wires decides
+                if not excluded:
+                    break
+                net = excluded.pop()
+                forced.add(net)
+                say('  %s taken all the same, since no patch is found without it' % net)
                 continue
+            inputs = sorted(set(net for gate, nets, result in solution for net in nets
+                                if not re.fullmatch(r'x\d+', net)))
+            needs = {}
+            for gate, nets, result in solution:
+                needs[gate] = needs.get(gate, 0) + 1
+            cluster = choose_cluster(inputs, origin, needs)
+            # a net too weak for the branch to the cluster is left out; where
+            # it reaches its own nearest cluster within the share, a spare
+            # buffer there carries it on
+            isolated = set()
+            for net in sorted(inputs, key=lambda net: -predicted_slew(net, clusters[cluster])):
+                slew = predicted_slew(net, clusters[cluster])
+                if slew <= arguments.slew_limit * arguments.slew_share:
+                    break
+                if net in forced:
+                    continue
+                near = min(sorted(clusters), key=lambda name: branch(net, clusters[name]))
+                if predicted_slew(net, clusters[near]) <= arguments.slew_limit * arguments.slew_share \
+                        and not any(other[1] == dict(pool)[net] for other in pool
+                                    if other[0] not in excluded and other[0] != net
+                                    and predicted_slew(other[0], clusters[cluster]) <= arguments.slew_limit * arguments.slew_share):
+                    say('  %s through a spare buffer of %s: %.2f ns with its branch to %s' % (net, near, slew, cluster))
+                    isolated.add(net)
+                    continue
+                say('  %s left out: %.2f ns with its branch to %s' % (net, slew, cluster))
+                excluded.append(net)
+                solution = None
+                break
+            if len(excluded) > 40:
+                break
+        if solution is None:
+            failed.append(point + ' (no patch found)')
+            continue
+        for gate, nets, result in solution:
+            cluster_free[cluster][gate] = cluster_free[cluster].get(gate, 0) - 1
         instance, pin = point.rsplit('/', 1)
-        patch.write('eco_endpoint %s {%s} {%s} {\n' % ('{' + instance + '}', pin, output))
+        patch.write('eco_endpoint %s {%s} {%s} %s {\n' % ('{' + instance + '}', pin, output, cluster))
+        say('  cluster %s' % cluster)
         for gate, inputs, result in solution:
             weights = ['%.1f' % (0.0 if re.fullmatch(r'x\d+', net) else
                                  slopes.get(layout.instances[layout.driver[net][0]][0], 15.0)
                                  if layout.driver.get(net, ('port',))[0] not in ('port', 'assign') else 0.0)
                        for net in inputs]
-            patch.write('  {%s {%s} %s {%s}}\n' % (gate, ' '.join('{%s}' % net for net in inputs), result,
-                                                   ' '.join(weights)))
+            flags = ['1' if net in isolated else '0' for net in inputs]
+            patch.write('  {%s {%s} %s {%s} {%s}}\n' % (gate, ' '.join('{%s}' % net for net in inputs), result,
+                                                        ' '.join(weights), ' '.join(flags)))
             say('  %s = %s(%s)' % (result, gate, ', '.join(inputs)))
         patch.write('}\n')
         say('  %s/%s <- %s%s' % (instance, pin, output, '' if solution else ' (existing net)'))
