@@ -92,14 +92,16 @@ $(LAYOUT_FULL).odb $(LAYOUT_FULL).def $(LAYOUT_FULL).gds &: flow/finish.tcl flow
 
 # metal-only change: the start layout's routed netlist for the patch, the
 # patch connected on the start layout, then the final files
-$(ECO_DIR)/start.v: $(START_FINAL_DIR)/remosaic.def
+$(ECO_DIR)/start.v $(ECO_DIR)/start_slew.txt &: flow/eco_start.tcl $(START_FINAL_DIR)/remosaic.def
 	mkdir -p $(ECO_DIR)
-	printf 'read_db %s\nwrite_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_*} %s\n' \
-	  $(abspath $(START_FINAL_DIR)/remosaic.odb) $(abspath $@) | laypnr -threads 1 -no_splash > $(ECO_DIR)/start_netlist.log 2>&1
-	test -s $@ || (tail -20 $(ECO_DIR)/start_netlist.log; false)
+	$(LAYOUT_ENV) FLOW_BUILD_DIR=$(abspath $(ECO_DIR)) FLOW_ECO_START_DB=$(abspath $(START_FINAL_DIR)/remosaic.odb) \
+	  FLOW_ECO_DIR=$(abspath $(ECO_DIR)) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/eco_start.tcl \
+	  > $(ECO_DIR)/start.log 2>&1 || (tail -20 $(ECO_DIR)/start.log; false)
 
+# laypnr's router cures antenna violations with added cells unless it is
+# held to metal bridges
 $(ECO_DIR)/eco.odb: LAYOUT_ENV += FLOW_BUILD_DIR=$(abspath $(ECO_DIR)) FLOW_ECO_START_DB=$(abspath $(START_FINAL_DIR)/remosaic.odb) \
-  FLOW_ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) FLOW_ECO_DIR=$(abspath $(ECO_DIR))
+  FLOW_ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) FLOW_ECO_DIR=$(abspath $(ECO_DIR)) FLOW_ECO_ROUTE_OPTIONS=-bridge_antennas
 $(ECO_DIR)/eco.odb: flow/eco_metal.tcl $(ECO_DIR)/patch.tcl $(wildcard $(LAYOUT_SDC))
 	$(LAYPNR) flow/eco_metal.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; false)
 
