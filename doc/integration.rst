@@ -156,9 +156,11 @@ revision's netlist, and the specifications do not give them.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final revision into build/remosaic/views.
-``make base_views`` rebuilds the base revision from its commit (bfbfe06, tagged
-``base``) and writes the same views into build/base/build/remosaic/views.
+``make views`` writes the views of the final revision's current release, 1.1,
+into build/remosaic/views. ``make base_views`` rebuilds the base revision from
+its commit (bfbfe06) and writes the same views into
+build/base/build/remosaic/views. Each release in the README's release table
+rebuilds from its commit in the same way.
 
 ======================  =========================================================
 view                    content
@@ -196,16 +198,50 @@ white clip level                     none        1,023       1,008
 Bayer latency                        28 cycles   34 cycles   34 cycles
 ===================================  ==========  ==========  ==========
 
-Release 1.1 is a metal-only change of release 1.0: a white sample clips its bin
-from 1,008 up (its six upper bits all ones) in place of exactly 1,023, and
-METAL_REV reads 1. Every later metal-only change of a revision increments
-METAL_REV.
+In release 1.1 a white sample clips its bin from 1,008 up (its six upper bits
+all ones) in place of exactly 1,023, and METAL_REV reads 1. Every later
+metal-only change of a revision increments METAL_REV. The pins, pin order,
+outline, macro places, power grid, clock structure and timing budgets are
+those of release 1.0.
 
 The latency runs from the first beat of raw row ``2k + 5`` at the pins to the
 first beat of binned row ``k``. Every Bayer beat and mark moves 6 cycles later.
 Rows still start every 1,280 cycles in a frame with no gaps, and the minimum
 vertical blanking stays 1,320 cycles. Pixel values differ only in frames with a
 white sample at or above the clip level.
+
+Metal-only changes
+------------------
+
+Release 1.1 was made in two steps. The first added spare gates to the final
+revision's base layers, with the RTL of release 1.0 (the specification's Spare
+gates section), and its layout is the start of every later metal-only change:
+commit d518fd7, which ``make start_layout`` rebuilds in build/start. The
+second changed the function on that layout in metal alone. Every cell, tap
+and fill cell keeps its place, and only wires and vias change: those of the
+72 nets whose pins changed and of 25 neighbouring nets that the router moved
+(run r37). The base layers of a chip started from the start layout
+therefore serve release 1.1 and any later metal-only change.
+
+A later change is made the same way:
+
+1. Change the RTL, the model and the testbench, and increment METAL_REV.
+2. ``make finish`` synthesizes the new RTL, and scripts/eco_patch.py compares
+   it with the start's netlist at every register, macro and output. For each
+   endpoint whose function changed it finds spare gates and existing nets
+   that rebuild the new function, and writes the patch.
+3. The ECO stage (flow/eco_metal.tcl) takes the spares of the patch's cluster
+   for each endpoint, drives long patch outputs through chains of spare
+   buffers, routes the touched nets again, and stops if any cell differs from
+   the start or any pin of a touched net is slower than 90% of the slew
+   limit.
+4. The sign-off command's frozen check holds the result to the start's base
+   layers, ports, pins, pin order and outline, and its rtl and equiv checks
+   prove it against the new RTL.
+
+A change that needs a new register, or more gates near one endpoint than the
+clusters around it hold, cannot be made in metal and needs new base layers.
+Release 1.1 used 34 of the 1,300 spare cells (run r37).
 
 Open items
 ----------

@@ -484,11 +484,12 @@ The ports, the register map, the outline, the pins, the memories and
 ``NEIGHBORS`` are those of the base revision. The two changes seen at the
 boundary, in BUILD and in the Bayer latency, are given in the interface
 specification. The final revision's RTL is that of commit 9adcdfe, built on the
-base revision's tag.
+base revision's commit bfbfe06.
 
-Release 1.1 is a metal-only change of the final revision. It lowers the clip
-level of a white sample from exactly 1,023 to 1,008 (Clipped bins) and sets
-BUILD's metal revision to 1. Nothing else changes.
+Release 1.1 first adds spare gates to the final revision's base layers, with
+the RTL of release 1.0 (Spare gates). It then lowers the clip level of a white
+sample from exactly 1,023 to 1,008 (Clipped bins) and sets BUILD's metal
+revision to 1, in metal alone. Nothing else changes.
 
 Clipped bins
 ~~~~~~~~~~~~
@@ -821,6 +822,57 @@ about 143 um of openings at the two row-channel mouths and the two corners,
 where the pin row also uses the die margin. The APB clock, its reset and
 ``test_mode`` enter at the north row channel's mouth, beside the two reset
 synchronizers that they reach.
+
+Spare gates
+~~~~~~~~~~~
+
+From release 1.1 the final revision's base layers hold spare gates, so that a
+later change can be made in metal alone. A flow stage after global placement
+cuts every standard-cell region (row pieces of one extent, stacked without a
+gap) into the fewest equal tiles whose half width plus half height is at most
+150 um, and places a cluster at the centre of each tile. Every row site is then
+within 150 um of a cluster, measured along x and y as a fix wire runs. The 17
+regions give 100 clusters: 30 in the centre band, 12 along each row channel,
+whose west sections hold the APB front end and its synchronizers, and the rest
+in the column channels and edge strips beside the macros' read and write pins.
+Detailed placement legalizes them.
+
+The reach follows from the gates that a fix uses. A spare NOR2 gives about
+28 ns of transition per pF at the slow corner, so the ECO stage drives any
+patch output longer than 40 um through spare buffers (7.4 ns/pF), each of
+which takes up to 250 um of wire, the pitch of the clusters along a row
+channel, within 0.675 ns. The patch joins an existing net to a cluster only
+where the net's slew in the start layout and its driver's transition per load
+keep it within that bound with the branch, and touched nets are held to 90% of
+the 0.75 ns limit, since the sign-off extraction read them about 3% above the
+flow's (run r37). A weak driver, such as a NAND4 inside an old cone, cannot
+take a branch of 100 um, so patches are built from register outputs and
+buffered nets where the cones' own nodes are too weak.
+
+================  =====  ========
+cell              count  um2
+================  =====  ========
+nand2_1           2      7.51
+nor2_1            2      7.51
+and2_1            1      6.26
+or2_1             1      6.26
+inv_1             2      7.51
+xor2_1            1      8.76
+mux2_1            1      11.26
+buf_2             2      10.01
+conb_1 (tie)      1      3.75
+cluster           13     68.82
+================  =====  ========
+
+Each gate's inputs are tied to its cluster's tie-low output, its outputs are
+left open, and the gates and the tie net are ``dont_touch``. The tie cell's
+outputs also serve a fix as constants. The 100 clusters hold 1,300 cells and
+6,882 um2, 1.75% of the 393,581 um2 of standard cells. A cluster holds the
+gates of one small fix: an AND or OR of six inputs, or a term added to a
+decode, fits in it. There are no spare flip-flops, because a ``dont_touch``
+flip-flop stops the tree builder and a free one would join the scan chains
+and the clock tree. A change that needs a new register is a change of the
+base layers.
 
 Signals route on met1 to met4. The power grid is met4 vertical straps over the
 standard-cell areas and met5 horizontal straps over the whole core, joined to

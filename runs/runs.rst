@@ -44,6 +44,8 @@ r32    whole sign-off of r30d      sign-off          +1.018   0        +0.100  0
 r33    make signoff, v1.0 commit   sign-off          +1.018   0        +0.100  0         0      387,311
 r34    make signoff, no tags       sign-off          +1.018   0        +0.100  0         0      387,311
 r35    power step in two tools     own check         n/a      n/a      n/a     n/a       n/a    n/a
+r36    spare gates, start layout   sign-off          +1.087   0        +0.085  0         0      393,581
+r37    metal-only change, 1.1      sign-off          +1.088   0        +0.085  0         0      393,581
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -92,4 +94,6 @@ r34        26760ab    fresh clone without tags, empty build folder
                       and HOME; v1.0
 r35        cf07a56    r32 layout, parasitics and activity; scratch
                       scripts described in the record
+r36        d518fd7    the start layout of every metal-only change
+r37        65cc39d    start layout of r36 rebuilt from d518fd7
 =========  =========  ===============================================
