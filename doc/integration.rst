@@ -219,7 +219,7 @@ gates section), and its layout is the start of every later metal-only change:
 commit d518fd7, which ``make start_layout`` rebuilds in build/start. The
 second changed the function on that layout in metal alone. Every cell, tap
 and fill cell keeps its place, and only wires and vias change: those of the
-72 nets whose pins changed and of 25 neighbouring nets that the router moved
+72 nets whose pins changed and of 26 neighbouring nets that the router moved
 (run r37). The base layers of a chip started from the start layout
 therefore serve release 1.1 and any later metal-only change.
 

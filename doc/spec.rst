@@ -466,7 +466,7 @@ RTL change needs a reason from a report, a review or a failing test, stated in
 its commit message. Two changes followed, both in the closure in the fixed
 outline: the line buffer's write stage, for the write address into the far
 corner macros (runs r19 and r25), and the three bank clock gates, for the idle
-power breakdown (run r27). The base revision is commit bfbfe06, tagged ``base``.
+power breakdown (run r27). The base revision is commit bfbfe06.
 
 Coverage joins the landing checks at the freeze: the testbench's runs reach
 99.7% of lines and 99.6% of branches (run r15, no exclusions), against 90% for

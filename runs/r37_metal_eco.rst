@@ -57,9 +57,16 @@ start layout::
   SIGNOFF PASS remosaic: 31 passed; not applicable: rebuilt, levels, faults
 
 The frozen check's figures are 0 cells added, removed, resized or moved, and
-97 nets rerouted: the 72 touched nets and 25 neighbours that the router moved.
-The rerouted nets' layers were not listed by the command and were not
-extracted here.
+97 nets rerouted. A comparison of the two DEFs' routes finds 98 nets with
+other wires than the start's: the 72 whose pins changed, and 26 with the same
+pins that the router moved, two of them macro clock nets
+(``macro_clock_1_net_1``, ``macro_clock_13_net_3``). The rerouted nets' wires
+lie on all four signal layers: 4.2 mm on met1, 3.3 mm on met2, 4.7 mm on met3
+and 1.3 mm on met4, which counts the whole of every rebuilt net, not only the
+new branches. The clock skew figures did not move. The change was meant to
+reroute only the nets that change; holding the other nets' wires (as special
+nets in a scratch session, with the new routes spliced back) was not done, and
+stays open.
 
 ==============================  ==================  ==================
 figure                          start (r36)         release 1.1 (r37)

@@ -37,7 +37,7 @@ r25    fixed outline, pin limit    GDS               +0.988   0        +0.076  0
 r26    one full frame              simulation        n/a      n/a      n/a     n/a       n/a    n/a
 r27    idle breakdown, bank gates  own check         n/a      n/a      n/a     n/a       n/a    n/a
 r28    whole sign-off of r25       sign-off          +0.988   0        +0.076  0         0      360,966
-r29    make signoff, base tag      sign-off          +0.988   0        +0.076  0         0      360,966
+r29    make signoff, base commit   sign-off          +0.988   0        +0.076  0         0      360,966
 r30    final revision layout       GDS               +1.018   0        +0.100  0         0      387,311
 r31    final sign-off, rtl fails   sign-off          +0.335   0        +0.076  0         n/a    n/a
 r32    whole sign-off of r30d      sign-off          +1.018   0        +0.100  0         0      387,311
@@ -46,6 +46,7 @@ r34    make signoff, no tags       sign-off          +1.018   0        +0.100  0
 r35    power step in two tools     own check         n/a      n/a      n/a     n/a       n/a    n/a
 r36    spare gates, start layout   sign-off          +1.087   0        +0.085  0         0      393,581
 r37    metal-only change, 1.1      sign-off          +1.088   0        +0.085  0         0      393,581
+r38    make signoff, release 1.1   sign-off          +1.088   0        +0.085  0         0      393,581
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -57,7 +58,10 @@ command's cell area figure for the same layout. From r19 on, slacks and areas
 are the sign-off command's.
 
 Each run was made from these commits. A run made before its scripts were
-committed names the commit that holds the same files.
+committed names the commit that holds the same files. The tags that the
+records of r29 to r34 name were local to the working clone and are not part
+of the repository: each release is named by its commit in the README's
+release table.
 
 =========  =========  ===============================================
 run        commit     note
@@ -83,7 +87,7 @@ r26        68270ba    RTL of the freeze, with the full_frame case of
                       a458a22
 r27        a3cb481    r25 layout, parasitics of a slack run of it
 r28        71c2f09
-r29        bfbfe06    the base tag, fresh clone, empty build and HOME
+r29        bfbfe06    fresh clone, empty build folder and HOME
 r30        a77d34a    a to c on the flow of 12587c9 and working copies
                       before it, d on a77d34a
 r31        ccff4de
@@ -96,4 +100,6 @@ r35        cf07a56    r32 layout, parasitics and activity; scratch
                       scripts described in the record
 r36        d518fd7    the start layout of every metal-only change
 r37        65cc39d    start layout of r36 rebuilt from d518fd7
+r38        23c75f9    fresh clone without tags, empty build folder
+                      and HOME; release 1.1
 =========  =========  ===============================================
