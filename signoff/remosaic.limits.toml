@@ -85,3 +85,8 @@ max = 1280
 [[goal]]
 figure = "die_area_um2"
 max = 4100000
+
+# active power over the sustained workload's window, macros included
+[[goal]]
+figure = "power_mw"
+max = 75
