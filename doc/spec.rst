@@ -376,25 +376,74 @@ the next one. The APB side ORs each transfer into the sticky flag register.
 Clock gating
 ~~~~~~~~~~~~
 
-Every unit clock gate is a ``clock_gate`` wrapper around a latch-based gate with
-a test enable (tied to ``scan_en``), placed near the clock root. Enables are
-decoded a cycle ahead in ``frame_ctrl`` and registered beside the gates.
+Every clock gate is a ``clock_gate`` wrapper around a latch-based gate with a
+test enable (tied to ``scan_en``). Every enable is decoded a cycle ahead and
+registered on the free pixel clock, so that it is settled early in the cycle
+before the edge that it opens, and so that a gate can open for the first edge
+of a frame (review finding P-2).
 
-=============  ==============================================  ===================
-gate           clocks                                          open
-=============  ==============================================  ===================
-front          raw row buffer, binning, divider, line buffer   from frame start to
-               write                                           32 cycles after the
-                                                               last row slot
-back           line buffer read, window, chroma, output unit   from frame start to
-                                                               32 cycles after the
-                                                               last flush beat
-=============  ==============================================  ===================
+Release 2.0 gates the pixel-domain units by row phase and each memory port by
+its selects. A unit gate is open for the edges that move a row slot through its
+units. A row slot is a beat of an odd raw row or of a flush row at s2, the
+sequencer's slot valid. For a slot at s2 in cycle ``u``:
+
+=================  ================================================  ==================
+gate               clocks                                            open for edges
+=================  ================================================  ==================
+``u_gate_front``   odd pixels' delay, raw row buffer read pipeline,  ``u + 1`` to
+                   binning, divider, line buffer write stage         ``u + 12``
+``u_gate_back``    line buffer read pipeline, window, chroma,        ``u + 9`` to
+                   output unit and its marks                         ``u + 32``
+``u_gate_raw``     raw row buffer write stage (the bits held for     from frame start
+                   the next word)                                    to 32 cycles after
+                                                                     the last row slot
+=================  ================================================  ==================
+
+The front window ends when the last pair has reached the line buffer's write
+stage (``T + 1``). The back window starts when the line buffer read leaves the
+macros and ends when the last Bayer beat has left the marks, so that the marks
+are cleared before the gate closes and no beat is repeated (review finding
+P-4). Flush slots open both windows like live ones, so the two flush rows are
+sent. Between windows the registers of a unit hold their values, which no
+output reads, because every unit carries a valid bit through its pipeline.
+
+Each of the 20 memory ports has its own gate inside the ``sram_512x32`` wrapper,
+driven from the free pixel clock. Its enable is the port's select for the next
+edge.
+
+=================  ======================================================
+ports              enable register
+=================  ======================================================
+raw write (2)      the next beat of an even row selects the macro, from
+                   the s1 marks and the s2 slot counters; a frame start
+                   decoded at s1 (``load``) counts as beat 0 of row 0
+raw read (2)       the next beat is in an odd row; a line mark at s1
+                   counts as the first beat of a row
+line buffer        the sequencer's read valid of the next cycle, one
+read (8)           register for each port
+line buffer        the staged write enable of the port, which is the
+write (8)          select itself
+=================  ======================================================
+
+The raw ports' enables are predicted from s1, so they include every select and
+can open a gate for an edge with no access. A frame start counts as a write of
+beat 0 whatever the committed ENABLE, because the shadow set takes ENABLE at the
+same edge as s2 (review finding P-3). In simulation the memory wrapper stops
+with an error when a port is selected at an edge while its gate is closed.
+
+The port gates stand at the roots of the memory clock chains (Clock tree),
+beside the unit gates, so that a closed gate stops its chain's buffers as well
+as the macro pin. A gate beside its macro would leave the chain running from
+frame start to frame end, and a free branch out to 20 gates at the macros would
+add its buffers to the idle power (review finding P-2). The register that
+captures a port's read data stays on its unit's clock, which is open for every
+capture edge. The macro holds its read data while its port clock is stopped.
 
 The readout input register and the stage after it, the mark detection, the
-sequencer, ``bay_*`` registers and both synchronizers run on the free clock. The
-readout gives no warning of a frame start, so the first gated stage is the third
-one: the enable decoded from s1 is registered at s2 and opens the gate for the
+sequencer, every gate's enable register, the line buffer's write enables,
+``bay_*`` registers and both synchronizers run on the free clock. The readout
+gives no warning of a frame start, so the first gated stage is the third one:
+the enables decoded from s1 are registered at s2 and open the gates for the
 edge that loads s3.
 
 Three bank gates, in the same wrapper, clock registers that load only on an
@@ -426,15 +475,16 @@ average, which is about 10.6% of active-row power.
 Clock tree
 ~~~~~~~~~~
 
-The clock root and both unit gates stand at the centre of the band. The
-registers behind each gate, and those on the free clock, hang on one tree from
-the root. The memories' clock pins lie on the macros' outer edges, up to about
-2.1 mm from the gates, so a tree that balanced them with the registers was over
-5.7 ns deep at ss. Each memory clock pin therefore has a chain of its own: a
-root buffer beside its gate, then clkbuf_16 stages along the row channels to
-the macro. The number of stages in each chain is set after the register tree
-is built, so that the pin is clocked within one stage (about 0.3 ns at ss) of
-the registers' mean arrival.
+The clock root, the unit gates and the 20 port gates stand at the centre of the
+band, each gate beside its enable register. The registers behind each unit gate,
+and those on the free clock, hang on one tree from the root. The memories' clock
+pins lie on the macros' outer edges, up to about 2.1 mm from the gates, so a tree
+that balanced them with the registers was over 5.7 ns deep at ss. Each memory
+clock pin therefore has a chain of its own: its port gate, a root buffer beside
+it, then clkbuf_16 stages along the row channels to the macro. The number of
+stages in each chain is set after the register tree is built, so that the pin
+is clocked within one stage (about 0.3 ns at ss) of the registers' mean
+arrival.
 
 =====================================  =====================================
 rule, at every corner                  bound
