@@ -11,6 +11,9 @@ module frame_ctrl
   input  logic         beat_last,
   input  logic [9:0]   beat_index,
   input  logic [10:0]  row_index,
+  input  logic         ahead_valid,
+  input  logic [9:0]   ahead_index,
+  input  logic [10:0]  ahead_row,
   input  logic         frame_active,
   input  logic         frame_ending,
   input  logic         frame_done,
@@ -22,9 +25,15 @@ module frame_ctrl
   output logic         raw_rd_valid,
   output logic [9:0]   raw_beat,
 
+  // raw row buffer accesses of the next cycle
+  output logic         raw_wr_ahead,
+  output logic         raw_rd_ahead,
+  output logic [9:0]   raw_beat_ahead,
+
   // line buffer read, eight cycles behind s2
   output logic         lb_rd_valid,
   output logic [9:0]   lb_rd_pair,
+  output logic         lb_rd_ahead,
 
   // line buffer write and window, eleven cycles behind s2
   output logic         lb_wr_valid,
@@ -37,6 +46,7 @@ module frame_ctrl
   output logic [3:0]   win_tag,
 
   // unit clock gate enables
+  output logic         raw_enable,
   output logic         front_enable,
   output logic         back_enable
 );
@@ -45,10 +55,19 @@ module frame_ctrl
   localparam int WINDOW_DELAY = 11;
   localparam int DRAIN_CYCLES = 32;
 
+  // Edges that a row slot at s2 needs after it: the front units until the
+  // line buffer's write stage, the back units from the line buffer read until
+  // the marks are clear behind the last Bayer beat.
+  localparam int FRONT_EDGES = WINDOW_DELAY + 1;
+  localparam int BACK_EDGES = 24;
+
   // raw row buffer
   assign raw_wr_valid = beat_valid && !row_index[0];
   assign raw_rd_valid = beat_valid && row_index[0];
   assign raw_beat = beat_index;
+  assign raw_wr_ahead = ahead_valid && !ahead_row[0];
+  assign raw_rd_ahead = ahead_valid && ahead_row[0];
+  assign raw_beat_ahead = ahead_index;
 
   // flush rows after the frame end
   logic        flushing;
@@ -65,6 +84,17 @@ module frame_ctrl
   assign flush_first = flushing && (flush_count == 10'd0);
   assign flush_last = flushing && (flush_count == 10'(BEATS_PER_ROW - 1));
 
+  logic flushing_next;
+
+  always_comb begin
+    flushing_next = flushing;
+    if (frame_done) begin
+      flushing_next = (done_height != 10'd0);
+    end else if (flush_last) begin
+      flushing_next = (flush_left != 2'd1);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flushing <= 1'b0;
@@ -74,17 +104,16 @@ module frame_ctrl
       flush_height <= '0;
       drain <= '0;
     end else begin
+      flushing <= flushing_next;
       if (frame_done) begin
         flush_height <= done_height;
         flush_row <= (done_height >= 10'd2) ? done_height - 10'd2 : 10'd0;
         flush_left <= (done_height >= 10'd2) ? 2'd2 : {1'b0, done_height[0]};
-        flushing <= (done_height != 10'd0);
         flush_count <= '0;
       end else if (flush_last) begin
         flush_count <= '0;
         flush_row <= flush_row + 10'd1;
         flush_left <= flush_left - 2'd1;
-        flushing <= (flush_left != 2'd1);
       end else if (flushing) begin
         flush_count <= flush_count + 10'd1;
       end
@@ -192,6 +221,7 @@ module frame_ctrl
   logic [9:0] read_count;
 
   assign lb_rd_valid = delay_valid[READ_DELAY];
+  assign lb_rd_ahead = delay_valid[READ_DELAY-1];
   assign lb_rd_pair = delay_first[READ_DELAY] ? 10'd0 : read_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,21 +260,42 @@ module frame_ctrl
   assign lb_wr_pair = win_first ? 10'd0 : write_count;
 
   // unit clock gate enables, decoded a cycle ahead
-  logic [5:0] front_drain;
+  logic       slot_ahead;
+  logic [5:0] raw_drain;
+  logic [4:0] front_count;
+  logic [4:0] back_count;
+
+  assign slot_ahead = raw_rd_ahead || flushing_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      front_drain <= '0;
+      raw_drain <= '0;
+      front_count <= '0;
+      back_count <= '0;
+      raw_enable <= 1'b0;
       front_enable <= 1'b0;
       back_enable <= 1'b0;
     end else begin
       if (frame_done) begin
-        front_drain <= 6'(DRAIN_CYCLES);
-      end else if (front_drain != 6'd0) begin
-        front_drain <= front_drain - 6'd1;
+        raw_drain <= 6'(DRAIN_CYCLES);
+      end else if (raw_drain != 6'd0) begin
+        raw_drain <= raw_drain - 6'd1;
       end
-      front_enable <= load || frame_active || frame_ending || (front_drain != 6'd0);
-      back_enable <= load || frame_active || flush_busy;
+      raw_enable <= load || frame_active || frame_ending || (raw_drain != 6'd0);
+
+      if (slot_ahead) begin
+        front_count <= 5'(FRONT_EDGES - 1);
+      end else if (front_count != 5'd0) begin
+        front_count <= front_count - 5'd1;
+      end
+      front_enable <= slot_ahead || (front_count != 5'd0);
+
+      if (delay_valid[READ_DELAY-1]) begin
+        back_count <= 5'(BACK_EDGES - 1);
+      end else if (back_count != 5'd0) begin
+        back_count <= back_count - 5'd1;
+      end
+      back_enable <= delay_valid[READ_DELAY-1] || (back_count != 5'd0);
     end
   end
 

@@ -1,12 +1,15 @@
 module line_buffer (
+  input  logic           clk,
   input  logic           wr_clk,
   input  logic           rd_clk,
   input  logic           rst_n,
+  input  logic           test_enable,
   input  logic           wr_valid,
   input  logic [9:0]     wr_pair,
   input  logic [1:0]     wr_slot,
   input  logic [47:0]    wr_bins,
   input  logic           rd_valid,
+  input  logic           rd_ahead,
   input  logic [9:0]     rd_pair,
   output logic [4*48-1:0] rd_bins
 );
@@ -21,6 +24,7 @@ module line_buffer (
   logic [3:0]  slot_wr_en;
   logic [31:0] mem_wr_data [2];
   logic [7:0]  stage_wr_en;
+  logic [7:0]  rd_gate;
   logic [8:0]  stage_addr_even;
   logic [8:0]  stage_addr_odd;
   logic [31:0] stage_data [2];
@@ -64,7 +68,9 @@ module line_buffer (
   // The write port is registered once more, so that the address adders and the
   // wires to the far corner macros fall in separate cycles. Writes trail the
   // reads of the same slot by at least four words, so the extra cycle is free.
-  always_ff @(posedge wr_clk or negedge rst_n) begin
+  // The staged enables are the selects of the next edge, so they run on the
+  // free clock and open the port gates too.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_wr_en <= '0;
     end else begin
@@ -84,6 +90,15 @@ module line_buffer (
     end
   end
 
+  // read port gate enables for the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_gate <= '0;
+    end else begin
+      rd_gate <= {8{rd_ahead}};
+    end
+  end
+
   // read addresses
   assign rd_word = rd_pair + {1'b0, rd_pair[9:1]};
   assign rd_addr_even = rd_word[9:1] + {8'd0, rd_word[0]};
@@ -91,94 +106,118 @@ module line_buffer (
 
   // slot 0
   sram_512x32 u_lb_mem0_0 (
-    .wr_clk  (wr_clk),
-    .rd_clk  (rd_clk),
-    .wr_en   (stage_wr_en[0]),
-    .wr_addr (stage_addr_even),
-    .wr_data (stage_data[0]),
-    .rd_en   (rd_valid),
-    .rd_addr (rd_addr_even),
-    .rd_data (mem_rd_data[0][0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_gate     (stage_wr_en[0]),
+    .wr_en       (stage_wr_en[0]),
+    .wr_addr     (stage_addr_even),
+    .wr_data     (stage_data[0]),
+    .rd_clk      (rd_clk),
+    .rd_gate     (rd_gate[0]),
+    .rd_en       (rd_valid),
+    .rd_addr     (rd_addr_even),
+    .rd_data     (mem_rd_data[0][0])
   );
 
   sram_512x32 u_lb_mem0_1 (
-    .wr_clk  (wr_clk),
-    .rd_clk  (rd_clk),
-    .wr_en   (stage_wr_en[1]),
-    .wr_addr (stage_addr_odd),
-    .wr_data (stage_data[1]),
-    .rd_en   (rd_valid),
-    .rd_addr (rd_addr_odd),
-    .rd_data (mem_rd_data[0][1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_gate     (stage_wr_en[1]),
+    .wr_en       (stage_wr_en[1]),
+    .wr_addr     (stage_addr_odd),
+    .wr_data     (stage_data[1]),
+    .rd_clk      (rd_clk),
+    .rd_gate     (rd_gate[1]),
+    .rd_en       (rd_valid),
+    .rd_addr     (rd_addr_odd),
+    .rd_data     (mem_rd_data[0][1])
   );
 
   // slot 1
   sram_512x32 u_lb_mem1_0 (
-    .wr_clk  (wr_clk),
-    .rd_clk  (rd_clk),
-    .wr_en   (stage_wr_en[2]),
-    .wr_addr (stage_addr_even),
-    .wr_data (stage_data[0]),
-    .rd_en   (rd_valid),
-    .rd_addr (rd_addr_even),
-    .rd_data (mem_rd_data[1][0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_gate     (stage_wr_en[2]),
+    .wr_en       (stage_wr_en[2]),
+    .wr_addr     (stage_addr_even),
+    .wr_data     (stage_data[0]),
+    .rd_clk      (rd_clk),
+    .rd_gate     (rd_gate[2]),
+    .rd_en       (rd_valid),
+    .rd_addr     (rd_addr_even),
+    .rd_data     (mem_rd_data[1][0])
   );
 
   sram_512x32 u_lb_mem1_1 (
-    .wr_clk  (wr_clk),
-    .rd_clk  (rd_clk),
-    .wr_en   (stage_wr_en[3]),
-    .wr_addr (stage_addr_odd),
-    .wr_data (stage_data[1]),
-    .rd_en   (rd_valid),
-    .rd_addr (rd_addr_odd),
-    .rd_data (mem_rd_data[1][1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_gate     (stage_wr_en[3]),
+    .wr_en       (stage_wr_en[3]),
+    .wr_addr     (stage_addr_odd),
+    .wr_data     (stage_data[1]),
+    .rd_clk      (rd_clk),
+    .rd_gate     (rd_gate[3]),
+    .rd_en       (rd_valid),
+    .rd_addr     (rd_addr_odd),
+    .rd_data     (mem_rd_data[1][1])
   );
 
   // slot 2
   sram_512x32 u_lb_mem2_0 (
-    .wr_clk  (wr_clk),
-    .rd_clk  (rd_clk),
-    .wr_en   (stage_wr_en[4]),
-    .wr_addr (stage_addr_even),
-    .wr_data (stage_data[0]),
-    .rd_en   (rd_valid),
-    .rd_addr (rd_addr_even),
-    .rd_data (mem_rd_data[2][0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_gate     (stage_wr_en[4]),
+    .wr_en       (stage_wr_en[4]),
+    .wr_addr     (stage_addr_even),
+    .wr_data     (stage_data[0]),
+    .rd_clk      (rd_clk),
+    .rd_gate     (rd_gate[4]),
+    .rd_en       (rd_valid),
+    .rd_addr     (rd_addr_even),
+    .rd_data     (mem_rd_data[2][0])
   );
 
   sram_512x32 u_lb_mem2_1 (
-    .wr_clk  (wr_clk),
-    .rd_clk  (rd_clk),
-    .wr_en   (stage_wr_en[5]),
-    .wr_addr (stage_addr_odd),
-    .wr_data (stage_data[1]),
-    .rd_en   (rd_valid),
-    .rd_addr (rd_addr_odd),
-    .rd_data (mem_rd_data[2][1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_gate     (stage_wr_en[5]),
+    .wr_en       (stage_wr_en[5]),
+    .wr_addr     (stage_addr_odd),
+    .wr_data     (stage_data[1]),
+    .rd_clk      (rd_clk),
+    .rd_gate     (rd_gate[5]),
+    .rd_en       (rd_valid),
+    .rd_addr     (rd_addr_odd),
+    .rd_data     (mem_rd_data[2][1])
   );
 
   // slot 3
   sram_512x32 u_lb_mem3_0 (
-    .wr_clk  (wr_clk),
-    .rd_clk  (rd_clk),
-    .wr_en   (stage_wr_en[6]),
-    .wr_addr (stage_addr_even),
-    .wr_data (stage_data[0]),
-    .rd_en   (rd_valid),
-    .rd_addr (rd_addr_even),
-    .rd_data (mem_rd_data[3][0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_gate     (stage_wr_en[6]),
+    .wr_en       (stage_wr_en[6]),
+    .wr_addr     (stage_addr_even),
+    .wr_data     (stage_data[0]),
+    .rd_clk      (rd_clk),
+    .rd_gate     (rd_gate[6]),
+    .rd_en       (rd_valid),
+    .rd_addr     (rd_addr_even),
+    .rd_data     (mem_rd_data[3][0])
   );
 
   sram_512x32 u_lb_mem3_1 (
-    .wr_clk  (wr_clk),
-    .rd_clk  (rd_clk),
-    .wr_en   (stage_wr_en[7]),
-    .wr_addr (stage_addr_odd),
-    .wr_data (stage_data[1]),
-    .rd_en   (rd_valid),
-    .rd_addr (rd_addr_odd),
-    .rd_data (mem_rd_data[3][1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_gate     (stage_wr_en[7]),
+    .wr_en       (stage_wr_en[7]),
+    .wr_addr     (stage_addr_odd),
+    .wr_data     (stage_data[1]),
+    .rd_clk      (rd_clk),
+    .rd_gate     (rd_gate[7]),
+    .rd_en       (rd_valid),
+    .rd_addr     (rd_addr_odd),
+    .rd_data     (mem_rd_data[3][1])
   );
 
   // read pipeline

@@ -25,6 +25,11 @@ module pix_input
   output logic [10:0]       row_index,
   output logic [39:0]       beat_data,
 
+  // beat of the next cycle, for the memory port gates
+  output logic              ahead_valid,
+  output logic [9:0]        ahead_index,
+  output logic [10:0]       ahead_row,
+
   // frame events at s2
   output logic              frame_active,
   output logic              frame_ending,
@@ -121,6 +126,40 @@ module pix_input
   assign slot_now = row_start || slot_open;
   assign last_beat = slot_open && (slot_count == 10'(BEATS_PER_ROW - 1));
 
+  // slot state of the next cycle
+  logic        in_frame_next;
+  logic        slot_open_next;
+  logic [9:0]  slot_count_next;
+  logic [10:0] rows_next;
+
+  always_comb begin
+    in_frame_next = in_frame;
+    if (accept) begin
+      in_frame_next = 1'b1;
+    end else if (end2) begin
+      in_frame_next = 1'b0;
+    end
+
+    rows_next = rows;
+    if (accept) begin
+      rows_next = {10'd0, row_start};
+    end else if (row_start) begin
+      rows_next = rows + 11'd1;
+    end
+
+    slot_open_next = slot_open;
+    slot_count_next = slot_count;
+    if (row_start) begin
+      slot_open_next = 1'b1;
+      slot_count_next = 10'd1;
+    end else if (last_beat) begin
+      slot_open_next = 1'b0;
+      slot_count_next = '0;
+    end else if (slot_open) begin
+      slot_count_next = slot_count + 10'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
@@ -130,27 +169,13 @@ module pix_input
       end_pending <= 1'b0;
       rows <= '0;
     end else begin
+      in_frame <= in_frame_next;
+      rows <= rows_next;
+      slot_open <= slot_open_next;
+      slot_count <= slot_count_next;
+
       if (accept) begin
-        in_frame <= 1'b1;
         overflow <= 1'b0;
-      end else if (end2) begin
-        in_frame <= 1'b0;
-      end
-
-      if (accept) begin
-        rows <= {10'd0, row_start};
-      end else if (row_start) begin
-        rows <= rows + 11'd1;
-      end
-
-      if (row_start) begin
-        slot_open <= 1'b1;
-        slot_count <= 10'd1;
-      end else if (last_beat) begin
-        slot_open <= 1'b0;
-        slot_count <= '0;
-      end else if (slot_open) begin
-        slot_count <= slot_count + 10'd1;
       end
 
       if (line2 && frame_live && !slot_open && !accept && (rows == 11'(MAX_ROWS))) begin
@@ -163,6 +188,21 @@ module pix_input
         end_pending <= 1'b0;
       end
     end
+  end
+
+  // The next cycle's beat, decoded from s1. A frame start at s1 is taken as
+  // accepted, since ENABLE may change at the same edge, so every beat of the
+  // next cycle is among those predicted.
+  logic ahead_live;
+  logic ahead_start;
+
+  assign ahead_live = (in_frame_next && !end1) || load;
+  assign ahead_start = line1 && ahead_live && !slot_open_next && ((rows_next < 11'(MAX_ROWS)) || load);
+
+  always_comb begin
+    ahead_valid = ahead_start || slot_open_next;
+    ahead_index = ahead_start ? 10'd0 : slot_count_next;
+    ahead_row = load ? 11'd0 : (ahead_start ? rows_next : rows_next - 11'd1);
   end
 
   // beat outputs

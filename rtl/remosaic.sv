@@ -114,6 +114,9 @@ module remosaic
   logic [9:0]  beat_index;
   logic [10:0] row_index;
   logic [39:0] beat_data;
+  logic        ahead_valid;
+  logic [9:0]  ahead_index;
+  logic [10:0] ahead_row;
   logic        frame_active;
   logic        frame_ending;
   logic        frame_done;
@@ -135,6 +138,9 @@ module remosaic
     .beat_index   (beat_index),
     .row_index    (row_index),
     .beat_data    (beat_data),
+    .ahead_valid  (ahead_valid),
+    .ahead_index  (ahead_index),
+    .ahead_row    (ahead_row),
     .frame_active (frame_active),
     .frame_ending (frame_ending),
     .frame_done   (frame_done),
@@ -145,7 +151,11 @@ module remosaic
   logic        raw_wr_valid;
   logic        raw_rd_valid;
   logic [9:0]  raw_beat;
+  logic        raw_wr_ahead;
+  logic        raw_rd_ahead;
+  logic [9:0]  raw_beat_ahead;
   logic        lb_rd_valid;
+  logic        lb_rd_ahead;
   logic [9:0]  lb_rd_pair;
   logic        lb_wr_valid;
   logic [9:0]  lb_wr_pair;
@@ -155,43 +165,60 @@ module remosaic
   logic        win_last;
   logic [14:0] win_sel;
   logic [3:0]  win_tag;
+  logic        raw_enable;
   logic        front_enable;
   logic        back_enable;
 
   frame_ctrl u_frame (
-    .clk          (pix_clk),
-    .rst_n        (pix_rst_sync_n),
-    .load         (load),
-    .beat_valid   (beat_valid),
-    .beat_first   (beat_first),
-    .beat_last    (beat_last),
-    .beat_index   (beat_index),
-    .row_index    (row_index),
-    .frame_active (frame_active),
-    .frame_ending (frame_ending),
-    .frame_done   (frame_done),
-    .frame_rows   (frame_rows),
-    .flush_busy   (flush_busy),
-    .raw_wr_valid (raw_wr_valid),
-    .raw_rd_valid (raw_rd_valid),
-    .raw_beat     (raw_beat),
-    .lb_rd_valid  (lb_rd_valid),
-    .lb_rd_pair   (lb_rd_pair),
-    .lb_wr_valid  (lb_wr_valid),
-    .lb_wr_pair   (lb_wr_pair),
-    .lb_wr_slot   (lb_wr_slot),
-    .win_valid    (win_valid),
-    .win_first    (win_first),
-    .win_last     (win_last),
-    .win_sel      (win_sel),
-    .win_tag      (win_tag),
-    .front_enable (front_enable),
-    .back_enable  (back_enable)
+    .clk            (pix_clk),
+    .rst_n          (pix_rst_sync_n),
+    .load           (load),
+    .beat_valid     (beat_valid),
+    .beat_first     (beat_first),
+    .beat_last      (beat_last),
+    .beat_index     (beat_index),
+    .row_index      (row_index),
+    .ahead_valid    (ahead_valid),
+    .ahead_index    (ahead_index),
+    .ahead_row      (ahead_row),
+    .frame_active   (frame_active),
+    .frame_ending   (frame_ending),
+    .frame_done     (frame_done),
+    .frame_rows     (frame_rows),
+    .flush_busy     (flush_busy),
+    .raw_wr_valid   (raw_wr_valid),
+    .raw_rd_valid   (raw_rd_valid),
+    .raw_beat       (raw_beat),
+    .raw_wr_ahead   (raw_wr_ahead),
+    .raw_rd_ahead   (raw_rd_ahead),
+    .raw_beat_ahead (raw_beat_ahead),
+    .lb_rd_valid    (lb_rd_valid),
+    .lb_rd_pair     (lb_rd_pair),
+    .lb_rd_ahead    (lb_rd_ahead),
+    .lb_wr_valid    (lb_wr_valid),
+    .lb_wr_pair     (lb_wr_pair),
+    .lb_wr_slot     (lb_wr_slot),
+    .win_valid      (win_valid),
+    .win_first      (win_first),
+    .win_last       (win_last),
+    .win_sel        (win_sel),
+    .win_tag        (win_tag),
+    .raw_enable     (raw_enable),
+    .front_enable   (front_enable),
+    .back_enable    (back_enable)
   );
 
   // unit clock gates near the root
+  logic raw_clk;
   logic front_clk;
   logic back_clk;
+
+  clock_gate u_gate_raw (
+    .clk         (pix_clk),
+    .enable      (raw_enable),
+    .test_enable (scan_en),
+    .gclk        (raw_clk)
+  );
 
   clock_gate u_gate_front (
     .clk         (pix_clk),
@@ -218,14 +245,20 @@ module remosaic
   end
 
   raw_row_buffer u_raw (
-    .clk      (front_clk),
-    .rst_n    (pix_rst_sync_n),
-    .wr_valid (raw_wr_valid),
-    .wr_beat  (raw_beat),
-    .wr_data  (beat_data),
-    .rd_valid (raw_rd_valid),
-    .rd_beat  (raw_beat),
-    .rd_data  (even_pixels)
+    .clk         (pix_clk),
+    .wr_clk      (raw_clk),
+    .rd_clk      (front_clk),
+    .rst_n       (pix_rst_sync_n),
+    .test_enable (scan_en),
+    .wr_ahead    (raw_wr_ahead),
+    .rd_ahead    (raw_rd_ahead),
+    .beat_ahead  (raw_beat_ahead),
+    .wr_valid    (raw_wr_valid),
+    .wr_beat     (raw_beat),
+    .wr_data     (beat_data),
+    .rd_valid    (raw_rd_valid),
+    .rd_beat     (raw_beat),
+    .rd_data     (even_pixels)
   );
 
   logic [10:0] white0;
@@ -269,16 +302,19 @@ module remosaic
   logic [4*48-1:0] lb_bins;
 
   line_buffer u_lb (
-    .wr_clk   (front_clk),
-    .rd_clk   (back_clk),
-    .rst_n    (pix_rst_sync_n),
-    .wr_valid (lb_wr_valid),
-    .wr_pair  (lb_wr_pair),
-    .wr_slot  (lb_wr_slot),
-    .wr_bins  ({live_bin1, live_bin0}),
-    .rd_valid (lb_rd_valid),
-    .rd_pair  (lb_rd_pair),
-    .rd_bins  (lb_bins)
+    .clk         (pix_clk),
+    .wr_clk      (front_clk),
+    .rd_clk      (back_clk),
+    .rst_n       (pix_rst_sync_n),
+    .test_enable (scan_en),
+    .wr_valid    (lb_wr_valid),
+    .wr_pair     (lb_wr_pair),
+    .wr_slot     (lb_wr_slot),
+    .wr_bins     ({live_bin1, live_bin0}),
+    .rd_valid    (lb_rd_valid),
+    .rd_ahead    (lb_rd_ahead),
+    .rd_pair     (lb_rd_pair),
+    .rd_bins     (lb_bins)
   );
 
   // back: window, chroma and output
