@@ -64,9 +64,35 @@ set row_base [[$row getBBox] yMin]
 set centre_x [expr {($band_lx + $band_ux) / 2}]
 set centre_y [expr {$row_base + (($band_ly + $band_uy) / 2 - $row_base) / $row_height * $row_height}]
 
+# The port gates go to either side of the unit gates, each on the side of its
+# macro, so that no chain starts on the far side of the line.
+set port_gates {}
+foreach inst [$block getInsts] {
+  foreach pattern $port_gate_pattern {
+    if {[string match $pattern [$inst getName]]} {
+      set macro [$block findInst [regsub {\.u_gate_(write|read)\.u_cell$} [$inst getName] .u_macro]]
+      set box [$macro getBBox]
+      lappend port_gates [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+}
+if {[llength $port_gates] != 20} {
+  error "cts: [llength $port_gates] memory port gates, not 20"
+}
+set west {}
+set east {}
+foreach entry [lsort -integer -index 1 $port_gates] {
+  lassign $entry name macro_x
+  if {$macro_x < $centre_x} {
+    lappend west $name
+  } else {
+    lappend east $name
+  }
+}
+
 set pairs {}
 set span 0
-foreach name $clock_gates {
+foreach name [concat $west $clock_gates $east] {
   set gate [$block findInst $name]
   if {$gate eq "NULL"} {
     error "cts: no clock gate $name"
@@ -178,10 +204,40 @@ foreach iterm $macro_pins {
   $iterm disconnect
 }
 
+# The port gates clock nothing until the chains are built, so the tree
+# builder would take them for registers and clock them at the registers'
+# mean, a gate delay and a chain too late for their macros. They are left off
+# the tree and fed after it from one buffer on the output of the tree's root,
+# since even the unit gates' branch leaves the chains too little time.
+set port_gate_clocks {}
+foreach name [concat $west $east] {
+  set pin [[$block findInst $name] findITerm CLK]
+  lappend port_gate_clocks $pin
+  $pin disconnect
+}
+
 # register tree
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}[env_or FLOW_CTS_ARGS {}]
+
+set tree_root [[lindex [[[$block findBTerm pix_clk] getNet] getITerms] 0] getInst]
+if {[[$tree_root getMaster] getName] ne $clock_root_buffer} {
+  error "cts: pix_clk does not start at a root buffer"
+}
+set unit_gate [$block findInst [lindex $clock_gates 1]]
+set port_root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] port_clock_root]
+set port_clock [odb::dbNet_create $block port_clock]
+$port_clock setSigType CLOCK
+[$port_root findITerm A] connect [[$tree_root findITerm X] getNet]
+[$port_root findITerm X] connect $port_clock
+lassign [$unit_gate getLocation] x y
+$port_root setLocation $x [expr {$y - $row_height}]
+$port_root setPlacementStatus PLACED
+foreach pin $port_gate_clocks {
+  $pin connect $port_clock
+}
+set_dont_touch [get_cells [concat $west $east port_clock_root]]
 
 # row channels that the chains follow
 set north_channel_y [expr {([[macro_box *lb_mem1_0*] yMax] + [[macro_box *lb_mem0_0*] yMin]) / 2}]

@@ -124,7 +124,8 @@ set signal_wire_layers {met1 met2}
 set clock_wire_layers {met3 met4}
 
 # clock tree
-set clock_gates {u_gate_front.u_cell u_gate_back.u_cell}
+set clock_gates {u_gate_raw.u_cell u_gate_front.u_cell u_gate_back.u_cell}
+set port_gate_pattern {*.u_gate_write.u_cell *.u_gate_read.u_cell}
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 

@@ -1,17 +1,22 @@
 include = "signoff/remosaic.limits.toml"
 design = "design.json"
 
-[files]
-synth = "build/remosaic/synth/remosaic.v"
-def = "build/remosaic/final/remosaic.def"
-gds = "build/remosaic/final/remosaic.gds"
+# make signoff builds into build/remosaic; a trial layout elsewhere is judged
+# with -D build=FOLDER
+[vars]
+build = "build/remosaic"
 
-# Release 1.1 is a metal-only change of the start layout, which holds the
-# spare gates and keeps the base revision's outline, ports and pins. make
-# start_layout rebuilds the start from its commit.
+[files]
+synth = "$build/synth/remosaic.v"
+def = "$build/final/remosaic.def"
+gds = "$build/final/remosaic.gds"
+
+# Release 2.0 has new base layers in the outline, ports and pins of the base
+# revision, which releases 1.0 and 1.1 kept. make signoff rebuilds the base
+# revision from its commit.
 [frozen]
-start = "build/start/build/remosaic/final/remosaic.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+start = "build/base/build/remosaic/final/remosaic.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
