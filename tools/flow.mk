@@ -81,15 +81,6 @@ $(LAYOUT_DIR)/8_route.odb: flow/route.tcl $(LAYOUT_DIR)/7_cts.odb $(wildcard $(L
 $(LAYOUT_DIR)/9_eco.odb: flow/eco.tcl $(LAYOUT_DIR)/8_route.odb $(wildcard $(LAYOUT_SDC))
 	$(call layout_stage,flow/eco.tcl,9_eco)
 
-# The full flow's own layout of the current RTL, for a change of the base
-# layers. Releases of the final revision from 1.1 on are the start layout
-# with metal-only changes, below.
-LAYOUT_FULL_DIR ?= $(BUILD)/remosaic/full
-LAYOUT_FULL = $(LAYOUT_FULL_DIR)/remosaic
-$(LAYOUT_FULL).odb $(LAYOUT_FULL).def $(LAYOUT_FULL).gds: LAYOUT_ENV += FLOW_FINAL_DIR=$(abspath $(LAYOUT_FULL_DIR))
-$(LAYOUT_FULL).odb $(LAYOUT_FULL).def $(LAYOUT_FULL).gds &: flow/finish.tcl flow/stream.py $(LAYOUT_DIR)/9_eco.odb
-	$(call layout_stage,flow/finish.tcl,10_finish)
-
 # metal-only change: the start layout's routed netlist for the patch, the
 # patch connected on the start layout, then the final files
 $(ECO_DIR)/start.v $(ECO_DIR)/start_slew.txt &: flow/eco_start.tcl $(START_FINAL_DIR)/remosaic.def
@@ -105,9 +96,8 @@ $(ECO_DIR)/eco.odb: LAYOUT_ENV += FLOW_BUILD_DIR=$(abspath $(ECO_DIR)) FLOW_ECO_
 $(ECO_DIR)/eco.odb: flow/eco_metal.tcl $(ECO_DIR)/patch.tcl $(wildcard $(LAYOUT_SDC))
 	$(LAYPNR) flow/eco_metal.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; false)
 
-$(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds: LAYOUT_ENV += FLOW_FINAL_DIR=$(abspath $(LAYOUT_FINAL_DIR)) \
-  FLOW_FINISH_DB=$(abspath $(ECO_DIR)/eco.odb)
-$(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds &: flow/finish.tcl flow/stream.py $(ECO_DIR)/eco.odb
+$(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds: LAYOUT_ENV += FLOW_FINAL_DIR=$(abspath $(LAYOUT_FINAL_DIR))
+$(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds &: flow/finish.tcl flow/stream.py $(LAYOUT_DIR)/9_eco.odb
 	mkdir -p $(LAYOUT_FINAL_DIR)
 	$(LAYPNR) flow/finish.tcl > $(LAYOUT_FINAL_DIR)/finish.log 2>&1 || (tail -30 $(LAYOUT_FINAL_DIR)/finish.log; false)
 
@@ -142,7 +132,6 @@ cts: $(LAYOUT_DIR)/7_cts.odb
 route: $(LAYOUT_DIR)/8_route.odb
 eco: $(LAYOUT_DIR)/9_eco.odb
 finish: $(LAYOUT_FINAL).gds
-full_finish: $(LAYOUT_FULL).gds
 metal_eco: $(ECO_DIR)/eco.odb
 final_picture: $(LAYOUT_FINAL).png
 

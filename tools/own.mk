@@ -64,4 +64,21 @@ idle_power_bad:
 	  then echo "idle_power_bad: failed on the bound, as expected"; \
 	  else echo "idle_power_bad: did not fail on the bound"; exit 1; fi
 
-.PHONY: clock_skew clock_skew_bad idle_power idle_power_bad
+# power by group on a routed layout, from the sign-off command's activity or
+# from SAIF parts (NAME.saif:START_NS:END_NS, weighted by their length)
+BREAKDOWN_DEF ?= $(LAYOUT_FINAL_DIR)/remosaic.def
+BREAKDOWN_SPEF ?= $(BUILD)/signoff/remosaic/parasitics/tt_025C_1v80.spef
+BREAKDOWN_SAIF ?=
+BREAKDOWN_ACTIVITY ?= $(if $(BREAKDOWN_SAIF),,$(BUILD)/signoff/remosaic/activity/activity.tcl)
+BREAKDOWN_LIMITS ?= signoff/remosaic.limits.toml
+BREAKDOWN_LOG = $(BUILD)/breakdown/power_breakdown.log
+power_breakdown:
+	mkdir -p $(dir $(BREAKDOWN_LOG))
+	BREAKDOWN_DEF=$(abspath $(BREAKDOWN_DEF)) BREAKDOWN_SPEF=$(abspath $(BREAKDOWN_SPEF)) \
+	  BREAKDOWN_VIEW_DIR=$(abspath $(KIT_DIR)) BREAKDOWN_LIMITS=$(abspath $(BREAKDOWN_LIMITS)) \
+	  BREAKDOWN_ACTIVITY=$(if $(BREAKDOWN_ACTIVITY),$(abspath $(BREAKDOWN_ACTIVITY))) BREAKDOWN_SAIF='$(BREAKDOWN_SAIF)' \
+	  laypnr -threads 4 -no_splash -exit scripts/power_breakdown.tcl > $(BREAKDOWN_LOG) 2>&1; \
+	  if grep -q '^POWER BREAKDOWN PASS' $(BREAKDOWN_LOG); then sed -n '/^annotated/,$$p' $(BREAKDOWN_LOG); \
+	  else tail -5 $(BREAKDOWN_LOG); exit 1; fi
+
+.PHONY: clock_skew clock_skew_bad idle_power idle_power_bad power_breakdown
