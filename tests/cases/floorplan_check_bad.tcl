@@ -38,7 +38,7 @@ if {[info exists ::env(CHECK_BAD_DB)]} {
 }
 
 set floorplan_check_keep_session 1
-source [file join [file dirname [file normalize [info script]]] floorplan_check.tcl]
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] checks floorplan_check.tcl]
 
 if {[lsort $failures] eq {macros pins}} {
   puts "floorplan check on a damaged layout: failed as expected"

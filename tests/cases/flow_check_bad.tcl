@@ -2,7 +2,7 @@
 # the layout tool. The check must fail the damaged copies on constraints, macros and
 # supplies, and nowhere else.
 
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow settings.tcl]
 
 read_libraries
 read_db $::env(CHECK_DB)
@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 write_db $bad_dir/6_dplace.odb
 
 set flow_check_keep_session 1
-source [file join [file dirname [file normalize [info script]]] flow_check.tcl]
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] checks flow_check.tcl]
 
 if {[lsort $failures] eq {constraints macros supplies}} {
   puts "flow check on damaged inputs: failed as expected"
