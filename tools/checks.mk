@@ -9,6 +9,6 @@ flow_check: $(LAYOUT_DIR)/6_dplace.odb $(LAYOUT_SDC)
 
 flow_check_bad: $(LAYOUT_DIR)/6_dplace.odb $(LAYOUT_SDC)
 	$(LAYOUT_ENV) CHECK_DB=$(abspath $<) CHECK_BAD_DIR=$(abspath $(LAYOUT_DIR))/damaged \
-	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit checks/flow_check_bad.tcl
+	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit tests/cases/flow_check_bad.tcl
 
 .PHONY: flow_check flow_check_bad

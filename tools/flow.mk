@@ -61,7 +61,7 @@ floorplan_check: $(FLOORPLAN_DB)
 floorplan_check_bad: $(FLOORPLAN_DB)
 	CHECK_DB=$(abspath $<) CHECK_UTILIZATION=$(LAYOUT_UTILIZATION) \
 	  CHECK_BAD_DB=$(abspath $(LAYOUT_DIR))/damaged.odb \
-	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit checks/floorplan_check_bad.tcl
+	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit tests/cases/floorplan_check_bad.tcl
 
 .PHONY: floorplan pdn scan_insert place scan_stitch spares detail_place layout_picture floorplan_check floorplan_check_bad
 
