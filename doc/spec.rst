@@ -377,10 +377,10 @@ Clock gating
 ~~~~~~~~~~~~
 
 Every clock gate is a ``clock_gate`` wrapper around a latch-based gate with a
-test enable (tied to ``scan_en``). Every enable is decoded a cycle ahead and
-registered on the free pixel clock, so that it is settled early in the cycle
-before the edge that it opens, and so that a gate can open for the first edge
-of a frame (review finding P-2).
+test enable (tied to ``scan_en``). The enables of the unit and port gates are
+decoded a cycle ahead and registered on the free pixel clock, so that each is
+settled early in the cycle before the edge that it opens, and so that a gate
+can open for the first edge of a frame (review finding P-2).
 
 Release 2.0 gates the pixel-domain units by row phase and each memory port by
 its selects. A unit gate is open for the edges that move a row slot through its
@@ -394,42 +394,53 @@ gate               clocks                                            open for ed
                    binning, divider, line buffer write stage         ``u + 12``
 ``u_gate_back``    line buffer read pipeline, window, chroma,        ``u + 9`` to
                    output unit and its marks                         ``u + 32``
-``u_gate_raw``     raw row buffer write stage (the bits held for     from frame start
-                   the next word)                                    to 32 cycles after
-                                                                     the last row slot
+``u_gate_raw``     raw row buffer write stage (the bits held for     from a decoded
+                   the next word)                                    frame start to 32
+                                                                     cycles after the
+                                                                     frame's last row
 =================  ================================================  ==================
 
 The front window ends when the last pair has reached the line buffer's write
 stage (``T + 1``). The back window starts when the line buffer read leaves the
 macros and ends when the last Bayer beat has left the marks, so that the marks
 are cleared before the gate closes and no beat is repeated (review finding
-P-4). Flush slots open both windows like live ones, so the two flush rows are
-sent. Between windows the registers of a unit hold their values, which no
+P-4). It has no spare edge, so a stage added behind the window must lengthen
+it. Flush slots open both windows like live ones, so the two flush rows are
+sent. ``u_gate_raw`` keeps release 1.1's front window. A frame start that is not
+accepted opens it for one edge. Between windows the registers of a unit hold their values, which no
 output reads, because every unit carries a valid bit through its pipeline.
 
 Each of the 20 memory ports has its own gate inside the ``sram_512x32`` wrapper,
-driven from the free pixel clock. Its enable is the port's select for the next
-edge.
+driven from the free pixel clock. A macro latches its inputs at the rising edge
+and accesses its array while the clock is low, and a gate stops the clock low,
+so a port gate passes the edge of every access and the edge after it, at which
+the port is deselected. Its enable is therefore the port's select for the next
+edge or for the current one. In reset every port gate is open and every select
+is low, so a reset never leaves a port in an access.
 
 =================  ======================================================
 ports              enable register
 =================  ======================================================
-raw write (2)      the next beat of an even row selects the macro, from
-                   the s1 marks and the s2 slot counters; a frame start
-                   decoded at s1 (``load``) counts as beat 0 of row 0
-raw read (2)       the next beat is in an odd row; a line mark at s1
-                   counts as the first beat of a row
+raw write (2)      the next beat is of an even row and writes a word of
+                   the macro, from the s1 marks and the s2 slot state;
+                   a frame start decoded at s1 (``load``) counts as
+                   beat 0 of row 0
+raw read (2)       the next beat is of an odd row (flush beats read
+                   only the line buffer)
 line buffer        the sequencer's read valid of the next cycle, one
 read (8)           register for each port
-line buffer        the staged write enable of the port, which is the
-write (8)          select itself
+line buffer        the port's staged write enable of the next cycle
+write (8)          (the select)
 =================  ======================================================
 
-The raw ports' enables are predicted from s1, so they include every select and
+The raw ports' enables are predicted from s1. The next beat continues the open
+row slot, or, with no slot open, a line mark at s1 starts a row, as at s2. The
+prediction takes every frame start as accepted, so it holds every select and
 can open a gate for an edge with no access. A frame start counts as a write of
 beat 0 whatever the committed ENABLE, because the shadow set takes ENABLE at the
 same edge as s2 (review finding P-3). In simulation the memory wrapper stops
-with an error when a port is selected at an edge while its gate is closed.
+with an error when a port is selected at an edge that its gate does not pass,
+or when its gate stops the edge after an access, in every mode.
 
 The port gates stand at the roots of the memory clock chains (Clock tree),
 beside the unit gates, so that a closed gate stops its chain's buffers as well
@@ -437,7 +448,9 @@ as the macro pin. A gate beside its macro would leave the chain running from
 frame start to frame end, and a free branch out to 20 gates at the macros would
 add its buffers to the idle power (review finding P-2). The register that
 captures a port's read data stays on its unit's clock, which is open for every
-capture edge. The macro holds its read data while its port clock is stopped.
+capture edge, the edge after the read, which the port gate passes too. The
+line buffer's read address and read valid come from the sequencer on the free
+clock, so the first read of a row needs no edge of the back gate.
 
 The readout input register and the stage after it, the mark detection, the
 sequencer, every gate's enable register, the line buffer's write enables,
@@ -445,6 +458,10 @@ sequencer, every gate's enable register, the line buffer's write enables,
 gives no warning of a frame start, so the first gated stage is the third one:
 the enables decoded from s1 are registered at s2 and open the gates for the
 edge that loads s3.
+
+In the ``shift`` mode every gate is open, so the macros see the selects that
+the scan chains shift through their registers, as in release 1.1. The macros
+hold no test state.
 
 Three bank gates, in the same wrapper, clock registers that load only on an
 event, so that no clock reaches them between frames or between accesses.
