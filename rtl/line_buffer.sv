@@ -23,7 +23,9 @@ module line_buffer (
   logic [1:0]  macro_wr_en;
   logic [3:0]  slot_wr_en;
   logic [31:0] mem_wr_data [2];
+  logic [7:0]  stage_wr_next;
   logic [7:0]  stage_wr_en;
+  logic [7:0]  wr_gate;
   logic [7:0]  rd_gate;
   logic [8:0]  stage_addr_even;
   logic [8:0]  stage_addr_odd;
@@ -69,15 +71,21 @@ module line_buffer (
   // wires to the far corner macros fall in separate cycles. Writes trail the
   // reads of the same slot by at least four words, so the extra cycle is free.
   // The staged enables are the selects of the next edge, so they run on the
-  // free clock and open the port gates too.
+  // free clock, and each gate passes that edge and the one after it.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      stage_wr_next[2*slot] = slot_wr_en[slot] && macro_wr_en[0];
+      stage_wr_next[2*slot+1] = slot_wr_en[slot] && macro_wr_en[1];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_wr_en <= '0;
+      wr_gate <= '1;
     end else begin
-      for (int slot = 0; slot < 4; slot++) begin
-        stage_wr_en[2*slot] <= slot_wr_en[slot] && macro_wr_en[0];
-        stage_wr_en[2*slot+1] <= slot_wr_en[slot] && macro_wr_en[1];
-      end
+      stage_wr_en <= stage_wr_next;
+      wr_gate <= stage_wr_next | stage_wr_en;
     end
   end
 
@@ -90,12 +98,12 @@ module line_buffer (
     end
   end
 
-  // read port gate enables for the next edge
+  // read port gate enables for the next edge and the one after a read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_gate <= '0;
+      rd_gate <= '1;
     end else begin
-      rd_gate <= {8{rd_ahead}};
+      rd_gate <= {8{rd_ahead || rd_valid}};
     end
   end
 
@@ -108,7 +116,7 @@ module line_buffer (
   sram_512x32 u_lb_mem0_0 (
     .clk         (clk),
     .test_enable (test_enable),
-    .wr_gate     (stage_wr_en[0]),
+    .wr_gate     (wr_gate[0]),
     .wr_en       (stage_wr_en[0]),
     .wr_addr     (stage_addr_even),
     .wr_data     (stage_data[0]),
@@ -122,7 +130,7 @@ module line_buffer (
   sram_512x32 u_lb_mem0_1 (
     .clk         (clk),
     .test_enable (test_enable),
-    .wr_gate     (stage_wr_en[1]),
+    .wr_gate     (wr_gate[1]),
     .wr_en       (stage_wr_en[1]),
     .wr_addr     (stage_addr_odd),
     .wr_data     (stage_data[1]),
@@ -137,7 +145,7 @@ module line_buffer (
   sram_512x32 u_lb_mem1_0 (
     .clk         (clk),
     .test_enable (test_enable),
-    .wr_gate     (stage_wr_en[2]),
+    .wr_gate     (wr_gate[2]),
     .wr_en       (stage_wr_en[2]),
     .wr_addr     (stage_addr_even),
     .wr_data     (stage_data[0]),
@@ -151,7 +159,7 @@ module line_buffer (
   sram_512x32 u_lb_mem1_1 (
     .clk         (clk),
     .test_enable (test_enable),
-    .wr_gate     (stage_wr_en[3]),
+    .wr_gate     (wr_gate[3]),
     .wr_en       (stage_wr_en[3]),
     .wr_addr     (stage_addr_odd),
     .wr_data     (stage_data[1]),
@@ -166,7 +174,7 @@ module line_buffer (
   sram_512x32 u_lb_mem2_0 (
     .clk         (clk),
     .test_enable (test_enable),
-    .wr_gate     (stage_wr_en[4]),
+    .wr_gate     (wr_gate[4]),
     .wr_en       (stage_wr_en[4]),
     .wr_addr     (stage_addr_even),
     .wr_data     (stage_data[0]),
@@ -180,7 +188,7 @@ module line_buffer (
   sram_512x32 u_lb_mem2_1 (
     .clk         (clk),
     .test_enable (test_enable),
-    .wr_gate     (stage_wr_en[5]),
+    .wr_gate     (wr_gate[5]),
     .wr_en       (stage_wr_en[5]),
     .wr_addr     (stage_addr_odd),
     .wr_data     (stage_data[1]),
@@ -195,7 +203,7 @@ module line_buffer (
   sram_512x32 u_lb_mem3_0 (
     .clk         (clk),
     .test_enable (test_enable),
-    .wr_gate     (stage_wr_en[6]),
+    .wr_gate     (wr_gate[6]),
     .wr_en       (stage_wr_en[6]),
     .wr_addr     (stage_addr_even),
     .wr_data     (stage_data[0]),
@@ -209,7 +217,7 @@ module line_buffer (
   sram_512x32 u_lb_mem3_1 (
     .clk         (clk),
     .test_enable (test_enable),
-    .wr_gate     (stage_wr_en[7]),
+    .wr_gate     (wr_gate[7]),
     .wr_en       (stage_wr_en[7]),
     .wr_addr     (stage_addr_odd),
     .wr_data     (stage_data[1]),

@@ -71,14 +71,17 @@ module raw_row_buffer (
   assign rd_addr_even = rd_word[9:1] + {8'd0, rd_word[0]};
   assign rd_addr_odd = rd_word[9:1];
 
-  // port gate enables for the next edge
+  // Port gate enables for the next edge. A macro works in the low half of
+  // its clock, and a gate stops the clock low, so each gate also passes the
+  // edge after an access, which ends it with the port deselected. In reset
+  // the gates stay open with every select low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_gate <= '0;
-      rd_gate <= '0;
+      wr_gate <= '1;
+      rd_gate <= '1;
     end else begin
-      wr_gate <= word_writes(wr_ahead, beat_ahead);
-      rd_gate <= {2{rd_ahead}};
+      wr_gate <= word_writes(wr_ahead, beat_ahead) | mem_wr_en;
+      rd_gate <= {2{rd_ahead || rd_valid}};
     end
   end
 

@@ -54,7 +54,11 @@ module sram_512x32 (
     rd_data <= macro_dout;
   end
 
-  // a port selected at an edge that its gate does not pass loses the access
+  // A port selected at an edge that its gate does not pass loses the access,
+  // and a port whose gate stops after an access stays in it.
+  logic write_taken;
+  logic read_taken;
+
   always_ff @(posedge clk) begin
     if (wr_en) begin
       assert (wr_gate)
@@ -64,6 +68,16 @@ module sram_512x32 (
       assert (rd_gate)
         else $error("sram_512x32: read with the port gate closed");
     end
+    if (write_taken) begin
+      assert (wr_gate)
+        else $error("sram_512x32: write port stopped in an access");
+    end
+    if (read_taken) begin
+      assert (rd_gate)
+        else $error("sram_512x32: read port stopped in an access");
+    end
+    write_taken <= wr_en;
+    read_taken <= rd_en;
   end
 
   // the macro returns undefined data for a read and a write of one word
