@@ -145,6 +145,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set logic {}
+  set shared {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     set pin [[$iterm getMTerm] getName]
@@ -152,15 +153,34 @@ foreach bterm [$block getBTerms] {
         && (![regexp $port_cell [$master getName]] || $pin in {RESET_B SET_B})} {
       lappend logic [$master getName]
     }
+    if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]
+        && ![regexp {__(buf|clkbuf)_[0-9]+$} [$master getName]]} {
+      lappend shared [$master getName]
+    }
   }
-  if {![llength $logic]} {
+  if {![llength $logic] && ![llength $shared]} {
     continue
   }
   set box [$bterm getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-  set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
-    -buffer_name port_buffer_$index -net_name port_buffer_$index]
+  if {[llength $logic]} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+      -buffer_name port_buffer_$index -net_name port_buffer_$index]
+  } else {
+    # An output register that also feeds the next scan flop gets a buffer of
+    # the port's own, so that the port net holds no other load.
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] port_buffer_$index]
+    set port_net [odb::dbNet_create $block port_buffer_$index]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set buffer [get_cells port_buffer_$index]
+    set logic $shared
+  }
   set_dont_touch $buffer
   puts "[$bterm getName]: buffer beside the pin, for [lsort -unique $logic]"
   incr index
