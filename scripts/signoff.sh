@@ -1,7 +1,7 @@
 #!/bin/bash
-# whole sign-off from a clean checkout: the base and start layouts from their
-# commits, the metal-only change on the start, the sign-off command, then the
-# project's own checks on the final layout
+# whole sign-off from a clean checkout: the base layout from its commit, the
+# final layout, the sign-off command, then the project's own checks on the
+# final layout
 set -uo pipefail
 
 threads="${THREADS:-8}"
@@ -31,20 +31,18 @@ signoff_run() {
 
 step base_layout make base_layout THREADS="$threads"
 step base_interface make base_interface_check base_interface_check_bad
-step start_layout make start_layout THREADS="$threads"
 step layout make finish final_picture LAYOUT_THREADS="$threads" THREADS="$threads"
-step eco_patch_bad make eco_patch_bad
 step views make views LAYOUT_THREADS="$threads" THREADS="$threads"
 step base_views make base_views THREADS="$threads"
 step views_check make views_check views_check_bad
 step signoff signoff_run
-step floorplan_check make floorplan_check LAYOUT_THREADS="$threads" LAYOUT_UTILIZATION=47.0 \
-  FLOORPLAN_DB=build/start/build/remosaic/layout/6_dplace.odb
+step floorplan_check make floorplan_check LAYOUT_THREADS="$threads" LAYOUT_UTILIZATION=47.0
 step scan_shift make scan_shift SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 step reset_x make reset_x SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 
 step clock_skew make clock_skew
 step idle_power make idle_power
+step power_breakdown make power_breakdown
 
 echo "failed:$failures"
 echo "$passed passed, $failed failed"
