@@ -171,7 +171,7 @@ foreach bterm [$block getBTerms] {
     # An output register that also feeds the next scan flop gets a buffer of
     # the port's own, so that the port net holds no other load.
     set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] port_buffer_$index]
-    set port_net [odb::dbNet_create $block port_buffer_$index]
+    set port_net [odb::dbNet_create $block port_buffer_${index}_out]
     $bterm disconnect
     $bterm connect $port_net
     [$buffer findITerm A] connect $net
