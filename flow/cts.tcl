@@ -169,13 +169,18 @@ foreach bterm [$block getBTerms] {
       -buffer_name port_buffer_$index -net_name port_buffer_$index]
   } else {
     # An output register that also feeds the next scan flop gets a buffer of
-    # the port's own, so that the port net holds no other load.
+    # the port's own, so that the port net holds no other load. The port
+    # keeps its net, whose name is the port's, and the register and the scan
+    # flop move to a new net, since a written netlist joins a port to the
+    # net of its name.
     set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] port_buffer_$index]
-    set port_net [odb::dbNet_create $block port_buffer_${index}_out]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    set register_net [odb::dbNet_create $block port_buffer_${index}_in]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $register_net
+    }
+    [$buffer findITerm A] connect $register_net
+    [$buffer findITerm X] connect $net
     $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     set buffer [get_cells port_buffer_$index]
