@@ -18,6 +18,14 @@ gds = "$build/final/remosaic.gds"
 start = "build/base/build/remosaic/final/remosaic.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# the clock gating cases of release 2.0 (the specification's Clock gating
+# section and the review table's P-2 to P-4 and G-1 to G-6), in a bench of
+# their own beside the locked one
+[[extra_bench]]
+top = "remosaic_gating_tb"
+files = ["model/remosaic_model_pkg.sv", "tb/remosaic_tb.sv", "tests/remosaic_gating_tb.sv"]
+plusargs = ["+test=gate_frame_start", "+test=gate_enable_commit", "+test=gate_rows", "+test=gate_resets"]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
