@@ -453,8 +453,10 @@ line buffer's read address and read valid come from the sequencer on the free
 clock, so the first read of a row needs no edge of the back gate.
 
 The readout input register and the stage after it, the mark detection, the
-sequencer, every gate's enable register, the line buffer's write enables,
-``bay_*`` registers and both synchronizers run on the free clock. The readout
+sequencer, every gate's enable register, the line buffer's write enables, the
+``bay_valid``, ``bay_frame`` and ``bay_line`` registers and both
+synchronizers run on the free clock; s2's data and ``bay_data`` have bank
+gates of their own (below). The readout
 gives no warning of a frame start, so the first gated stage is the third one:
 the enables decoded from s1 are registered at s2 and open the gates for the
 edge that loads s3.
@@ -463,8 +465,12 @@ In the ``shift`` mode every gate is open, so the macros see the selects that
 the scan chains shift through their registers, as in release 1.1. The macros
 hold no test state.
 
-Three bank gates, in the same wrapper, clock registers that load only on an
-event, so that no clock reaches them between frames or between accesses.
+Bank gates, in the same wrapper, clock registers that load only on an event,
+so that no clock reaches them between frames or between accesses. The first
+three date from the base revision; release 2.0 added the other four when idle
+power missed its bound (run r40). Their enables are decoded in the cycle
+before the edge that they pass, from registers, because each register behind
+them loads at the edge of its own event.
 
 ================  ======================================  ===========================
 gate              clocks                                  open
@@ -476,7 +482,26 @@ gate              clocks                                  open
 ``transfer``                                              commit
 ``u_gate_``       shadow set                              in the cycle that takes the
 ``shadow``                                                transfer set, and in reset
+``u_input.``      s2's 40 data bits                       while s1's valid is high
+``u_gate_data2``
+``u_status.``     pending FLAGS events                    with an event or a transfer,
+``u_gate_``                                               and in reset
+``pending``
+``u_status.``     FLAGS events held for the APB side      in the cycle that opens a
+``u_gate_held``                                           transfer
+``u_gate_bay``    ``bay_data``                            with a Bayer beat, the edge
+                                                          after it, and in reset
 ================  ======================================  ===========================
+
+Between events the registers behind these gates hold values that nothing
+reads: s2's data counts only with its valid, and ``bay_data`` is already zero
+when ``bay_valid`` is low, which is the value that the edge after a beat
+loads. s1's data stays on the free clock: the readout gives no warning of a
+beat, and a gate enabled straight from ``rdo_valid`` would take an enable that
+changes at the falling edge, where the locked bench's readout driver changes
+it. A trial with such a gate failed eight of the bench's runs in simulation,
+because the latch missed an enable that changed in the same instant as the
+clock.
 
 A gate that is open in reset lets a two-state simulation, which starts with the
 reset low and so never sees it fall, reset the registers behind it. Synthesis
@@ -488,6 +513,15 @@ whole 60 fps frame of 1,375,000 cycles, of which 921,600 carry pixels. It weight
 the active-row power of the workload and its idle power by their cycles. Idle
 power, with the block enabled between frames, must be at most 15% of that
 average, which is about 10.6% of active-row power.
+
+Active power is judged over the workload's window with the macros included:
+each macro's Liberty power and a fixed 5.0 mW a macro from the specification's
+limits, against a goal of at most 75 mW. Reports give it with and without the
+macros. The macro's Liberty charges every clock edge at a port the same energy
+whether the port is selected or not, so the macro part of the port gates'
+saving is the model's figure: it counts the edges that a gate stops. A silicon
+macro likely spends less on an edge without a select than on one with it, so
+its saving from the port gates is likely smaller than the model's.
 
 Clock tree
 ~~~~~~~~~~

@@ -3,6 +3,7 @@ module pix_input
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   // readout pins
   input  logic              rdo_valid,
@@ -72,8 +73,26 @@ module pix_input
     end
   end
 
+  // The second data stage loads only at the edge of a beat, behind a gate of
+  // its own, so that no clock reaches it between beats and frames. Between
+  // beats it holds a value that no output reads (beat_data counts only with
+  // valid2). The input register stays on the free clock: the readout gives
+  // no warning of a beat, and an enable straight from rdo_valid would open
+  // the gate in the same half cycle in which the pin changes.
+  logic data2_clk;
+
+  clock_gate u_gate_data2 (
+    .clk         (clk),
+    .enable      (valid1),
+    .test_enable (test_enable),
+    .gclk        (data2_clk)
+  );
+
   always_ff @(posedge clk) begin
     data1 <= rdo_data;
+  end
+
+  always_ff @(posedge data2_clk) begin
     data2 <= data1;
   end
 

@@ -103,6 +103,7 @@ module remosaic
     .pix_events (pix_events),
     .apb_clk    (apb_clk),
     .apb_rst_n  (apb_rst_sync_n),
+    .test_enable (scan_en),
     .apb_events (apb_events)
   );
 
@@ -125,6 +126,7 @@ module remosaic
   pix_input u_input (
     .clk          (pix_clk),
     .rst_n        (pix_rst_sync_n),
+    .test_enable  (scan_en),
     .rdo_valid    (rdo_valid),
     .rdo_frame    (rdo_frame),
     .rdo_line     (rdo_line),
@@ -422,14 +424,36 @@ module remosaic
       bay_valid <= 1'b0;
       bay_line <= 1'b0;
       bay_frame <= 1'b0;
-      bay_data <= '0;
       frame_open <= 1'b0;
     end else begin
       bay_valid <= beat_out;
       bay_line <= beat_out && mark_tag[2][3];
       bay_frame <= frame_set || frame_open;
-      bay_data <= beat_out ? {pixel1, pixel0} : 24'd0;
       frame_open <= (frame_set || frame_open) && !(beat_out && mark_tag[2][4] && mark_tag[2][2]);
+    end
+  end
+
+  // The Bayer data is clocked only for a beat and the edge after it, which
+  // clears it, so that the free clock does not reach it between beats: with
+  // bay_valid low the data is already zero. The gate is also open in reset
+  // (see the APB bank gate).
+  logic bay_enable;
+  logic bay_clk;
+
+  assign bay_enable = beat_out || bay_valid || !pix_rst_sync_n;
+
+  clock_gate u_gate_bay (
+    .clk         (pix_clk),
+    .enable      (bay_enable),
+    .test_enable (scan_en),
+    .gclk        (bay_clk)
+  );
+
+  always_ff @(posedge bay_clk or negedge pix_rst_sync_n) begin
+    if (!pix_rst_sync_n) begin
+      bay_data <= '0;
+    end else begin
+      bay_data <= beat_out ? {pixel1, pixel0} : 24'd0;
     end
   end
 

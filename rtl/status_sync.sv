@@ -4,6 +4,7 @@ module status_sync (
   input  logic [remosaic_pkg::FLAG_W-1:0] pix_events,
   input  logic                            apb_clk,
   input  logic                            apb_rst_n,
+  input  logic                            test_enable,
   output logic [remosaic_pkg::FLAG_W-1:0] apb_events
 );
 
@@ -41,8 +42,33 @@ module status_sync (
 
   assign send = !request && !ack_pix && ack_valid[3] && (pending != '0);
 
+  // The pending and held flags load only on an event or a transfer, each
+  // behind a gate of its own, so that the pixel clock does not reach them
+  // between frames. The pending gate is also open in reset, because a
+  // two-state simulation starts with the reset low and gives its registers
+  // no falling edge to reset on.
+  logic pending_enable;
+  logic pending_clk;
+  logic held_clk;
+
+  assign pending_enable = send || (pix_events != '0) || !pix_rst_n;
+
+  clock_gate u_gate_pending (
+    .clk         (pix_clk),
+    .enable      (pending_enable),
+    .test_enable (test_enable),
+    .gclk        (pending_clk)
+  );
+
+  clock_gate u_gate_held (
+    .clk         (pix_clk),
+    .enable      (send),
+    .test_enable (test_enable),
+    .gclk        (held_clk)
+  );
+
   // events of the cycle that opens a transfer wait for the next one
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+  always_ff @(posedge pending_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       pending <= '0;
     end else if (send) begin
@@ -52,10 +78,8 @@ module status_sync (
     end
   end
 
-  always_ff @(posedge pix_clk) begin
-    if (send) begin
-      held <= pending;
-    end
+  always_ff @(posedge held_clk) begin
+    held <= pending;
   end
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
