@@ -5,6 +5,7 @@ read_corner_views
 read_db $build_dir/6_dplace.odb
 read_sdc $sdc_file
 set_corner_rc
+stage_settings
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -7,6 +7,7 @@ if {$timed} {
   read_sdc $sdc_file
 }
 source $platform_dir/setRC.tcl
+stage_settings
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_corner_rc
+stage_settings
 
 set block [ord::get_db_block]
 

@@ -9,6 +9,7 @@ if {$timed} {
   puts "no constraints at $sdc_file: placement by wire length alone"
 }
 source $platform_dir/setRC.tcl
+stage_settings
 
 set options [list -density $place_density]
 if {$timed} {

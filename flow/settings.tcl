@@ -132,7 +132,7 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # Setup repair keeps 0.4 ns in hand. With 0.05 ns the worst functional path
 # had 0.14 ns of slack after routing, too little for a sign-off that
 # extracts the wires again.
-set setup_margin 0.4
+set setup_margin [env_or FLOW_SETUP_MARGIN 0.4]
 set hold_margin 0.1
 set port_buffer sky130_fd_sc_hd__buf_2
 
@@ -314,5 +314,16 @@ proc extract_corners {stage} {
   }
   foreach corner [list $::slow_corner $::fast_corner] {
     read_spef -corner $corner $::build_dir/$stage.$corner.spef
+  }
+}
+
+# The make include (tools/flow.mk) may name a file of the layout tool's own
+# settings, which each timed stage sources once its design and constraints
+# are read (tools/README.rst says which).
+proc stage_settings {} {
+  set file [env_or FLOW_STAGE_SETTINGS ""]
+  if {$file ne ""} {
+    puts "stage settings from $file"
+    uplevel #0 [list source $file]
   }
 }
