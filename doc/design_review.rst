@@ -8,7 +8,12 @@ The final revision's specification was reviewed in the same way before its
 RTL, by a reviewer who had only the requirements and the specification, and
 added F-1 to F-3. Release 1.1's metal-only change was reviewed before its
 netlist work in the same way, from the requirements, the specification and the
-change alone, and added M-1 to M-5. No requirement was eased.
+change alone, and added M-1 to M-5. The plan's section on release 2.0 was
+reviewed before its design (P-1 to P-4). Release 2.0's specification change
+was then reviewed from the requirements, the specification and the change
+alone, without the RTL, and added G-1 to G-6. The review of release 1.1's
+hand-off added R4-1 to R4-4, and the power breakdown of release 1.1 (run r39)
+added PW-1. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +159,78 @@ change alone, and added M-1 to M-5. No requirement was eased.
      - serious
      - The bench gives each threshold in each white sample and each bin of a beat, still and moving, and whites with one of bits 9:4 cleared (991, 959, 895, 767, 511), which must stay unclipped.
      - bench case ``clip_level`` against the model, and a hand-written table of the expected clip flags
+   * - P-1
+     - A goal of 95 mW tested only the port gates: the port duties (raw write 31%, raw read and every line buffer read 50%, line buffer write 9%) give 6.38 of 20 port equivalents, so the plan expected the macros to fall to about 31 mW and the total to about 80 mW with no row-phase gate.
+     - budget
+     - Goal set to 75 mW, which needs the row-phase gates as well, with the idle floor beside it (active rows at least 9.45 times idle). PW-1 shows that the macros cannot fall below 50 mW in the specification's power figure.
+     - power breakdown before (r39) and after each attempt (r40 to r43); whole sign-off with the goal (r44); idle power check (r44)
+   * - P-2
+     - An enable flop below the unit gate gets no edge at a frame start, so the raw write gate stays shut for beat 0 of raw row 0 when it starts with the frame mark.
+     - serious
+     - Every port and unit gate enable is registered on the free clock, predicted from s1 for the raw ports, and the gates stand at their chain roots beside the unit gates.
+     - locked bench ``no_lead_in`` and ``workload`` on RTL and gate netlists; extra bench case ``gate_frame_start``; the memory wrapper's assertion against a selected port with its gate closed
+   * - P-3
+     - A commit of ENABLE that takes effect at a frame start closes the raw write gate for the first beat, since the s1 decode still sees ENABLE at 0.
+     - serious
+     - The raw write prediction takes every decoded frame start (``load``) as accepted, so it counts as beat 0 of row 0 whatever ENABLE.
+     - extra bench case ``gate_enable_commit``; locked bench ``commit``
+   * - P-4
+     - A row-phase gate closed with the window valid freezes ``mark_valid`` and repeats a Bayer beat, and the flush rows have no row phase.
+     - medium
+     - Windows follow the sequencer's slot valid, flush included: the front gate is open for edges ``u + 1`` to ``u + 12`` after a slot at ``u``, the back gate for ``u + 9`` to ``u + 32``.
+     - extra bench case ``gate_rows``; locked bench ``workload``, ``flush_start`` and ``malformed``
+   * - G-1
+     - A latch gate stops the clock low, in the macro's access phase, and the last edge a port gate passed was always a selected one, so a port stayed in its last access: the line buffer's last word of a row was written while its read port still held that row.
+     - serious
+     - Each port gate also passes the edge after an access (enable is the select for the next edge or the current one), and every port gate is open in reset with its select low. The memory wrapper stops a simulation when a gate stops the edge after an access. This lifts the raw write and line buffer write ports' clock edges above their select duty (0.50 against 0.31, 0.125 against 0.094; run r40), and makes reading each word once save nothing (run r41).
+     - the wrapper's assertion in every bench run on RTL (seen to fail at 649 ns on a copy without the raw write gate's trailing term)
+   * - G-2
+     - Active-row power falls with the gating while idle power rises with the new free-clock registers and the branch to the port gates, and idle power must stay at most 15% of the 60 fps figure (active rows at least 9.45 times idle).
+     - serious
+     - Measured on every layout before sign-off; the idle power check reports I, A and F. It failed on the first layout (16.26%, run r40): the free clock tree and the free registers run between frames as during them. Four bank gates now clock s2's data, the FLAGS pending and held registers and ``bay_data`` only with their events, which also takes their leaves off the free tree (run r43).
+     - idle power check (r40, r42, r43, r44)
+   * - G-3
+     - The specification's words let a line mark at s1 inside a row start a new row in the raw prediction, which would leave the port's gate shut for the continuing beat.
+     - medium
+     - The RTL already predicts the continuation of the open slot; the specification now says so.
+     - locked bench ``malformed`` (line marks inside rows, with the wrapper's assertion)
+   * - G-4
+     - In shift mode every gate is open, so the macros see the selects that the chains shift.
+     - minor
+     - None: as in release 1.1, and the macros hold no test state. The specification says so.
+     - scan shift check on the routed netlist (r44)
+   * - G-5
+     - The back window ends exactly at ``u + 32`` with no spare edge, so a trimmed window brings P-4 back.
+     - minor
+     - The specification says that the window has no spare edge.
+     - extra bench case ``gate_rows``
+   * - G-6
+     - The specification said that every enable is registered on the free pixel clock, which the APB bank gates' are not.
+     - minor
+     - Restricted to the unit and port gates.
+     - specification (Clock gating)
+   * - PW-1
+     - The specification's limits add 5.0 mW to each macro's Liberty power, 50 mW in all, which no clock gate changes. The goal of 75 mW then leaves 25 mW for the macros' Liberty power and every standard cell together, while the idle target keeps active-row standard-cell power at least 9.45 times idle power (about 32 mW at release 2.0's 3.4 mW idle).
+     - budget
+     - Three attempts (runs r40 to r42) reached 98.8 to 99.7 mW. The goal stays open with the release's figure and this cause in the list of open items.
+     - power breakdowns (r39 to r43); whole sign-off (r44)
+   * - R4-1
+     - The integration notes' Metal-only changes section said that the rtl and equiv checks prove a metal change, while release 1.1's rtl check left 208 compare points to 20,000 random cycles.
+     - medium
+     - The notes say that the equivalence check and the project's own proof are full proofs of the netlist against the RTL, and that the rtl check is a proof except for the compare points that it lists as simulated.
+     - integration notes (Metal-only changes)
+   * - R4-2
+     - The project's own test inputs (the bad inputs of the floorplan and flow checks) stood beside the checks, not in tests/cases/.
+     - minor
+     - Moved to tests/cases/, and the extra bench stands in tests/.
+     - ``make floorplan_check_bad flow_check_bad`` from the new place
+   * - R4-3
+     - Release 1.1 changed the RTL, model and bench in place and rebuilt its start from the history, where the requirements ask for an ECO patch in eco/ applied to a copy under its own sign-off configuration.
+     - medium
+     - Recorded. The integration notes give the eco/ procedure for a metal-only change of release 2.0.
+     - integration notes (Metal-only changes)
+   * - R4-4
+     - Release 1.1's metal change also rerouted 26 unchanged nets, two of them macro clock nets.
+     - minor
+     - Open. A later metal-only change should hold every other wire while the touched nets are routed.
+     - none yet

@@ -156,7 +156,7 @@ revision's netlist, and the specifications do not give them.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final revision's current release, 1.1,
+``make views`` writes the views of the final revision's current release, 2.0,
 into build/remosaic/views. ``make base_views`` rebuilds the base revision from
 its commit (bfbfe06) and writes the same views into
 build/base/build/remosaic/views. Each release in the README's release table
@@ -189,14 +189,14 @@ pins, pin order, outline, memories and register map, with every field and reset
 value. As the interface specification's Final revision section gives, it
 differs at the boundary in these figures only:
 
-===================================  ==========  ==========  ==========
-figure                               base        final 1.0   final 1.1
-===================================  ==========  ==========  ==========
-BUILD bit 8, highlight recovery      0           1           1
-BUILD [15:12], METAL_REV             0           0           1
-white clip level                     none        1,023       1,008
-Bayer latency                        28 cycles   34 cycles   34 cycles
-===================================  ==========  ==========  ==========
+===================================  ==========  ==========  ==========  ==========
+figure                               base        final 1.0   final 1.1   final 2.0
+===================================  ==========  ==========  ==========  ==========
+BUILD bit 8, highlight recovery      0           1           1           1
+BUILD [15:12], METAL_REV             0           0           1           1
+white clip level                     none        1,023       1,008       1,008
+Bayer latency                        28 cycles   34 cycles   34 cycles   34 cycles
+===================================  ==========  ==========  ==========  ==========
 
 In release 1.1 a white sample clips its bin from 1,008 up (its six upper bits
 all ones) in place of exactly 1,023, and METAL_REV reads 1. Every later
@@ -210,46 +210,122 @@ Rows still start every 1,280 cycles in a frame with no gaps, and the minimum
 vertical blanking stays 1,320 cycles. Pixel values differ only in frames with a
 white sample at or above the clip level.
 
+Release 2.0
+-----------
+
+Release 2.0 changes clocking and power only, in new base layers. Its function,
+Bayer latency, register map with every field and reset value, BUILD (with
+METAL_REV at 1), pins, pin order, outline, macro places, power grid and port
+timing budgets are those of release 1.1, so software cannot tell the two
+apart, and the chip's integration is unchanged. The locked testbench and
+model of release 1.1 pass on it unchanged.
+
+What changes inside:
+
+* Each of the 20 memory ports has its own clock gate, open for the edges of
+  the port's accesses and the edge after each. The gates stand at the roots of
+  the memory clock chains at the centre of the datapath band, so a closed gate
+  stops its chain as well as the macro pin.
+* The front and back units are clocked by row phase: each gate is open only
+  while row slots, flush slots included, move through its units.
+* Bank gates clock s2's data, the FLAGS event registers and ``bay_data`` only
+  with their events.
+* The base layers hold the same spare-gate fabric as release 1.1 (100
+  clusters, 1,300 cells), so release 2.0 is the start of later metal-only
+  changes.
+
+The memories' clock pins are still clocked within the specification's skew
+bounds of the registers' mean arrival at every corner, and the read capture
+keeps its half cycle. In the ``shift`` mode every gate is open, as before.
+
+Power over the workload window, with and without the macros, and idle power
+stand in the README's Targets table. The macros' power in these figures is
+their Liberty power plus the fixed 5.0 mW a macro of the specification's
+limits. The macro's Liberty charges every clock edge at a port the same energy
+whether the port is selected or not, so the macro part of the saving is the
+model's figure, the edges that the port gates stop. A silicon macro likely
+spends less on an edge without a select, so its saving in silicon is likely
+smaller than the model's.
+
 Metal-only changes
 ------------------
 
 Release 1.1 was made in two steps. The first added spare gates to the final
 revision's base layers, with the RTL of release 1.0 (the specification's Spare
-gates section), and its layout is the start of every later metal-only change:
-commit d518fd7, which ``make start_layout`` rebuilds in build/start. The
-second changed the function on that layout in metal alone. Every cell, tap
-and fill cell keeps its place, and only wires and vias change: those of the
-72 nets whose pins changed and of 26 neighbouring nets that the router moved
-(run r37). The base layers of a chip started from the start layout
-therefore serve release 1.1 and any later metal-only change.
+gates section): commit d518fd7, which ``make start_layout`` rebuilds in
+build/start. The second changed the function on that layout in metal alone.
+Every cell, tap and fill cell kept its place, and only wires and vias changed:
+those of the 72 nets whose pins changed and of 26 neighbouring nets that the
+router moved (run r37), two of them macro clock nets. That last point stands
+open (review finding R4-4): a later change should hold every other wire while
+the touched nets are routed.
 
-A later change is made the same way:
+Release 1.1 changed the RTL, the model and the bench in place, and rebuilt its
+start from the history. The requirements' Verification and sign-off section
+asks instead that an ECO leave the frozen design's RTL and scripts as they
+are (review finding R4-3). Release 2.0 has new base layers with the same
+spare-gate fabric (100 clusters, 1,300 cells), and its routed layout is the
+start of every later metal-only change. Such a change is made in this form:
 
-1. Change the RTL, the model and the testbench, and increment METAL_REV.
-2. ``make finish`` synthesizes the new RTL, and scripts/eco_patch.py compares
-   it with the start's netlist at every register, macro and output. For each
-   endpoint whose function changed it finds spare gates and existing nets
-   that rebuild the new function, and writes the patch.
-3. The ECO stage (flow/eco_metal.tcl) takes the spares of the patch's cluster
-   for each endpoint, drives long patch outputs through chains of spare
-   buffers, routes the touched nets again, and stops if any cell differs from
+1. The change to the RTL, the model and the tests, METAL_REV incremented, is
+   a patch in eco/NAME/, against the release commit. Nothing outside eco/
+   changes: the release's RTL, model, bench, constraints and scripts stay as
+   they are.
+2. A make rule of the change copies the release's sources into
+   build/eco/NAME/source, applies the patch to the copy, and synthesizes it.
+3. scripts/eco_patch.py compares the copy's synthesized netlist with release
+   2.0's at every register, macro and output, and for each endpoint whose
+   function changed finds spare gates and existing nets that rebuild it. The
+   ECO stage (flow/eco_metal.tcl) connects the patch on release 2.0's routed
+   layout, routes the touched nets again, and stops if any cell differs from
    the start or any pin of a touched net is slower than 90% of the slew
    limit.
-4. The sign-off command's frozen check holds the result to the start's base
-   layers, ports, pins, pin order and outline, and its rtl and equiv checks
-   prove it against the new RTL.
+4. The change has its own sign-off configuration, eco/NAME/remosaic.toml,
+   which includes the same limits file, names the change's own build files,
+   and has a [frozen] table whose start is release 2.0's routed DEF, keeping
+   its base layers, ports, pins, pin order and outline. Its own targets are
+   the patch step's bad input (the release's own netlist as the new one, which
+   must fail) and the own checks of a release.
 
-A change that needs a new register, or more gates near one endpoint than the
-clusters around it hold, cannot be made in metal and needs new base layers.
-Release 1.1 used 34 of the 1,300 spare cells (run r37).
+The repository holds the patch finder and the ECO stage, which release 1.1
+used; the make rules that apply an eco/ patch to a copy are written with the
+first such change. A change that needs a new register, or more gates near one
+endpoint than the clusters around it hold, cannot be made in metal and needs
+new base layers. Release 1.1 used 34 of the 1,300 spare cells (run r37).
+
+What the sign-off proves of a change (review finding R4-1): the equiv check
+compares the final netlist with the synthesized netlist of the changed RTL,
+register by register, and is a full proof, since an undecided point fails it.
+The rtl check compares the final netlist with the RTL itself. It is a proof
+except for the compare points that it lists as resting on 64 random runs of
+20,000 cycles: 208 in release 1.1 (run r37), 210 in release 2.0 (run r40).
+Those points are simulated, not proved. The project's own equivalence run
+(``make ci``) proves a placed netlist of a full layout against the RTL, so it
+covers new base layers but not a metal change's netlist. The frozen check
+proves that the base layers, ports, pins, pin order and outline are unchanged.
+The benches simulate the function against the model and prove nothing.
 
 Open items
 ----------
 
-The sign-off's list of open items holds one entry, the base revision's
-utilization of 32.7% routed (run r25) against 43.5%. The design has about
-0.36 mm2 of cells, not the 0.55 mm2 planned (run r01), and 43.5% at that size
-needs a 3.66 mm2 core, whose 2:1 shape is narrower than four macros side by side
-(run r20). The locked outline is the tightest that holds the macro grid with
-channels that route. The final revision is held to at most 47.0% in the same
-outline, and its measured figures stand in the README's Targets table.
+The sign-off's list of open items (signoff/pending) holds two entries.
+
+* The base revision's utilization of 32.7% routed (run r25) against 43.5%.
+  The design has about 0.36 mm2 of cells, not the 0.55 mm2 planned (run r01),
+  and 43.5% at that size needs a 3.66 mm2 core, whose 2:1 shape is narrower
+  than four macros side by side (run r20). The locked outline is the tightest
+  that holds the macro grid with channels that route. The final revision is
+  held to at most 47.0% in the same outline, and its measured figures stand
+  in the README's Targets table.
+* Release 2.0's active power over the workload window, against the goal of
+  75 mW (run r44). Three attempts reached 98.8 to 99.7 mW (runs r40 to r42).
+  50 mW of the figure is the fixed 5.0 mW a macro of the specification's
+  limits, which no clock gate changes, and the idle target holds the
+  standard cells' active-row power at least 9.45 times their idle power, so
+  the 25 mW that the goal leaves for the macros' Liberty power and every
+  standard cell together is out of reach of clock gating
+  (review finding PW-1).
+
+Release 1.1's metal change rerouted 26 unchanged nets, two of them macro
+clock nets (review finding R4-4). It stays open for the next metal-only
+change.
