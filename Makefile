@@ -178,6 +178,28 @@ full_frame:
 
 .PHONY: full_frame
 
+# The final revision keeps the base revision's power grid: its special nets
+# are compared with the committed record of the base's (flow/base_grid.txt,
+# which make base_grid writes from the rebuilt base, a generated file). The
+# bad input moves one met5 strap, which must fail.
+BASE_GRID := flow/base_grid.txt
+GRID_DEF ?= $(LAYOUT_FINAL_DIR)/remosaic.def
+base_grid: $(BASE_DEF)
+	python3 scripts/grid_check.py $(BASE_DEF) --write $(BASE_GRID) --source $(BASE_COMMIT)
+
+grid_check: $(GRID_DEF)
+	python3 scripts/grid_check.py $(GRID_DEF) --check $(BASE_GRID)
+
+grid_check_bad: $(GRID_DEF)
+	mkdir -p $(BUILD)/grid_bad
+	sed '0,/\(met5 [0-9]* + SHAPE STRIPE ( \)\([0-9]*\) /s//\11\2 /' $(GRID_DEF) > $(BUILD)/grid_bad/remosaic.def
+	! cmp -s $(GRID_DEF) $(BUILD)/grid_bad/remosaic.def
+	! python3 scripts/grid_check.py $(BUILD)/grid_bad/remosaic.def --check $(BASE_GRID) > $(BUILD)/grid_bad/check.log
+	grep -q '^GRID FAIL' $(BUILD)/grid_bad/check.log
+	echo "grid_check_bad: a moved met5 strap failed, as expected"
+
+.PHONY: base_grid grid_check grid_check_bad
+
 # the floorplan check also holds the macros to the base revision's places
 floorplan_check floorplan_check_bad: export CHECK_BASE_DEF = $(abspath $(BASE_INTERFACE))
 

@@ -49,6 +49,7 @@ step equivalence make equiv THREADS="$threads"
 step equivalence_bad make equiv_bad THREADS="$threads"
 step early signoff_only build/signoff/early --early build/remosaic/layout/6_dplace.def
 step floorplan_check make floorplan_check floorplan_check_bad LAYOUT_THREADS="$threads"
+step grid_check make grid_check grid_check_bad GRID_DEF=build/remosaic/layout/6_dplace.def
 step scan_shift make scan_shift scan_shift_bad
 step reset_x make reset_x reset_x_bad
 
