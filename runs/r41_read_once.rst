@@ -4,8 +4,9 @@ r41: release 2.0, attempt 2 at the power goal: each memory word read once
 Step 1 of the release (run r39) named a further saving: read each raw row
 buffer word and each line buffer word once, 400 and 480 reads a row in place
 of 640, with a small alignment register, so that the read ports are selected
-less often. The trial RTL stands on branch ``read_once`` (commit f6e0f55, on
-the RTL of r40); the locked bench passed on it. It was laid out by the same
+less often. The trial RTL is runs/r41_read_once.patch (``git format-patch`` of the
+trial commit f6e0f55, which was not merged), and applies to commit 90ffecb,
+whose RTL is r40's; the locked bench passed on it. It was laid out by the same
 flow at eight threads (DEF 565d15f7) and judged by ``signoff run --only
 power,slack,electrical``::
 

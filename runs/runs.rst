@@ -47,6 +47,13 @@ r35    power step in two tools     own check         n/a      n/a      n/a     n
 r36    spare gates, start layout   sign-off          +1.087   0        +0.085  0         0      393,581
 r37    metal-only change, 1.1      sign-off          +1.088   0        +0.085  0         0      393,581
 r38    make signoff, release 1.1   sign-off          +1.088   0        +0.085  0         0      393,581
+r39    1.1 power breakdown         own check         n/a      n/a      n/a     n/a       n/a    n/a
+r40    port and row-phase gates    sign-off          +0.800   0        +0.104  0         0      394,450
+r41    each word read once         GDS               +0.915   0        +0.084  0         n/a    n/a
+r42    layout priced for power     GDS               +0.782   0        +0.079  0         n/a    n/a
+r43    bank gates, idle power      GDS               +0.576   0        +0.086  0         n/a    392,782
+r44    whole sign-off, 2.0         sign-off          +0.576   0        +0.086  0         0      392,782
+r45    make signoff, release 2.0   sign-off          see r45  0        n/a     0         n/a    n/a
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -102,4 +109,13 @@ r36        d518fd7    the start layout of every metal-only change
 r37        65cc39d    start layout of r36 rebuilt from d518fd7
 r38        23c75f9    fresh clone without tags, empty build folder
                       and HOME; release 1.1
+r39        d70d4f1    r37 layout, parasitics and activity
+r40        3c6166f    RTL of 39fa743; layout built with the flow
+                      of 3c6166f before it was committed
+r41        90ffecb    with runs/r41_read_once.patch applied
+r42        957b580    r40's netlist, with FLOW_STAGE_SETTINGS
+r43        3d43b86    layouts v5 to v8, the flow of f032675
+r44        93a54d1    working checkout, base layout already built
+r45        12e9302    fresh clone without tags, empty build folder
+                      and HOME; release 2.0
 =========  =========  ===============================================
