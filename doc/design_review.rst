@@ -11,7 +11,9 @@ netlist work in the same way, from the requirements, the specification and the
 change alone, and added M-1 to M-5. The plan's section on release 2.0 was
 reviewed before its design (P-1 to P-4). Release 2.0's specification change
 was then reviewed from the requirements, the specification and the change
-alone, without the RTL, and added G-1 to G-6. The review of release 1.1's
+alone, without the RTL, and added G-1 to G-6. The four bank gates that
+release 2.0 added for idle power were reviewed in the same way and added B-1
+to B-8; two reviewers read the change, and their findings are merged here. The review of release 1.1's
 hand-off added R4-1 to R4-4, and the power breakdown of release 1.1 (run r39)
 added PW-1. No requirement was eased.
 
@@ -234,3 +236,43 @@ added PW-1. No requirement was eased.
      - minor
      - Open. A later metal-only change should hold every other wire while the touched nets are routed.
      - none yet
+   * - B-1
+     - A pixel reset while a FLAGS transfer is acknowledged could let a new request open while the old acknowledge is still high, and lose its events.
+     - medium
+     - None in the design: after a pixel reset no transfer opens for four cycles, so the synchronized acknowledge shows the old one first (a hold-off from the base revision). The specification now says so.
+     - none: no case places a pixel reset inside a FLAGS handshake, which stays untested
+   * - B-2
+     - The specification gave the pending gate's enable but not the pending set's next value, so an event in the cycle that opens a transfer could read as dropped.
+     - medium
+     - None in the design: the pending set takes that cycle's events and the held set the old ones. The specification now says so.
+     - none: the locked bench's ``malformed`` cases give one defect each, and no case places an event in the cycle that opens a transfer, which stays untested
+   * - B-3
+     - With s2's data gated, a gap beat inside a row slot would carry the last beat's pixels, where the interface takes it as zero pixels.
+     - minor
+     - None in the design: the beat's data is selected to zero when s2's valid is low. The specification now says so.
+     - locked bench ``malformed`` (short rows); four-state reset check on RTL and the routed netlist (r44)
+   * - B-4
+     - After a scan test with no reset, ``bay_data`` behind its gate could stay at a shifted value with ``bay_valid`` low until the first beat, where the free clock cleared it at the first edge.
+     - minor
+     - The interface's Test mode section now requires a reset of both domains before function after a scan test, which every register needs in any case.
+     - interface specification (Test mode); scan shift check (r44)
+   * - B-5
+     - The specification did not say whether the held FLAGS set has a reset, which the crossing's held data needs not to have.
+     - minor
+     - None in the design: it has none. The specification now says so.
+     - sign-off crossings check (r44), with the held set listed as qualified held data
+   * - B-6
+     - ``bay_data`` behind a gate and ``bay_valid`` on the free clock could see different clock arrivals at the output registers.
+     - minor
+     - None: the tree balances the gated and free registers, and the port budgets are timed from the registers' mean arrival.
+     - sign-off slack and clocks checks and the clock skew check (r44)
+   * - B-7
+     - An APB reset alone during an open FLAGS transfer lets the same events reach FLAGS again after the reset, which the interface's reset outcomes do not name.
+     - minor
+     - Open: behaviour of the base revision, not changed by release 2.0.
+     - none
+   * - B-8
+     - No simulation check stops when a bank gate blocks an edge at which its register would change, as the memory wrapper does for the port gates.
+     - minor
+     - Open. A gate that stays shut fails the locked bench (s2's data or ``bay_data`` never loads, or FLAGS stays clear); a gate that misses single edges is seen only through the outputs.
+     - locked bench on RTL and gate netlists (r44)

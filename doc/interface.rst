@@ -253,7 +253,10 @@ Test mode
 both reset synchronizers, so each domain leaves reset as its pin rises, and
 opens ``scan_out``. In shift (both 1), every clock gate is also open and
 ``scan_in[i]`` shifts to ``scan_out[i]`` through chain ``i``. Chain 7 holds the
-``apb_clk`` flip-flops.
+``apb_clk`` flip-flops. During shift every port driven by a register, the
+``bay_*`` outputs among them, follows the chains. Function after a scan test
+starts with a reset of both domains, because the chains leave every register
+with a shifted value.
 
 Final revision
 --------------

@@ -371,7 +371,13 @@ Status crossing
 
 The pixel domain collects its error events and sends them across with the same
 four-phase handshake. Events that arrive while a transfer is open are kept for
-the next one. The APB side ORs each transfer into the sticky flag register.
+the next one. In the cycle that opens a transfer the held set takes the
+pending events and the pending set takes that cycle's events, so an event in
+that cycle goes with the next transfer. The held set has no reset and keeps
+its value through a pixel reset, because the APB side may be sampling it.
+After a pixel reset no transfer opens for four cycles, so that an acknowledge
+still high from before the reset is seen before a new request rises. The APB
+side ORs each transfer into the sticky flag register.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -496,8 +502,9 @@ gate              clocks                                  open
 Between events the registers behind these gates hold values that nothing
 reads: s2's data counts only with its valid, and ``bay_data`` is already zero
 when ``bay_valid`` is low, which is the value that the edge after a beat
-loads. s1's data stays on the free clock: the readout gives no warning of a
-beat, and a gate enabled straight from ``rdo_valid`` would take an enable that
+loads. A beat with s2's valid low inside a row slot is taken as zero pixels
+by the beat's data select, whatever s2's data holds. s1's data stays on the
+free clock: the readout gives no warning of a beat, and a gate enabled straight from ``rdo_valid`` would take an enable that
 changes at the falling edge, where the locked bench's readout driver changes
 it. A trial with such a gate failed eight of the bench's runs in simulation,
 because the latch missed an enable that changed in the same instant as the
@@ -514,9 +521,10 @@ the active-row power of the workload and its idle power by their cycles. Idle
 power, with the block enabled between frames, must be at most 15% of that
 average, which is about 10.6% of active-row power.
 
-Active power is judged over the workload's window with the macros included:
-each macro's Liberty power and a fixed 5.0 mW a macro from the specification's
-limits, against a goal of at most 75 mW. Reports give it with and without the
+Active power is judged over the workload's window with the macros included,
+as the sum of the standard cells' power, each macro's Liberty power and a
+fixed 5.0 mW a macro from the specification's limits, against a goal of at
+most 75 mW. The idle bound above stays on standard-cell power alone. Reports give it with and without the
 macros. The macro's Liberty charges every clock edge at a port the same energy
 whether the port is selected or not, so the macro part of the port gates'
 saving is the model's figure: it counts the edges that a gate stops. A silicon
@@ -747,10 +755,11 @@ divider.
 With it, the chroma unit takes 15 cycles instead of 9. A Bayer beat leaves 33
 cycles after the readout beat that completes its window, and binned row ``k``
 begins 34 cycles after the first beat of raw row ``2k + 5`` reaches the pins. The
-last flush beat reaches the Bayer port 32 cycles after its s2 cycle. The back
-gate, open until 32 cycles after that beat, passes the last edge that the flush
-needs with two edges to spare, so the minimum vertical blanking stays 1,320
-cycles.
+last flush beat reaches the Bayer port 32 cycles after its s2 cycle. In
+releases 1.0 and 1.1 the back gate, open until 32 cycles after that beat,
+passed the last edge that the flush needs with two edges to spare. Release
+2.0's row-phase back gate passes exactly the edges up to ``u + 32`` and has no
+spare edge (Clock gating). The minimum vertical blanking stays 1,320 cycles.
 
 Timing
 ~~~~~~
