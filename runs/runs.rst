@@ -53,7 +53,7 @@ r41    each word read once         GDS               +0.915   0        +0.084  0
 r42    layout priced for power     GDS               +0.782   0        +0.079  0         n/a    n/a
 r43    bank gates, idle power      GDS               +0.576   0        +0.086  0         n/a    392,782
 r44    whole sign-off, 2.0         sign-off          +0.576   0        +0.086  0         0      392,782
-r45    make signoff, release 2.0   sign-off          see r45  0        n/a     0         n/a    n/a
+r45    make signoff, release 2.0   sign-off          +0.576   0        +0.086  0         0      392,782
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
