@@ -168,16 +168,18 @@ bits     field       value
 8        highlight   0 in the base revision, 1 in the final revision
          recovery
 15:12    METAL_REV   metal revision: 0 in the base revision and in release 1.0
-                     of the final revision, 1 in release 1.1. Every later
-                     metal-only change of a revision increments it.
+                     of the final revision, 1 in releases 1.1 and 2.0, 2 in
+                     release 2.1. Every later metal-only change of a revision
+                     increments it.
 =======  ==========  ==========================================================
 
 Software decodes BUILD field by field and ignores bits that it does not know.
 METAL_REV counts within the revision that bit 8 names, so the base revision and
 the final revision keep their own counts. The clip level of 1,008 is present
-where bit 8 is 1 and METAL_REV is 1 or more. With NEIGHBORS at 12, BUILD reads
-0x0000000C in the base revision, 0x0000010C in release 1.0 and 0x0000110C in
-release 1.1.
+where bit 8 is 1 and METAL_REV is 1 or more, and a white at the clip level is
+no evidence of motion where METAL_REV is 2 or more. With NEIGHBORS at 12, BUILD
+reads 0x0000000C in the base revision, 0x0000010C in release 1.0, 0x0000110C in
+releases 1.1 and 2.0 and 0x0000210C in release 2.1.
 
 The reset values of the staging set are the defaults of the specification:
 CTRL 0x3, gains 0x100, NOISE 0x00400010, BLEND 0x304, WTABLE0 0x89ABCDEF,
@@ -268,19 +270,33 @@ the clip level gives the base revision's pixels. A clipped bin changes the
 pixels of every site whose window or running ratio it reaches, and a running
 ratio that it disturbs can differ from the base revision's to the end of the
 row. Release 1.1 is a metal-only change of release 1.0 and differs from it only
-in the clip level and in METAL_REV.
+in the clip level and in METAL_REV. Release 2.0 has new base layers and is
+the same as release 1.1 at the boundary. Release 2.1 is a metal-only change
+of release 2.0 and differs from it only in METAL_REV and in the noise test of a
+bin with a white at the clip level.
 
-=======================================  ==========  ==========  ==========
-figure                                   base        final 1.0   final 1.1
-=======================================  ==========  ==========  ==========
-BUILD bit 8, highlight recovery          0           1           1
-BUILD [15:12], METAL_REV                 0           0           1
-white clip level                         none        1,023       1,008
-Bayer latency                            28 cycles   34 cycles   34 cycles
-=======================================  ==========  ==========  ==========
+===============================  ==========  ==========  ==========  ==========  ==========
+figure                           base        final 1.0   final 1.1   final 2.0   final 2.1
+===============================  ==========  ==========  ==========  ==========  ==========
+BUILD bit 8, highlight recovery  0           1           1           1           1
+BUILD [15:12], METAL_REV         0           0           1           1           2
+white clip level                 none        1,023       1,008       1,008       1,008
+white pair tested at 1,008 up    yes         yes         yes         yes         no
+Bayer latency                    28 cycles   34 cycles   34 cycles   34 cycles   34 cycles
+===============================  ==========  ==========  ==========  ==========  ==========
 
 A white sample at or above the clip level clips its bin (specification, Clipped
-bins). In release 1.1 these are the whites with their six upper bits all ones.
+bins). From release 1.1 these are the whites with their six upper bits all ones.
+
+From release 2.1 a bin with a white at the clip level is moving only when its
+colour pair passes the noise test (with ``MOTION_EN`` at 1). Release 2.0 tested
+its white pair too, so a full white beside a white well below it made the bin
+moving even with a still colour pair. Such a bin is still and clipped in
+release 2.1, where release 2.0 took its odd samples doubled and left it
+unclipped when only the even white was full. A frame that holds such a bin can
+therefore differ in pixels from release 2.0 at every site whose window or
+running ratio the bin reaches. With ``MOTION_EN`` at 0, or with no white at the
+clip level, the two releases give the same pixels.
 
 The Bayer latency is the time from the first beat of raw row ``2k + 5`` at the
 pins to the first beat of binned row ``k``. Every Bayer beat and mark moves 6

@@ -66,8 +66,9 @@ For each sample pair ``(a, b)``, the even sample ``a`` and the odd sample ``b``
 ``NOISE_GAIN`` (8 bits) and ``NOISE_OFFSET`` (12 bits) model the shot noise
 variance, which grows with the collected charge ``s``, and the read noise. A
 bin is moving when motion detection is enabled (``MOTION_EN``) and its white
-pair or its colour pair is moving. A moving bin takes the odd (later) samples
-doubled:
+pair or its colour pair is moving. From release 2.1 the white pair is not
+tested when either white of the bin is at full scale (Clipped bins). A moving
+bin takes the odd (later) samples doubled:
 
 =============  =====================  ====================
 bin            white sum ``W``        colour sum ``C``
@@ -600,6 +601,13 @@ the RTL of release 1.0 (Spare gates). It then lowers the clip level of a white
 sample from exactly 1,023 to 1,008 (Clipped bins) and sets BUILD's metal
 revision to 1, in metal alone. Nothing else changes.
 
+Release 2.0 has new base layers that change clocking and power only (Clock
+gating), with the function and BUILD of release 1.1. Release 2.1 is a
+metal-only change of release 2.0's routed layout. A white sample at full scale
+is no longer taken as evidence of motion (Clipped bins), and BUILD's metal
+revision reads 2. Ports, registers, latency and throughput are those of
+release 2.0.
+
 Clipped bins
 ~~~~~~~~~~~~
 
@@ -608,7 +616,22 @@ scale, which is 1,008 or above: its six upper bits are all ones. A white that
 saturates a few codes below the 10-bit full scale of 1,023 therefore clips its
 bin, which closes review finding F-3. A white that saturates below 1,008 is not
 recovered, and a white from 1,008 to 1,022 clips its bin even where it is not
-saturated. The noise test, ``W`` and ``C`` are those of the base revision.
+saturated. ``W`` and ``C`` are those of the base revision.
+
+A white at full scale is no evidence of motion, since its true level is
+unknown. From release 2.1 the white pair's noise test is therefore not taken
+when either white of the bin is at 1,008 or above, and the colour pair's test
+stands. With ``MOTION_EN`` at 1:
+
+==============================  ================================================
+whites                          bin moving when
+==============================  ================================================
+``We`` and ``Wo`` below 1,008   the white pair or the colour pair is moving
+``We`` or ``Wo`` at 1,008 up    the colour pair is moving
+==============================  ================================================
+
+With ``MOTION_EN`` at 0 every bin is still. Whether a bin is clipped depends
+on its motion:
 
 ==========  ==================================
 bin         clipped when
@@ -617,11 +640,22 @@ still       ``We >= 1008`` or ``Wo >= 1008``
 moving      ``Wo >= 1008``
 ==========  ==================================
 
-A moving bin does not use its even white, which therefore does not clip it. The
-colour samples are not tested, so a bin with colour samples at 1,023 and no white
-sample at 1,008 or above keeps its ratio. With ``MOTION_EN`` at 0 every bin is
-still. In release 1.0 the clip level was exactly 1,023 (``We = 1023`` or
-``Wo = 1023``).
+A moving bin does not use its even white, which therefore does not clip it. A
+bin with a full white and a still colour pair is still, sums both whites and is
+clipped. A bin whose colour pair moves keeps release 2.0's outcome. For example,
+with ``We = Wo = 1023``, ``Ce = 100`` and ``Co = 700`` at the register defaults,
+the colour pair's ``d * d`` of 360,000 is above its threshold of 13,824, so the
+bin is moving, clipped by ``Wo``, with ``C = 1400`` (review finding E-2).
+
+Before release 2.1 the white pair was tested like any other. A full white
+beside a white well below it then made the bin moving, so the bin dropped its
+even white and doubled the odd one. When the even white was the full one, the
+bin came out unclipped at twice the odd white, and the highlight was not
+rebuilt.
+
+The colour samples are not tested against the clip level, so a bin with colour
+samples at 1,023 and no white sample at 1,008 or above keeps its ratio. In
+release 1.0 the clip level was exactly 1,023 (``We = 1023`` or ``Wo = 1023``).
 
 Bin format
 ~~~~~~~~~~
@@ -707,8 +741,10 @@ unit                   latency    added work
 The other units keep their latency and function. The bin unit registers whether
 ``We`` and ``Wo`` are at 1,008 or above (bits 9:4 all ones) in its first stage
 and forms the flag in its second, with the moving select that picks ``W`` and
-``C``. The ratio divider carries ``C`` and the flag beside its six stages and
-puts them in the ratio field and the spare bit in its output register.
+``C``. From release 2.1 the same two bits also mask the white pair's noise test
+in the second stage, and no register is added. The ratio divider carries ``C``
+and the flag beside its six stages and puts them in the ratio field and the
+spare bit in its output register.
 
 In the chroma unit, stage 1 loads a zero weight in every lane whose neighbor is
 clipped. The site's flag travels with it, together with its ``C``, or its ``W``
