@@ -107,25 +107,28 @@ $(LAYOUT_FINAL).png: flow/picture.tcl $(LAYOUT_FINAL).def
 
 # hand-off views: abstract, netlists and GDS in one run, then each mode's
 # constraints and each corner's parasitics and timing model in a run of its own
+# VIEW_SOURCE_DIR names the final layout that they are made of
 VIEWS_DIR ?= $(BUILD)/remosaic/views
+VIEW_SOURCE_DIR ?= $(LAYOUT_FINAL_DIR)
+VIEW_SOURCE = $(VIEW_SOURCE_DIR)/remosaic.gds
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_ENV = FLOW_VIEWS_DIR=$(abspath $(VIEWS_DIR)) FLOW_FINAL_DIR=$(abspath $(LAYOUT_FINAL_DIR))
+VIEW_ENV = FLOW_VIEWS_DIR=$(abspath $(VIEWS_DIR)) FLOW_FINAL_DIR=$(abspath $(VIEW_SOURCE_DIR))
 
-$(VIEWS_DIR)/remosaic.lef $(VIEWS_DIR)/remosaic.v $(VIEWS_DIR)/remosaic.gds &: flow/views.tcl $(LAYOUT_FINAL).gds
+$(VIEWS_DIR)/remosaic.lef $(VIEWS_DIR)/remosaic.v $(VIEWS_DIR)/remosaic.gds &: flow/views.tcl $(VIEW_SOURCE)
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_ENV) $(LAYPNR) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || (tail -30 $(VIEWS_DIR)/views.log; false)
 
-$(VIEWS_DIR)/remosaic_%.lib $(VIEWS_DIR)/remosaic_%.spef: flow/views.tcl $(LAYOUT_FINAL).gds
+$(VIEWS_DIR)/remosaic_%.lib $(VIEWS_DIR)/remosaic_%.spef: flow/views.tcl $(VIEW_SOURCE)
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_ENV) FLOW_VIEW_CORNER=$* $(LAYPNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || (tail -30 $(VIEWS_DIR)/views_$*.log; false)
 
-$(VIEWS_DIR)/remosaic.%.sdc: flow/views.tcl $(LAYOUT_FINAL).gds $(wildcard $(LAYOUT_SDC))
+$(VIEWS_DIR)/remosaic.%.sdc: flow/views.tcl $(VIEW_SOURCE) $(wildcard $(LAYOUT_SDC))
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_ENV) FLOW_VIEW_MODE=$* $(LAYPNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || (tail -30 $(VIEWS_DIR)/views_$*.log; false)
 
-views: $(VIEWS_DIR)/remosaic.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/remosaic_$(corner).lib) \
+layout_views: $(VIEWS_DIR)/remosaic.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/remosaic_$(corner).lib) \
   $(VIEWS_DIR)/remosaic.func.sdc $(VIEWS_DIR)/remosaic.shift.sdc
 
 cts: $(LAYOUT_DIR)/7_cts.odb
@@ -135,4 +138,4 @@ finish: $(LAYOUT_FINAL).gds
 metal_eco: $(ECO_DIR)/eco.odb
 final_picture: $(LAYOUT_FINAL).png
 
-.PHONY: cts route eco finish full_finish metal_eco final_picture views
+.PHONY: cts route eco finish full_finish metal_eco final_picture layout_views
