@@ -205,7 +205,7 @@ floorplan_check floorplan_check_bad: export CHECK_BASE_DEF = $(abspath $(BASE_IN
 
 # each corner's timing model has its own clock-to-output; the bad input gives
 # the fast corner the slow model, which must fail
-VIEWS_CHECK_DIRS ?= $(BUILD)/remosaic/views $(BASE_BUILD)/remosaic/views
+VIEWS_CHECK_DIRS ?= $(ECO_BUILD)/views $(BUILD)/remosaic/views $(BASE_BUILD)/remosaic/views
 views_check:
 	status=0; for dir in $(VIEWS_CHECK_DIRS); do echo "views in $$dir"; \
 	  python3 scripts/views_check.py $$dir || status=1; done; exit $$status
@@ -219,3 +219,79 @@ views_check_bad:
 	echo "views_check_bad: the slow model as the fast one failed, as expected"
 
 .PHONY: views_check views_check_bad
+
+# Release 2.1 and later metal-only changes of release 2.0 (the integration
+# notes' Metal-only changes section): release 2.0's sources stay as they are,
+# and the change's patch in eco/NAME is applied to a copy in the build
+# folder, which is synthesized and judged on its own. The layout rules are in
+# tools/eco.mk.
+ECO_NAME ?= full_white
+ECO_BUILD := $(BUILD)/eco/$(ECO_NAME)
+ECO_COPY := $(ECO_BUILD)/copy
+ECO_CHANGE := eco/$(ECO_NAME)/change.patch
+ECO_SOURCES := $(shell find rtl model tb tests sim -type f) design.json
+ECO_RTL_FILES := $(addprefix $(ECO_COPY)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+$(ECO_COPY)/.patched: $(ECO_CHANGE) $(ECO_SOURCES)
+	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
+	cp -r rtl model tb tests sim design.json $(ECO_COPY)/
+	patch -d $(ECO_COPY) -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO_CHANGE)
+	touch $@
+
+# the copy is synthesized by a make of its own, with its sources
+ifneq ($(SYNTH_DIR),$(ECO_BUILD)/synth)
+$(ECO_BUILD)/synth/remosaic.v: $(ECO_COPY)/.patched constraints/remosaic.sdc tools/synth.tcl $(KIT_DIR)/.done
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL_FILES)" synth
+endif
+
+# endpoints whose function the change alters, against release 2.0's netlist
+$(ECO_BUILD)/endpoints.rpt: scripts/eco_patch.py $(SYNTH_DIR)/remosaic.v $(ECO_BUILD)/synth/remosaic.v
+	python3 scripts/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY)) --hold scan_en=0 --hold test_mode=0 \
+	  --old $(SYNTH_DIR)/remosaic.v --new $(ECO_BUILD)/synth/remosaic.v --list --report $@ > /dev/null
+	grep -c '^  changed' $@
+
+eco_copy: $(ECO_COPY)/.patched
+eco_synth: $(ECO_BUILD)/synth/remosaic.v
+eco_endpoints: $(ECO_BUILD)/endpoints.rpt
+
+# Only the nets that the change touched, and the tie nets of the spare
+# clusters it used, may differ from release 2.0's layout. The bad input moves
+# a wire of a net that the change leaves alone.
+ECO_FINAL := $(ECO_BUILD)/final/remosaic
+eco_nets: $(ECO_FINAL).def
+	python3 scripts/net_compare.py $(LAYOUT_FINAL).def $(ECO_FINAL).def \
+	  --allowed $(ECO_BUILD)/layout/allowed.txt --report $(ECO_BUILD)/nets.rpt | grep -v '^  allowed: '
+
+eco_nets_bad: $(ECO_FINAL).def
+	sed -f tests/cases/net_compare_bad.sed $(ECO_FINAL).def > $(ECO_BUILD)/nets_bad.def
+	! cmp -s $(ECO_FINAL).def $(ECO_BUILD)/nets_bad.def
+	! python3 scripts/net_compare.py $(LAYOUT_FINAL).def $(ECO_BUILD)/nets_bad.def \
+	  --allowed $(ECO_BUILD)/layout/allowed.txt --report $(ECO_BUILD)/nets_bad.rpt > /dev/null
+	grep '^  not allowed\|^NETS FAIL' $(ECO_BUILD)/nets_bad.rpt
+	echo "eco_nets_bad: a moved wire of an untouched net failed, as expected"
+
+# the own checks on the change's layout, with its parasitics and its copy's
+# RTL, model and testbench
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/remosaic_$(ECO_NAME)
+eco_own_checks:
+	$(MAKE) --no-print-directory floorplan_check FLOORPLAN_DB=$(ECO_FINAL).odb LAYOUT_UTILIZATION=47.0
+	$(MAKE) --no-print-directory grid_check GRID_DEF=$(ECO_FINAL).def
+	$(MAKE) --no-print-directory scan_shift reset_x SCAN_DB=$(ECO_FINAL).odb SCAN_DIR=$(ECO_BUILD)/scan \
+	  RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory clock_skew \
+	  CLOCK_SKEW_ENV="CHECK_DEF=$(abspath $(ECO_FINAL).def) CHECK_SPEF_DIR=$(abspath $(ECO_SIGNOFF_DIR))/parasitics"
+
+eco_idle_power:
+	$(MAKE) --no-print-directory idle_power POWER_ODB=$(ECO_FINAL).odb POWER_DEF=$(ECO_FINAL).def \
+	  POWER_DIR=$(ECO_BUILD)/power POWER_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef CHECK_BENCH_ROOT=$(ECO_COPY)
+
+# hand-off views of release 2.1, and of release 2.0
+views:
+	$(MAKE) --no-print-directory layout_views VIEWS_DIR=$(ECO_BUILD)/views VIEW_SOURCE_DIR=$(ECO_BUILD)/final
+
+views_2_0:
+	$(MAKE) --no-print-directory layout_views
+
+.PHONY: eco_copy eco_synth eco_endpoints eco_nets eco_nets_bad eco_own_checks eco_idle_power views views_2_0
+
+include tools/eco.mk

@@ -6,6 +6,8 @@ power_dir=$(realpath -m "$2")
 limit_pct=${3:-15.0}
 repo_dir=$(cd "$(dirname "$0")/.." && pwd)
 threads=${CHECK_THREADS:-4}
+# a metal-only change brings its own model and testbench
+bench_root=${CHECK_BENCH_ROOT:-.}
 # the layout tool that reads the routed design and computes the power
 timer=${CHECK_TIMER:?CHECK_TIMER names the layout tool for the power step}
 liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -47,7 +49,8 @@ done
 # at seed 1. --x-initial-edge gives every start value an edge at time zero.
 bench=$power_dir/obj/bench
 sources="checks/idle_power.vlt $netlist $cell_models $gate_models
-  sim/sky130_sram_2kbyte_1rw1r_32x512_8.v model/remosaic_model_pkg.sv tb/remosaic_tb.sv checks/idle_power.sv"
+  sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $bench_root/model/remosaic_model_pkg.sv $bench_root/tb/remosaic_tb.sv
+  checks/idle_power.sv"
 stale=$([ -x "$bench" ] && find $sources -newer "$bench" | head -1 || echo none)
 if [ -n "$stale" ]; then
   rm -f "$bench"

@@ -546,10 +546,12 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--old', required=True)
     parser.add_argument('--new', required=True)
-    parser.add_argument('--layout', required=True)
-    parser.add_argument('--def', dest='def_file', required=True)
-    parser.add_argument('--drive-liberty', action='append', required=True)
-    parser.add_argument('--slews', required=True)
+    parser.add_argument('--layout')
+    parser.add_argument('--def', dest='def_file')
+    parser.add_argument('--drive-liberty', action='append')
+    parser.add_argument('--slews')
+    parser.add_argument('--list', action='store_true', help='list the changed endpoints and stop')
+    parser.add_argument('--endpoints', help='patch only the changed endpoints that match this expression')
     parser.add_argument('--slew-limit', type=float, default=0.75)
     parser.add_argument('--slew-share', type=float, default=0.9)
     parser.add_argument('--buffer-slope', type=float, default=7.4)
@@ -557,11 +559,14 @@ def main():
     parser.add_argument('--spares', default='inv,nand2,nor2,and2,or2,xor2')
     parser.add_argument('--hold', action='append', default=[])
     parser.add_argument('--exclude', default='spare_')
-    parser.add_argument('--out', required=True)
+    parser.add_argument('--out')
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--width-log2', type=int, default=16)
     arguments = parser.parse_args()
+    if not arguments.list and not all((arguments.out, arguments.layout, arguments.def_file,
+                                       arguments.drive_liberty, arguments.slews)):
+        parser.error('a patch needs --out, --layout, --def, --drive-liberty and --slews')
 
     cells = read_liberty(arguments.liberty)
     held = {}
@@ -578,9 +583,7 @@ def main():
 
     old = Netlist(arguments.old, cells)
     new = Netlist(arguments.new, cells)
-    layout = Netlist(arguments.layout, cells)
-    say('netlists: old %d, new %d, layout %d instances' %
-        (len(old.instances), len(new.instances), len(layout.instances)))
+    say('netlists: old %d, new %d instances' % (len(old.instances), len(new.instances)))
 
     # changed endpoints, from random values of the leaves
     width = 1 << arguments.width_log2
@@ -606,6 +609,18 @@ def main():
     if not changed:
         say('ECO FAIL: no endpoint changed')
         return 1
+    if arguments.list:
+        say('ECO ENDPOINTS LISTED')
+        return 0
+    if arguments.endpoints:
+        left = [point for point in changed if not re.search(arguments.endpoints, point)]
+        changed = [point for point in changed if re.search(arguments.endpoints, point)]
+        say('patched here: %d; left to another edit: %s' % (len(changed), ', '.join(left) or 'none'))
+        if not changed:
+            say('ECO FAIL: no changed endpoint matches %s' % arguments.endpoints)
+            return 1
+    layout = Netlist(arguments.layout, cells)
+    say('layout netlist: %d instances' % len(layout.instances))
 
     # cell places of the routed layout, to prefer nets near the endpoint
     places = {}
