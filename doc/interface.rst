@@ -175,9 +175,11 @@ bits     field       value
 
 Software decodes BUILD field by field and ignores bits that it does not know.
 METAL_REV counts within the revision that bit 8 names, so the base revision and
-the final revision keep their own counts. The clip level of 1,008 is present
-where bit 8 is 1 and METAL_REV is 1 or more, and a white at the clip level is
-no evidence of motion where METAL_REV is 2 or more. With NEIGHBORS at 12, BUILD
+the final revision keep their own counts. New base layers keep the count of the
+release whose function they carry, as release 2.0 kept release 1.1's 1, so the
+count never falls within a revision. The clip level of 1,008 is present where
+bit 8 is 1 and METAL_REV is 1 or more, and a white at or above the clip level
+is no evidence of motion where bit 8 is 1 and METAL_REV is 2 or more. With NEIGHBORS at 12, BUILD
 reads 0x0000000C in the base revision, 0x0000010C in release 1.0, 0x0000110C in
 releases 1.1 and 2.0 and 0x0000210C in release 2.1.
 
@@ -288,8 +290,8 @@ Bayer latency                    28 cycles   34 cycles   34 cycles   34 cycles  
 A white sample at or above the clip level clips its bin (specification, Clipped
 bins). From release 1.1 these are the whites with their six upper bits all ones.
 
-From release 2.1 a bin with a white at the clip level is moving only when its
-colour pair passes the noise test (with ``MOTION_EN`` at 1). Release 2.0 tested
+From release 2.1 a bin with a white at or above the clip level is moving only
+when its colour pair is moving (with ``MOTION_EN`` at 1). Release 2.0 tested
 its white pair too, so a full white beside a white well below it made the bin
 moving even with a still colour pair. Such a bin is still and clipped in
 release 2.1, where release 2.0 took its odd samples doubled and left it

@@ -66,9 +66,9 @@ For each sample pair ``(a, b)``, the even sample ``a`` and the odd sample ``b``
 ``NOISE_GAIN`` (8 bits) and ``NOISE_OFFSET`` (12 bits) model the shot noise
 variance, which grows with the collected charge ``s``, and the read noise. A
 bin is moving when motion detection is enabled (``MOTION_EN``) and its white
-pair or its colour pair is moving. From release 2.1 the white pair is not
-tested when either white of the bin is at full scale (Clipped bins). A moving
-bin takes the odd (later) samples doubled:
+pair or its colour pair is moving. The final revision drops the white pair's
+test next to a white at the clip level from release 2.1 on (Clipped bins). A
+moving bin takes the odd (later) samples doubled:
 
 =============  =====================  ====================
 bin            white sum ``W``        colour sum ``C``
@@ -603,9 +603,9 @@ revision to 1, in metal alone. Nothing else changes.
 
 Release 2.0 has new base layers that change clocking and power only (Clock
 gating), with the function and BUILD of release 1.1. Release 2.1 is a
-metal-only change of release 2.0's routed layout. A white sample at full scale
-is no longer taken as evidence of motion (Clipped bins), and BUILD's metal
-revision reads 2. Ports, registers, latency and throughput are those of
+metal-only change of release 2.0's routed layout. A white sample at or above
+the clip level is no longer taken as evidence of motion (Clipped bins), and
+BUILD's metal revision reads 2. Ports, registers, latency and throughput are those of
 release 2.0.
 
 Clipped bins
@@ -618,10 +618,12 @@ bin, which closes review finding F-3. A white that saturates below 1,008 is not
 recovered, and a white from 1,008 to 1,022 clips its bin even where it is not
 saturated. ``W`` and ``C`` are those of the base revision.
 
-A white at full scale is no evidence of motion, since its true level is
-unknown. From release 2.1 the white pair's noise test is therefore not taken
-when either white of the bin is at 1,008 or above, and the colour pair's test
-stands. With ``MOTION_EN`` at 1:
+From release 2.1 a white at or above the clip level is not taken as evidence
+of motion. Next to a clipped white, rebuilding the highlight is preferred to
+the motion select, which would drop the even white and could leave the bin
+unclipped. The white pair's noise test is therefore not taken when either
+white of the bin is at 1,008 or above, and the colour pair's test stands. With
+``MOTION_EN`` at 1:
 
 ==============================  ================================================
 whites                          bin moving when
