@@ -859,6 +859,8 @@ twelve around (5, 101)            1023  700   701   1023  yes, still   0xABCFFE
 (0, 0), (5, 101)                  400   250   250   400   no           0x140320
 (3, 6)                            1023  1023  1023  1023  yes, still   0xBFF7FE
 (5, 61)                           400   210   600   1023  yes, moving  0xA587FE
+(1, 1101)                         300   200   203   1023  yes, still   0x8C9D2B
+(2, 1000)                         1023  210   210   400   yes, still   0x8D258F
 (7, 1201)                         1023  100   260   400   no, moving   0x14CB20
 (8, 41)                           400   1023  1023  400   no           0x51D320
 ================================  ====  ====  ====  ====  ===========  ==========
@@ -875,17 +877,22 @@ site        pixel  base   rule checked
 (0, 4)      480    515    blend from 640, ``n = 537`` without (0, 2) and (2, 2)
 (1, 1)      1401   1381   leading: ``R = 0``, ``R' = 256``, ``Wc = 5604``
 (1, 3)      420    511    first unclipped site of row 1: ``R = n = 537``
+(1, 1101)   403    977    still, clipped by ``Wo``: ``R' = 537``, ``Wc = 768``
 (2, 2)      1401   1373   second leading site of a row
+(2, 1000)   420    421    still, clipped by ``We``: ``R' = 537``, ``Wc = 800``
 (3, 6)      2046   260    ``R = 128``: ``R' = 256``, ``Wc = 8184``
 (3, 8)      100    103    clipped blue neighbor left out
 (5, 61)     1200   1073   moving, clipped by ``Wo``: ``R' = 537``, ``Wc = 2288``
 (5, 101)    420    474    later site, every entry clipped: ``R`` stays 537
-(7, 1201)   421    422    moving bin with ``We`` at 1,023 is not clipped
+(7, 1201)   421    422    moving by its colour pair, not clipped by ``We``
 (8, 43)     775    775    colour samples at 1,023 are weighted as usual
 ==========  =====  =====  =====================================================
 
-The base column is the base revision's output for the same frame. Single
-clipped sites, with the gain of the site's colour:
+The base column is the base revision's output for the same frame. The bins
+(1, 1101) and (2, 1000), each with a white at or above the clip level beside a
+white well below it and a still colour pair, are still and clipped by release
+2.1's rule, whereas release 2.0 takes them as moving and gives 406 at
+(1, 1101). Single clipped sites, with the gain of the site's colour:
 
 =====  =====  =====  =====  =====  =====
 C      R      GAIN   R'     Wc     pixel

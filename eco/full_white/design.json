@@ -71,7 +71,7 @@
       "+test=flush_start",
       "+test=random +seed=1",
       "+test=highlights:highlight_borders:highlight_reset:highlight_random:clip_level",
-      "+test=full_white"
+      "+test=full_white:full_white_frame"
     ]
   },
   "spec": "doc/spec.rst",
