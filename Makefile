@@ -147,6 +147,9 @@ bench: $(BENCH_DIR)/Vremosaic_tb
 	  printf '%-32s %-12s %6.1f s\n' $$run "$$(grep -m1 "^BENCH" $(BENCH_DIR)/$$run.log)" $$(python3 -c "print($$end - $$start)"); \
 	done
 
+# FLAGS handshake cases and the bank gate check, on the RTL
+include tests/tests.mk
+
 clean:
 	rm -rf $(BUILD)/*
 

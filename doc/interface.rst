@@ -245,6 +245,22 @@ reset                         outcome
                               acknowledge low.
 ============================  =====================================================
 
+FLAGS events cross in a four-phase transfer from the pixel domain. A pixel reset
+ends the pixel side of a transfer: the events of a transfer whose request the
+APB side sampled before the reset reach FLAGS, and those of a transfer that it
+had not yet sampled are lost. Events that come after the pixel domain leaves
+reset always reach FLAGS.
+
+An APB reset alone clears FLAGS but does not end a transfer that the pixel
+domain has open, because the pixel domain holds its request until it has
+sampled the acknowledge. If the reset comes before that sample, the APB side
+takes the transfer again when it leaves reset, and its events are set in
+FLAGS after the reset, also where the first acknowledge had set them less than
+a pixel clock cycle before. If the reset comes after that sample, the
+transfer's events are cleared with FLAGS and not set again. Events that arrive
+during the reset are kept and set after it. FLAGS can therefore show, after an
+APB reset, events that the pixel domain detected before it, each set once.
+
 Each domain leaves reset on the second rising edge of its clock after its reset
 pin rises. A readout beat or an APB setup phase in the cycle after that is
 taken. A frame start in the first cycle after the pixel domain leaves reset is

@@ -25,3 +25,10 @@ keep = ["ports", "pins", "pin_order", "outline"]
 top = "remosaic_gating_tb"
 files = ["model/remosaic_model_pkg.sv", "tb/remosaic_tb.sv", "tests/remosaic_gating_tb.sv"]
 plusargs = ["+test=gate_frame_start", "+test=gate_enable_commit", "+test=gate_rows", "+test=gate_resets"]
+
+# FLAGS transfers around a pixel reset, an APB reset and the opening cycle
+# (the review table's B-1, B-2 and B-7)
+[[extra_bench]]
+top = "remosaic_handshake_tb"
+files = ["model/remosaic_model_pkg.sv", "tb/remosaic_tb.sv", "tests/remosaic_handshake_tb.sv"]
+plusargs = ["+test=flags_opening", "+test=flags_pix_reset", "+test=flags_apb_reset"]

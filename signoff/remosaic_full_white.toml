@@ -20,6 +20,11 @@ top = "remosaic_gating_tb"
 files = ["$build/copy/model/remosaic_model_pkg.sv", "$build/copy/tb/remosaic_tb.sv", "$build/copy/tests/remosaic_gating_tb.sv"]
 plusargs = ["+test=gate_frame_start", "+test=gate_enable_commit", "+test=gate_rows", "+test=gate_resets"]
 
+[[extra_bench]]
+top = "remosaic_handshake_tb"
+files = ["$build/copy/model/remosaic_model_pkg.sv", "$build/copy/tb/remosaic_tb.sv", "$build/copy/tests/remosaic_handshake_tb.sv"]
+plusargs = ["+test=flags_opening", "+test=flags_pix_reset", "+test=flags_apb_reset"]
+
 # a metal-only change adds, removes, resizes and moves no cell
 [[goal]]
 figure = "cells_added"
@@ -36,3 +41,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the touched nets and the tie nets of the clusters used (make eco_nets)
+[[goal]]
+figure = "nets_rerouted"
+max = 25

@@ -1,0 +1,94 @@
+# FLAGS handshake bench and bank gate check
+
+HANDSHAKE_DIR := $(BUILD)/handshake
+HANDSHAKE_BENCH := tests/remosaic_handshake_tb.sv
+HANDSHAKE_RUNS := flags_opening flags_pix_reset flags_apb_reset
+GATING_BENCH := tests/remosaic_gating_tb.sv
+GATING_RUNS := gate_frame_start gate_enable_commit gate_rows gate_resets
+
+BANK_GATE_CHECK := tests/bank_gate_check.sv
+BANK_GATE_DIR := $(HANDSHAKE_DIR)/bank_gate
+BANK_GATE_BAD_DIR := $(BUILD)/bank_gate_bad
+BANK_GATE_PATCH := tests/cases/bank_gate_check_bad.patch
+BANK_GATE_BAD_RTL := $(patsubst rtl/%,$(BANK_GATE_BAD_DIR)/rtl/%,$(RTL_FILES))
+
+VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
+
+# verilate(folder, top, files)
+define verilate
+	mkdir -p $(1)
+	$(VERILATE) -j $(THREADS) --top-module $(2) -Mdir $(1) -o V$(2) $(3) > $(1)/build.log 2>&1 \
+	  || (tail -30 $(1)/build.log; false)
+endef
+
+# Runs each case and prints its result and time. A run passes with its
+# BENCH PASS line and no stop from the bank gate check, and the shell status
+# is 1 if any run failed.
+define run_cases
+	status=0; for run in $(3); do \
+	  args="+test=$$run"; [ $$run = random ] && args="$$args +seed=1"; \
+	  start=$$(date +%s.%N); \
+	  $(1) $$args +period_ns=12.121 > $(2)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result="$$(grep -m1 -E '^(BANK GATE FAIL|BENCH)' $(2)/$$run.log)"; \
+	  printf '%-32s %-12s %6.1f s\n' $$run "$${result:-no result}" $$(python3 -c "print($$end - $$start)"); \
+	  grep -q '^BENCH PASS' $(2)/$$run.log && ! grep -q '^BANK GATE FAIL' $(2)/$$run.log || status=1; \
+	done; [ $$status -eq 0 ]
+endef
+
+# handshake bench
+$(HANDSHAKE_DIR)/bench/Vremosaic_handshake_tb: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(HANDSHAKE_BENCH)
+	$(call verilate,$(HANDSHAKE_DIR)/bench,remosaic_handshake_tb,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(HANDSHAKE_BENCH))
+
+handshake_bench: $(HANDSHAKE_DIR)/bench/Vremosaic_handshake_tb
+	@$(call run_cases,$<,$(HANDSHAKE_DIR)/bench,$(HANDSHAKE_RUNS))
+
+# bank_gate_benches(folder, rtl files, stamp): the locked bench and both extra
+# benches with the check bound in
+define bank_gate_benches
+$(1)/locked/Vremosaic_tb: $(2) $(3) $(BANK_GATE_CHECK) $(SIM_MODELS) $(BENCH_FILES)
+	$$(call verilate,$(1)/locked,remosaic_tb,$(2) $(BANK_GATE_CHECK) $(SIM_MODELS) $(BENCH_FILES))
+
+$(1)/gating/Vremosaic_gating_tb: $(2) $(3) $(BANK_GATE_CHECK) $(SIM_MODELS) $(BENCH_FILES) $(GATING_BENCH)
+	$$(call verilate,$(1)/gating,remosaic_gating_tb,$(2) $(BANK_GATE_CHECK) $(SIM_MODELS) $(BENCH_FILES) $(GATING_BENCH))
+
+$(1)/handshake/Vremosaic_handshake_tb: $(2) $(3) $(BANK_GATE_CHECK) $(SIM_MODELS) $(BENCH_FILES) $(HANDSHAKE_BENCH)
+	$$(call verilate,$(1)/handshake,remosaic_handshake_tb,$(2) $(BANK_GATE_CHECK) $(SIM_MODELS) $(BENCH_FILES) $(HANDSHAKE_BENCH))
+endef
+
+# the whole check in a folder, status 1 if any run failed
+define bank_gate_runs
+	status=0; \
+	echo "locked bench"; ($(call run_cases,$(1)/locked/Vremosaic_tb,$(1)/locked,$(BENCH_RUNS))) || status=1; \
+	echo "gating bench"; ($(call run_cases,$(1)/gating/Vremosaic_gating_tb,$(1)/gating,$(GATING_RUNS))) || status=1; \
+	echo "handshake bench"; ($(call run_cases,$(1)/handshake/Vremosaic_handshake_tb,$(1)/handshake,$(HANDSHAKE_RUNS))) || status=1; \
+	[ $$status -eq 0 ]
+endef
+
+BANK_GATE_TARGETS = $(1)/locked/Vremosaic_tb $(1)/gating/Vremosaic_gating_tb $(1)/handshake/Vremosaic_handshake_tb
+
+$(eval $(call bank_gate_benches,$(BANK_GATE_DIR),$(RTL_FILES),))
+
+bank_gate_check: $(call BANK_GATE_TARGETS,$(BANK_GATE_DIR))
+	@$(call bank_gate_runs,$(BANK_GATE_DIR))
+
+# the bad input, on a patched copy of the RTL
+$(BANK_GATE_BAD_DIR)/rtl/.patched: $(RTL_FILES) $(BANK_GATE_PATCH)
+	rm -rf $(BANK_GATE_BAD_DIR)/rtl
+	mkdir -p $(BANK_GATE_BAD_DIR)
+	cp -r rtl $(BANK_GATE_BAD_DIR)/rtl
+	patch -s -d $(BANK_GATE_BAD_DIR) -p1 --no-backup-if-mismatch < $(BANK_GATE_PATCH)
+	! diff -rq rtl $(BANK_GATE_BAD_DIR)/rtl -x .patched > /dev/null
+	touch $@
+
+$(BANK_GATE_BAD_RTL): $(BANK_GATE_BAD_DIR)/rtl/.patched
+
+$(eval $(call bank_gate_benches,$(BANK_GATE_BAD_DIR),$(BANK_GATE_BAD_RTL),$(BANK_GATE_BAD_DIR)/rtl/.patched))
+
+bank_gate_check_bad: $(call BANK_GATE_TARGETS,$(BANK_GATE_BAD_DIR))
+	@! { $(call bank_gate_runs,$(BANK_GATE_BAD_DIR)); } || (echo "bank_gate_check_bad: the check passed on the patched copy"; false)
+	@grep -l '^BANK GATE FAIL' $(BANK_GATE_BAD_DIR)/*/*.log > /dev/null \
+	  || (echo "bank_gate_check_bad: the runs failed, but not by the bank gate check"; false)
+	@echo "bank_gate_check_bad: the check failed on the patched copy, as expected"
+
+.PHONY: handshake_bench bank_gate_check bank_gate_check_bad
