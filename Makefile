@@ -153,11 +153,6 @@ include tests/tests.mk
 clean:
 	rm -rf $(BUILD)/*
 
-# the README's picture, from the routed layout
-doc_picture: $(LAYOUT_FINAL).png
-	convert $< -resize 900x doc/images/layout.png
-
-.PHONY: doc_picture
 
 # landing checks, as continuous integration runs them
 ci:
@@ -288,6 +283,10 @@ eco_idle_power:
 	$(MAKE) --no-print-directory idle_power POWER_ODB=$(ECO_FINAL).odb POWER_DEF=$(ECO_FINAL).def \
 	  POWER_DIR=$(ECO_BUILD)/power POWER_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef CHECK_BENCH_ROOT=$(ECO_COPY)
 
+# the README's picture, from release 2.1's routed layout
+doc_picture: $(ECO_FINAL).png
+	convert $< -resize 900x doc/images/layout.png
+
 # hand-off views of release 2.1, and of release 2.0
 views:
 	$(MAKE) --no-print-directory layout_views VIEWS_DIR=$(ECO_BUILD)/views VIEW_SOURCE_DIR=$(ECO_BUILD)/final
@@ -295,6 +294,6 @@ views:
 views_2_0:
 	$(MAKE) --no-print-directory layout_views
 
-.PHONY: eco_copy eco_synth eco_endpoints eco_nets eco_nets_bad eco_own_checks eco_idle_power views views_2_0
+.PHONY: eco_copy eco_synth eco_endpoints eco_nets eco_nets_bad eco_own_checks eco_idle_power doc_picture views views_2_0
 
 include tools/eco.mk

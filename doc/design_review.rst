@@ -13,7 +13,10 @@ reviewed before its design (P-1 to P-4). Release 2.0's specification change
 was then reviewed from the requirements, the specification and the change
 alone, without the RTL, and added G-1 to G-6. The four bank gates that
 release 2.0 added for idle power were reviewed in the same way and added B-1
-to B-8; two reviewers read the change, and their findings are merged here. The review of release 1.1's
+to B-8; two reviewers read the change, and their findings are merged here.
+The plan's section on release 2.1 was reviewed before its design (E-1 to E-5),
+and its change was then reviewed from the requirements, the specification and
+the change alone, without the RTL, and added R21-1 to R21-14. The review of release 1.1's
 hand-off added R4-1 to R4-4, and the power breakdown of release 1.1 (run r39)
 added PW-1. No requirement was eased.
 
@@ -234,18 +237,18 @@ added PW-1. No requirement was eased.
    * - R4-4
      - Release 1.1's metal change also rerouted 26 unchanged nets, two of them macro clock nets.
      - minor
-     - Open. A later metal-only change should hold every other wire while the touched nets are routed.
-     - none yet
+     - Release 2.1's ECO stage holds every other net as special wiring while the touched nets are routed, and splices the new wiring into the start's DEF (E-3). Release 1.1's layout is unchanged.
+     - ``make eco_nets`` on release 2.1: 25 nets changed, all of them touched, no clock net (run r46)
    * - B-1
      - A pixel reset while a FLAGS transfer is acknowledged could let a new request open while the old acknowledge is still high, and lose its events.
      - medium
-     - None in the design: after a pixel reset no transfer opens for four cycles, so the synchronized acknowledge shows the old one first (a hold-off from the base revision). The specification now says so.
-     - none: no case places a pixel reset inside a FLAGS handshake, which stays untested
+     - None in the design: after a pixel reset no transfer opens for four cycles, so the synchronized acknowledge shows the old one first (a hold-off from the base revision). The specification now says so, and the interface's Resets section gives which events reach FLAGS.
+     - extra bench ``flags_pix_reset``: 70 resets over every phase of a transfer, pulses of 1 and 4 cycles and a 1 ns pulse after the APB side samples the request (run r47)
    * - B-2
      - The specification gave the pending gate's enable but not the pending set's next value, so an event in the cycle that opens a transfer could read as dropped.
      - medium
      - None in the design: the pending set takes that cycle's events and the held set the old ones. The specification now says so.
-     - none: the locked bench's ``malformed`` cases give one defect each, and no case places an event in the cycle that opens a transfer, which stays untested
+     - extra bench ``flags_opening``: an event from 2 cycles before to 3 cycles after the opening cycle of two transfers (run r47)
    * - B-3
      - With s2's data gated, a gap beat inside a row slot would carry the last beat's pixels, where the interface takes it as zero pixels.
      - minor
@@ -269,10 +272,106 @@ added PW-1. No requirement was eased.
    * - B-7
      - An APB reset alone during an open FLAGS transfer lets the same events reach FLAGS again after the reset, which the interface's reset outcomes do not name.
      - minor
-     - Open: behaviour of the base revision, not changed by release 2.0.
-     - none
+     - None in the design (the base revision's behaviour). The interface's Resets section now states it: a transfer that the pixel domain has not seen acknowledged is taken again after the reset, so its events are set in FLAGS once, after the reset.
+     - extra bench ``flags_apb_reset``: 31 resets over a transfer, each of the three outcomes reached (run r47)
    * - B-8
      - No simulation check stops when a bank gate blocks an edge at which its register would change, as the memory wrapper does for the port gates.
      - minor
-     - Open. A gate that stays shut fails the locked bench (s2's data or ``bay_data`` never loads, or FLAGS stays clear); a gate that misses single edges is seen only through the outputs.
-     - locked bench on RTL and gate netlists (r44)
+     - A check bound into the RTL (tests/bank_gate_check.sv) stops when a gate is shut at an edge at which its register must load: s2's data when s1's valid is high, the held set when a transfer opens, and the RTL's own next values of the pending set and ``bay_data``.
+     - ``make bank_gate_check`` over the locked bench and both extra benches; it stops 9 of 19 runs on a copy whose pending gate loses its transfer term (``make bank_gate_check_bad``, run r47)
+   * - E-1
+     - The patch finder rebuilds each changed endpoint alone from one or two gates. Release 2.1 changes 48 endpoints (the 22 selects and the clipped bit of each bin, and BUILD bits 12 and 13), and a white select depends on about 66 registers, so it finds no patch, and 44 endpoint patches would need 44 muxes.
+     - serious
+     - The change is a net edit written as its own script (eco/full_white/edit.tcl): the gate that forms each bin's inverted moving flag, ``nand(nand(~white, ~colour), MOTION_EN)``, takes ``~white | full`` in place of the inverted white compare, so the flag's select tree and clipped bit follow. The nets were confirmed in release 2.0's routed netlist first, and the paths' slack read (+1.55 ns in bin 0, +1.39 ns in bin 1 at ss).
+     - ``make eco_equiv`` and the sign-off equiv check; run r46 names the edited nets
+   * - E-2
+     - Masking the whole noise test also discards the colour pair's motion: We = Wo = 1023, Ce = 100, Co = 700 would become still with C = 800, a ghost of both rows inside a moving highlight.
+     - serious
+     - Only the white pair's test is masked. The specification's Clipped bins section gives the case, moving with C = 1,400.
+     - patched bench ``full_white`` (the case and its C checked by hand), on the copy's RTL and the routed netlist (run r47)
+   * - E-3
+     - Holding every untouched net is at odds with the router, which moves wires to make way: release 1.1's change moved 26 untouched nets, and a trial of 2.1 with every other net under dont_touch moved 5.
+     - serious
+     - The ECO stage routes the touched nets with every other net's wiring turned into special wiring, and splices the new wiring into release 2.0's DEF. The allowed nets are those whose pins changed, the new nets and the tie nets of the clusters used.
+     - ``make eco_nets`` (25 nets changed, all allowed, no clock net), with a moved wire as its bad input; the sign-off's 25 nets rerouted (runs r46, r47)
+   * - E-4
+     - A second configuration named remosaic would empty release 2.0's report folder and overwrite its recorded figures, and the frozen design description would run release 2.0's bench on the changed netlist.
+     - medium
+     - signoff/remosaic_full_white.toml has a name, build folder and record rows of its own, includes the locked limits file, and takes its sources and benches from the patched copy.
+     - the change's whole sign-off (run r47), whose lock check passes with no note
+   * - E-5
+     - Every changed endpoint sits behind the noise test's multipliers, whose compare points the rtl check leaves to random runs; if synthesis of the copy restructured them, the equiv check would leave the change undecided and fail.
+     - medium
+     - The edited netlist is proved against the copy's synthesized netlist first. It was decided in 2 s with no open point, so no compare output had to be kept as a named net.
+     - ``make eco_equiv`` (run r46); the sign-off equiv check passes; its rtl check leaves 208 points to random runs, the clipped, white and colour registers of the bin unit among them (run r47)
+   * - R21-1
+     - The reason first given for the rule, that a full white's level is unknown, does not hold, since the level is at least the reading and the difference at least the one measured.
+     - medium
+     - The Clipped bins section now gives the real reason: next to a clipped white, rebuilding the highlight is preferred to the motion select.
+     - patched bench ``full_white`` (a full white beside a white well below it with still colours)
+   * - R21-2
+     - No worked example showed a difference between releases 2.0 and 2.1, so a bench built from the examples would pass a netlist without the change.
+     - medium
+     - The examples frame gains bins (1, 1101) and (2, 1000), still and clipped in 2.1. Site (1, 1101) reads 403, against 406 in 2.0.
+     - patched bench's examples check (``highlights``), which fails on release 2.0's RTL at (1, 1101)
+   * - R21-3
+     - Loose wording: "full scale" for 1,008 beside the 10-bit full scale, "passes the noise test" for moving, and METAL_REV 2 without bit 8.
+     - minor
+     - "At or above the clip level" and "is moving" throughout; the BUILD rule names bit 8.
+     - none (wording)
+   * - R21-4
+     - The base revision's binning rule carried release 2.1's mask.
+     - minor
+     - The Function section keeps the base rule with a pointer to Clipped bins.
+     - none (wording)
+   * - R21-5
+     - The integration notes had no release 2.1.
+     - minor
+     - Their release table has a 2.1 column with BUILD per release, and Metal-only changes describes 2.1.
+     - none (documents)
+   * - R21-6
+     - Nothing said what METAL_REV counts across new base layers.
+     - minor
+     - The interface states that new base layers keep the count of the release whose function they carry, so it never falls.
+     - none (documents)
+   * - R21-7
+     - In one bin a cloned gate drives the clipped bit. If only the select tree's gate were edited, selects and clipped bit would disagree.
+     - serious
+     - None in the edit: bin 1's clone and its select gate both take the new net, and bin 0's clipped bit hangs on the same tree root as its selects.
+     - ``make eco_equiv`` and the sign-off equiv check, register by register; ``full_white`` in both bins of a beat (runs r46, r47)
+   * - R21-8
+     - The estimated cost of the edit left out buffers and the weak compare node, and could leave little setup slack.
+     - medium
+     - The cost was measured on layout trials: an OR2 on bin 0's compare left +0.29 ns, an OR2 with a spare buffer +0.19 ns, a NOR2 and an inverter +0.51 ns (the layout tool's extraction). The last is used.
+     - sign-off slack at ss with OCV: +0.76 ns on bin 0's path and +0.99 ns on bin 1's, design +0.575 ns; the ECO stage's 90% slew check on every touched pin (runs r46, r47)
+   * - R21-9
+     - The gate was called the moving flag, but ``nand(nand(~white, ~colour), MOTION_EN)`` is its inverse.
+     - minor
+     - The edit script and the integration notes name it the inverted flag.
+     - equivalence
+   * - R21-10
+     - BUILD bit 13 set from a raw address decode could stay high after a read, or clear bit 12 of another register.
+     - medium
+     - None in the edit: the read-data registers' new inputs are proved equal to the copy's synthesized read logic, so they load exactly what the RTL gives.
+     - ``make eco_equiv`` and the sign-off equiv check; patched bench ``registers`` and ``clip_level`` read BUILD 0x0000210C
+   * - R21-11
+     - The tie nets of the clusters used and the nets cut from a moved pin also change their wires.
+     - minor
+     - Both are in the touched list, which the ECO stage derives from the pin changes.
+     - ``make eco_nets``; sign-off LVS, DRC and antenna checks (run r47)
+   * - R21-12
+     - With only the odd white full, or both full, the bin is clipped in both releases, and equal colours hide the difference in C.
+     - medium
+     - Cases with Ce = 200 and Co = 203: odd full at the defaults, both full at a threshold of 16 (C 403 in 2.1 against 406 in 2.0).
+     - patched bench ``full_white`` cases 12 and 13, in each bin of a beat
+   * - R21-13
+     - The 1,007 and 1,008 boundary needs a far partner white, and the colour test's edge next to a full white was untested.
+     - minor
+     - Whites at 1,007 and 1,008 beside 300, both ways round, and colour differences of 4 and 5 at a threshold of 16.
+     - patched bench ``full_white`` cases 6, 7, 10, 11 and 14 to 17
+   * - R21-14
+     - A newly clipped bin also changes the leading-site rule, its neighbours' weights and the running ratio, which the bin cases do not check.
+     - minor
+     - A frame with such bins at row starts, inside a 5 by 5 window and after the first site of a row, every pixel checked against the model.
+     - patched bench ``full_white_frame``
+

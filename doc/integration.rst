@@ -156,7 +156,8 @@ revision's netlist, and the specifications do not give them.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final revision's current release, 2.0,
+``make views`` writes the views of the final revision's current release, 2.1,
+into build/eco/full_white/views, and ``make views_2_0`` those of release 2.0
 into build/remosaic/views. ``make base_views`` rebuilds the base revision from
 its commit (bfbfe06) and writes the same views into
 build/base/build/remosaic/views. Each release in the README's release table
@@ -189,14 +190,16 @@ pins, pin order, outline, memories and register map, with every field and reset
 value. As the interface specification's Final revision section gives, it
 differs at the boundary in these figures only:
 
-===================================  ==========  ==========  ==========  ==========
-figure                               base        final 1.0   final 1.1   final 2.0
-===================================  ==========  ==========  ==========  ==========
-BUILD bit 8, highlight recovery      0           1           1           1
-BUILD [15:12], METAL_REV             0           0           1           1
-white clip level                     none        1,023       1,008       1,008
-Bayer latency                        28 cycles   34 cycles   34 cycles   34 cycles
-===================================  ==========  ==========  ==========  ==========
+===================================  ==========  ==========  ==========  ==========  ==========
+figure                               base        final 1.0   final 1.1   final 2.0   final 2.1
+===================================  ==========  ==========  ==========  ==========  ==========
+BUILD, with NEIGHBORS at 12          0x0000000C  0x0000010C  0x0000110C  0x0000110C  0x0000210C
+BUILD bit 8, highlight recovery      0           1           1           1           1
+BUILD [15:12], METAL_REV             0           0           1           1           2
+white clip level                     none        1,023       1,008       1,008       1,008
+white pair tested at 1,008 up        yes         yes         yes         yes         no
+Bayer latency                        28 cycles   34 cycles   34 cycles   34 cycles   34 cycles
+===================================  ==========  ==========  ==========  ==========  ==========
 
 In release 1.1 a white sample clips its bin from 1,008 up (its six upper bits
 all ones) in place of exactly 1,023, and METAL_REV reads 1. Every later
@@ -250,48 +253,65 @@ smaller than the model's.
 Metal-only changes
 ------------------
 
-Release 1.1 was made in two steps. The first added spare gates to the final
-revision's base layers, with the RTL of release 1.0 (the specification's Spare
-gates section): commit d518fd7, which ``make start_layout`` rebuilds in
-build/start. The second changed the function on that layout in metal alone.
-Every cell, tap and fill cell kept its place, and only wires and vias changed:
-those of the 72 nets whose pins changed and of 26 neighbouring nets that the
-router moved (run r37), two of them macro clock nets. That last point stands
-open (review finding R4-4): a later change should hold every other wire while
-the touched nets are routed.
+Release 2.1 is a metal-only change of release 2.0's routed layout (DEF
+cf316ee8), made in the form that the requirements' Verification and sign-off
+section asks of an ECO. A white at or above the clip level is no longer taken
+as evidence of motion (the specification's Clipped bins section), and METAL_REV
+reads 2. Ports, pins, registers, latency, throughput, timing budgets and every
+cell of the base layers are release 2.0's. Software tells the two apart by
+METAL_REV alone.
 
-Release 1.1 changed the RTL, the model and the bench in place, and rebuilt its
-start from the history. The requirements' Verification and sign-off section
-asks instead that an ECO leave the frozen design's RTL and scripts as they
-are (review finding R4-3). Release 2.0 has new base layers with the same
-spare-gate fabric (100 clusters, 1,300 cells), and its routed layout is the
-start of every later metal-only change. Such a change is made in this form:
+The form, as release 2.1 made it:
 
-1. The change to the RTL, the model and the tests, METAL_REV incremented, is
-   a patch in eco/NAME/, against the release commit. Nothing outside eco/
-   changes: the release's RTL, model, bench, constraints and scripts stay as
-   they are.
-2. A make rule of the change copies the release's sources into
-   build/eco/NAME/source, applies the patch to the copy, and synthesizes it.
-3. scripts/eco_patch.py compares the copy's synthesized netlist with release
-   2.0's at every register, macro and output, and for each endpoint whose
-   function changed finds spare gates and existing nets that rebuild it. The
-   ECO stage (flow/eco_metal.tcl) connects the patch on release 2.0's routed
-   layout, routes the touched nets again, and stops if any cell differs from
-   the start or any pin of a touched net is slower than 90% of the slew
-   limit.
-4. The change has its own sign-off configuration, eco/NAME/remosaic.toml,
-   which includes the same limits file, names the change's own build files,
-   and has a [frozen] table whose start is release 2.0's routed DEF, keeping
-   its base layers, ports, pins, pin order and outline. Its own targets are
-   the patch step's bad input (the release's own netlist as the new one, which
-   must fail) and the own checks of a release.
+1. The change to the RTL, the model and the benches is a patch,
+   eco/NAME/change.patch. The release's rtl/, model/, tb/, tests/,
+   constraints/ and flow/ stay as they are, and ``make`` still builds
+   release 2.0.
+2. make applies the patch to a copy in build/eco/NAME/copy and synthesizes the
+   copy (``make eco_synth``). ``make eco_endpoints`` lists the endpoints whose
+   function changed against release 2.0's netlist: 48 in release 2.1, the 22
+   white and colour select bits and the clipped bit of each bin, and BUILD
+   bits 12 and 13.
+3. The change itself is a net edit written as its own script,
+   eco/NAME/edit.tcl, in release 2.0's net names. Each edit first checks the
+   pins that it expects, so the script stops on any other layout. In release
+   2.1 each bin's moving flag is formed in release 2.0's netlist as
+   ``nand(nand(~white, ~colour), MOTION_EN)`` (the inverted flag), which feeds
+   the tree of the bin's 22 selects and, through a cloned gate in bin 1, its
+   clipped bit. The edit replaces the inverted white compare at that gate by
+   ``~white | full``, from spare gates: an OR2 of the full flags, then a NOR2
+   and an inverter in bin 0, and a NOR2 of the full flags and a NAND2 in bin 1,
+   whose output feeds both of its gates. BUILD bits 12 and 13 take four more
+   spare gates, which the patch finder (scripts/eco_patch.py) found on the
+   read-data registers' inputs.
+4. Before the layout, ``make eco_equiv`` applies the same script to release
+   2.0's routed netlist (scripts/eco_netlist.py) and proves the result against
+   the copy's synthesized netlist, register by register. Release 2.0's
+   unedited netlist is its bad input and must differ.
+5. The ECO stage (eco/metal_stage.tcl) runs the script on release 2.0's routed
+   database, turns the wiring of every other net into special wiring that the
+   router cannot move, and routes the touched nets: those whose pins changed,
+   the new nets and the tie nets of the clusters used. scripts/eco_splice.py
+   takes the touched nets' wiring into release 2.0's DEF, and every other line
+   of that DEF is kept. eco/metal_check.tcl times the result at both corners
+   and stops if any pin of a touched net is slower than 90% of the slew limit.
+   ``make eco_nets`` then compares the two layouts net by net and fails on any
+   other net that changed, or on any clock net.
+6. The change has its own sign-off configuration,
+   signoff/remosaic_NAME.toml, with its own build folder, report and rows in
+   runs/signoff.csv. It includes the locked limits file, takes its sources and
+   benches from the copy, and its [frozen] start is release 2.0's routed DEF,
+   keeping base layers, ports, pins, pin order and outline. Its own goals are
+   no added, removed, resized or moved cell.
 
-The repository holds the patch finder and the ECO stage, which release 1.1
-used; the make rules that apply an eco/ patch to a copy are written with the
-first such change. A change that needs a new register, or more gates near one
+Release 2.1 used 9 of the 1,300 spare cells, in four clusters, and changed 25
+nets (run r46). A change that needs a new register, or more gates near one
 endpoint than the clusters around it hold, cannot be made in metal and needs
-new base layers. Release 1.1 used 34 of the 1,300 spare cells (run r37).
+new base layers.
+
+Release 1.1 was made before this form: it changed the RTL, the model and the
+bench in place, and its router moved 26 neighbouring nets, two of them macro
+clock nets (review finding R4-4, closed by the held route of release 2.1).
 
 What the sign-off proves of a change (review finding R4-1): the equiv check
 compares the final netlist with the synthesized netlist of the changed RTL,
@@ -301,14 +321,15 @@ except for the compare points that it lists as resting on 64 random runs of
 20,000 cycles: 208 in release 1.1 (run r37), 210 in release 2.0 (run r40).
 Those points are simulated, not proved. The project's own equivalence run
 (``make ci``) proves a placed netlist of a full layout against the RTL, so it
-covers new base layers but not a metal change's netlist. The frozen check
-proves that the base layers, ports, pins, pin order and outline are unchanged.
-The benches simulate the function against the model and prove nothing.
+covers new base layers, and ``make eco_equiv`` proves a metal change's edited
+netlist. The frozen check proves that the base layers, ports, pins, pin order
+and outline are unchanged. The benches simulate the function against the model
+and prove nothing.
 
 Open items
 ----------
 
-The sign-off's list of open items (signoff/pending) holds two entries.
+The sign-off's list of open items (signoff/pending) holds three entries.
 
 * The base revision's utilization of 32.7% routed (run r25) against 43.5%.
   The design has about 0.36 mm2 of cells, not the 0.55 mm2 planned (run r01),
@@ -325,7 +346,5 @@ The sign-off's list of open items (signoff/pending) holds two entries.
   the 25 mW that the goal leaves for the macros' Liberty power and every
   standard cell together is out of reach of clock gating
   (review finding PW-1).
-
-Release 1.1's metal change rerouted 26 unchanged nets, two of them macro
-clock nets (review finding R4-4). It stays open for the next metal-only
-change.
+* Release 2.1's active power, the same 98.99 mW (run r47): a metal-only change
+  keeps release 2.0's clocking and power, and the cause is the one above.

@@ -54,6 +54,7 @@ r42    layout priced for power     GDS               +0.782   0        +0.079  0
 r43    bank gates, idle power      GDS               +0.576   0        +0.086  0         n/a    392,782
 r44    whole sign-off, 2.0         sign-off          +0.576   0        +0.086  0         0      392,782
 r45    make signoff, release 2.0   sign-off          +0.576   0        +0.086  0         0      392,782
+r46    2.1 edit, physical checks   sign-off          +0.575   0        +0.087  0         0      392,782
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -118,4 +119,6 @@ r43        3d43b86    layouts v5 to v8, the flow of f032675
 r44        93a54d1    working checkout, base layout already built
 r45        12e9302    fresh clone without tags, empty build folder
                       and HOME; release 2.0
+r46        f6782dc    cluster trials in scratch folders before it;
+                      the edit and checks by its make rules
 =========  =========  ===============================================
