@@ -21,20 +21,15 @@ the bin unit (E-1), so the bins' edit was written by hand after tracing
 release 2.0's routed netlist (views/remosaic.v) back from the 22 select
 registers of each bin to their common driver:
 
-====  ==============================  =======================  ==================
-bin   inverted moving flag (tree       white compare, inverted  colour compare,
-      root) and its gate                                        inverted
-====  ==============================  =======================  ==================
-0     ``_19359_``,                    ``_19357_`` (inv_1),     ``_19354_``
-      ``remap11709 = nand2_4(          from ``net16046``
-      net11522, MOTION_EN)``,
-      ``net11522 = nand2_4(_19357_,
-      _19354_)``; clipped bit on the
-      same root
-1     ``_19811_`` (selects) and        ``net7771`` (inv_2),     ``net9284``
-      ``_19816_`` (clipped, a cloned   from ``net7770``
-      gate); both take ``net7771``
-====  ==============================  =======================  ==================
+* Bin 0: the select tree's root is ``_19359_``, driven by ``remap11709 =
+  nand2_4(net11522, MOTION_EN)`` with ``net11522 = nand2_4(_19357_,
+  _19354_)``. ``_19357_`` is the inverted white compare (an inv_1 fed by
+  ``net16046``) and ``_19354_`` the inverted colour compare. The clipped bit
+  hangs on the same root.
+* Bin 1: the selects' root ``_19811_`` and the clipped bit's ``_19816_`` come
+  from two copies of the same gates, and both take the inverted white compare
+  ``net7771`` (an inv_2 fed by ``net7770``) beside the inverted colour compare
+  ``net9284``.
 
 Both flags are inverted (``nand(nand(~white, ~colour), MOTION_EN)``). Setup
 slack through the white compare was +1.55 ns in bin 0 and +1.39 ns in bin 1 at
