@@ -269,13 +269,15 @@ eco_nets_bad: $(ECO_FINAL).def
 	echo "eco_nets_bad: a moved wire of an untouched net failed, as expected"
 
 # the own checks on the change's layout, with its parasitics and its copy's
-# RTL, model and testbench
+# RTL, model and testbench. Only the RTL reset run takes the copy's sources,
+# since RTL_FILES given to a make that also builds layouts would synthesize
+# release 2.0 from them.
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/remosaic_$(ECO_NAME)
 eco_own_checks:
 	$(MAKE) --no-print-directory floorplan_check FLOORPLAN_DB=$(ECO_FINAL).odb LAYOUT_UTILIZATION=47.0
 	$(MAKE) --no-print-directory grid_check GRID_DEF=$(ECO_FINAL).def
-	$(MAKE) --no-print-directory scan_shift reset_x SCAN_DB=$(ECO_FINAL).odb SCAN_DIR=$(ECO_BUILD)/scan \
-	  RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory scan_shift reset_x_netlist SCAN_DB=$(ECO_FINAL).odb SCAN_DIR=$(ECO_BUILD)/scan
+	$(MAKE) --no-print-directory reset_x_rtl SCAN_DIR=$(ECO_BUILD)/scan RTL_FILES="$(ECO_RTL_FILES)"
 	$(MAKE) --no-print-directory clock_skew \
 	  CLOCK_SKEW_ENV="CHECK_DEF=$(abspath $(ECO_FINAL).def) CHECK_SPEF_DIR=$(abspath $(ECO_SIGNOFF_DIR))/parasitics"
 

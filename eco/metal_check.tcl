@@ -14,6 +14,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_corner_rc
 set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # dont_touch on the spares, as the start had it
 foreach inst [$block getInsts] {

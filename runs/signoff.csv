@@ -17,3 +17,21 @@ remosaic,setup_slack_ns,0.576107
 remosaic,synth_cells,24969
 remosaic,timed_endpoints,25291
 remosaic,wire_length_um,2.27277e+06
+remosaic_full_white,bench_active_end_ns,1.11569e+07
+remosaic_full_white,bench_active_start_ns,62816
+remosaic_full_white,bench_idle_end_ns,1.14356e+07
+remosaic_full_white,bench_idle_start_ns,1.11932e+07
+remosaic_full_white,bench_row_pair_cycles,1280
+remosaic_full_white,cell_area_um2,392782
+remosaic_full_white,core_area_um2,4.0046e+06
+remosaic_full_white,die_area_um2,4.09302e+06
+remosaic_full_white,excepted_endpoints,1976
+remosaic_full_white,exceptions,11
+remosaic_full_white,hold_slack_ns,0.087012
+remosaic_full_white,max_delays_ns,60.121
+remosaic_full_white,period_ns,12.121
+remosaic_full_white,power_mw,98.9888
+remosaic_full_white,setup_slack_ns,0.57534
+remosaic_full_white,synth_cells,25047
+remosaic_full_white,timed_endpoints,25291
+remosaic_full_white,wire_length_um,2.27382e+06

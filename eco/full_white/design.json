@@ -70,8 +70,7 @@
       "+test=malformed",
       "+test=flush_start",
       "+test=random +seed=1",
-      "+test=highlights:highlight_borders:highlight_reset:highlight_random:clip_level",
-      "+test=full_white:full_white_frame"
+      "+test=highlights:highlight_borders:highlight_reset:highlight_random:clip_level:full_white:full_white_frame"
     ]
   },
   "spec": "doc/spec.rst",
