@@ -55,6 +55,7 @@ r43    bank gates, idle power      GDS               +0.576   0        +0.086  0
 r44    whole sign-off, 2.0         sign-off          +0.576   0        +0.086  0         0      392,782
 r45    make signoff, release 2.0   sign-off          +0.576   0        +0.086  0         0      392,782
 r46    2.1 edit, physical checks   sign-off          +0.575   0        +0.087  0         0      392,782
+r47    whole sign-off, 2.1         sign-off          +0.575   0        +0.087  0         0      392,782
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -121,4 +122,6 @@ r45        12e9302    fresh clone without tags, empty build folder
                       and HOME; release 2.0
 r46        f6782dc    cluster trials in scratch folders before it;
                       the edit and checks by its make rules
+r47        cbdc7b1    working checkout of 68e7c90 with the files of
+                      cbdc7b1; own checks by cbdc7b1's rules
 =========  =========  ===============================================
