@@ -76,3 +76,18 @@ eco_layout: $(ECO_FINAL).gds
 eco_picture: $(ECO_FINAL).png
 
 .PHONY: eco_start eco_equiv eco_equiv_bad eco_layout eco_picture
+
+# slack through the edited paths, before the change on release 2.0's layout
+# and after it on release 2.1's, each on its own sign-off's parasitics
+ECO_PATHS_BEFORE ?= net16046 net7770
+ECO_PATHS_AFTER ?= eco_spare_047_inv_0 eco_spare_059_nand2_0 eco_spare_023_and2_0 eco_spare_045_buf_0
+eco_paths:
+	$(LAYOUT_ENV) FLOW_PATH_DEF=$(abspath $(LAYOUT_FINAL).def) FLOW_PATH_SPEF_DIR=$(abspath $(BUILD))/signoff/remosaic/parasitics \
+	  FLOW_PATH_NETS='$(ECO_PATHS_BEFORE)' laypnr -threads $(LAYOUT_THREADS) -no_splash -exit eco/path_slack.tcl \
+	  > $(ECO_BUILD)/paths_before.log 2>&1 || (tail -20 $(ECO_BUILD)/paths_before.log; false)
+	$(LAYOUT_ENV) FLOW_PATH_DEF=$(abspath $(ECO_FINAL).def) FLOW_PATH_SPEF_DIR=$(abspath $(ECO_SIGNOFF_DIR))/parasitics \
+	  FLOW_PATH_NETS='$(ECO_PATHS_AFTER)' laypnr -threads $(LAYOUT_THREADS) -no_splash -exit eco/path_slack.tcl \
+	  > $(ECO_BUILD)/paths_after.log 2>&1 || (tail -20 $(ECO_BUILD)/paths_after.log; false)
+	grep -h -E '^through|\(MET\)|\(VIOLATED\)' $(ECO_BUILD)/paths_before.log $(ECO_BUILD)/paths_after.log
+
+.PHONY: eco_paths
