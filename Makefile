@@ -299,3 +299,10 @@ views_2_0:
 .PHONY: eco_copy eco_synth eco_endpoints eco_nets eco_nets_bad eco_own_checks eco_idle_power doc_picture views views_2_0
 
 include tools/eco.mk
+
+# the root of each bin's select tree in release 2.0's routed netlist, where
+# release 2.1's edit goes (run r46)
+eco_select_tree: $(ECO_START)/start.v
+	python3 scripts/select_tree.py $< --group 'u_bin.white[0],u_bin.colour[0]' --group 'u_bin.white[1],u_bin.colour[1]'
+
+.PHONY: eco_select_tree

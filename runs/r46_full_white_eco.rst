@@ -18,8 +18,9 @@ Changed endpoints and the edit points
 clipped bit of each bin, and BUILD bits 12 and 13 (``u_regs.prdata[12]`` and
 ``[13]``). The patch finder rebuilds each endpoint on its own and finds none for
 the bin unit (E-1), so the bins' edit was written by hand after tracing
-release 2.0's routed netlist (views/remosaic.v) back from the 22 select
-registers of each bin to their common driver:
+release 2.0's routed netlist back from the 22 select registers of each bin to
+their common driver (``make eco_select_tree``, scripts/select_tree.py, written
+after the run to repeat the trace that it made):
 
 * Bin 0: the select tree's root is ``_19359_``, driven by ``remap11709 =
   nand2_4(net11522, MOTION_EN)`` with ``net11522 = nand2_4(_19357_,
@@ -33,7 +34,8 @@ registers of each bin to their common driver:
 
 Both flags are inverted (``nand(nand(~white, ~colour), MOTION_EN)``). Setup
 slack through the white compare was +1.55 ns in bin 0 and +1.39 ns in bin 1 at
-ss on r44's parasitics. The BUILD bits' gates are those that the patch finder
+ss on release 2.0's sign-off parasitics (``make eco_paths``, which also reads
+the same paths on release 2.1's layout). The BUILD bits' gates are those that the patch finder
 gave with ``--endpoints 'u_regs\.prdata'``: bit 12 is ``and2(net4819,
 net3726)`` and bit 13 ``or2(_02305_, nor2(_02251_, net3732))``, driven to its
 register, 325 um away, through a spare buffer.
