@@ -91,3 +91,20 @@ eco_paths:
 	grep -h -E '^through|\(MET\)|\(VIOLATED\)' $(ECO_BUILD)/paths_before.log $(ECO_BUILD)/paths_after.log
 
 .PHONY: eco_paths
+
+# The extra benches of the copy on release 2.1's routed netlist, which the
+# sign-off command runs on the RTL alone; the netlist is the scan check's.
+ECO_EXTRA_RUNS := remosaic_gating_tb:gate_frame_start remosaic_gating_tb:gate_enable_commit \
+  remosaic_gating_tb:gate_rows remosaic_gating_tb:gate_resets remosaic_handshake_tb:flags_opening \
+  remosaic_handshake_tb:flags_pix_reset remosaic_handshake_tb:flags_apb_reset
+ECO_EXTRA_DIR := $(ECO_BUILD)/extra_gatesim
+eco_extra_gatesim: $(ECO_BUILD)/scan/remosaic.v
+	mkdir -p $(ECO_EXTRA_DIR)
+	status=0; for run in $(ECO_EXTRA_RUNS); do top=$${run%%:*}; test=$${run#*:}; \
+	  bench=$$(echo $$top | sed 's/^remosaic_//; s/_tb$$//'); \
+	  $(POPPY) --timescale 1ns/1ps $(GATE_MODELS) $< $(ECO_COPY)/model/remosaic_model_pkg.sv $(ECO_COPY)/tb/remosaic_tb.sv \
+	    $(ECO_COPY)/tests/$$top.sv --top $$top +test=$$test +period_ns=12.121 > $(ECO_EXTRA_DIR)/$$test.log 2>&1 || status=1; \
+	  printf '%-10s %-20s %s\n' $$bench $$test "$$(grep -m1 '^BENCH' $(ECO_EXTRA_DIR)/$$test.log || echo 'no result')"; \
+	  grep -q '^BENCH PASS' $(ECO_EXTRA_DIR)/$$test.log || status=1; done; exit $$status
+
+.PHONY: eco_extra_gatesim
