@@ -64,6 +64,7 @@ step views make views LAYOUT_THREADS="$threads" THREADS="$threads"
 step views_check make views_check views_check_bad
 step eco_signoff signoff_run remosaic_full_white
 step eco_own_checks make eco_own_checks LAYOUT_THREADS="$threads"
+step eco_extra_gatesim make eco_extra_gatesim
 step eco_idle_power make eco_idle_power
 
 echo "failed:$failures"
