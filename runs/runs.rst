@@ -56,6 +56,7 @@ r44    whole sign-off, 2.0         sign-off          +0.576   0        +0.086  0
 r45    make signoff, release 2.0   sign-off          +0.576   0        +0.086  0         0      392,782
 r46    2.1 edit, physical checks   sign-off          +0.575   0        +0.087  0         0      392,782
 r47    whole sign-off, 2.1         sign-off          +0.575   0        +0.087  0         0      392,782
+r48    make signoff, release 2.1   sign-off          +0.575   0        +0.087  0         0      392,782
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -124,4 +125,6 @@ r46        f6782dc    cluster trials in scratch folders before it;
                       the edit and checks by its make rules
 r47        cbdc7b1    working checkout of 68e7c90 with the files of
                       cbdc7b1; own checks by cbdc7b1's rules
+r48        b2a9a33    fresh clone without tags, empty build folder
+                      and HOME; release 2.1
 =========  =========  ===============================================
