@@ -42,10 +42,11 @@ signoff_only() {
 }
 
 # The function checks of release 2.0 and of release 2.1's patched copy run
-# side by side, each on half the cores. A patch that no longer applies
+# side by side, each on one core less than THREADS, which keeps two of them
+# within the machine's 15 cores at THREADS=8. A patch that no longer applies
 # fails here.
 function_checks() {
-  local jobs=$(( (threads + 1) / 2 ))
+  local jobs=$(( threads > 1 ? threads - 1 : 1 ))
   local only=lock,design,bench,coverage,mutants
   make eco_copy || return 1
   signoff_only remosaic build/signoff/ci "$jobs" --only "$only" > build/signoff/ci.out 2>&1 &
