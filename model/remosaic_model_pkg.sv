@@ -20,8 +20,8 @@ package remosaic_model_pkg;
   localparam int MODEL_CLIP_LEVEL = 1008;
 
   // BUILD: NEIGHBORS at 3:0, highlight recovery at 8 and the metal revision at 15:12, which is 0 in the base
-  // revision and in release 1.0 and 1 in release 1.1
-  localparam int MODEL_METAL_REVISION = 1;
+  // revision and in release 1.0, 1 in releases 1.1 and 2.0 and 2 in release 2.1
+  localparam int MODEL_METAL_REVISION = 2;
 
   function automatic bit [31:0] model_build(input int neighbors, input bit recovery = 1'b1,
                                             input int metal_revision = MODEL_METAL_REVISION);
@@ -85,7 +85,8 @@ package remosaic_model_pkg;
   endfunction
 
   function automatic void model_bin(input model_cfg_t cfg, input int we, input int ce, input int co, input int wo,
-                                    output int white, output int colour, output bit clipped);
+                                    output int white, output int colour, output bit clipped,
+                                    input bit recovery = 1'b1);
     int white_even;
     int colour_even;
     int colour_odd;
@@ -97,7 +98,9 @@ package remosaic_model_pkg;
     colour_odd = co & 'h3ff;
     white_odd = wo & 'h3ff;
 
-    moving = cfg.motion_en && (model_pair_moving(cfg, white_even, white_odd) ||
+    // from release 2.1 a white at full scale is no evidence of motion, and the base rule still tests its pair
+    moving = cfg.motion_en && ((model_pair_moving(cfg, white_even, white_odd) &&
+                                !(recovery && (white_even >= MODEL_CLIP_LEVEL || white_odd >= MODEL_CLIP_LEVEL))) ||
                                model_pair_moving(cfg, colour_even, colour_odd));
     if (moving) begin
       white = 2 * white_odd;
@@ -131,7 +134,7 @@ package remosaic_model_pkg;
     int white;
     int colour;
     bit clipped;
-    model_bin(cfg, we, ce, co, wo, white, colour, clipped);
+    model_bin(cfg, we, ce, co, wo, white, colour, clipped, recovery);
     if (recovery && clipped)
       return white | (colour << 11) | (1 << 23);
     return white | (model_ratio(white, colour) << 11);

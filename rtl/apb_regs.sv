@@ -23,7 +23,7 @@ module apb_regs #(
 
   localparam logic [31:0] ID_VALUE = 32'h524D_0001;
   localparam logic HIGHLIGHT_RECOVERY = 1'b1;
-  localparam logic [3:0] METAL_REVISION = 4'd1;
+  localparam logic [3:0] METAL_REVISION = 4'd2;
 
   // word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;

@@ -56,7 +56,9 @@ module bin_unit (
       odd_full[b] <= &odd_pixels[20*b+14 +: 6];
     end
 
-    assign bin_moving[b] = cfg_motion_en & (pair_moving[2*b] | pair_moving[2*b+1]);
+    // a full white is no evidence of motion, so its pair's noise test is dropped
+    assign bin_moving[b] = cfg_motion_en &
+                           ((pair_moving[2*b] & ~(even_full[b] | odd_full[b])) | pair_moving[2*b+1]);
 
     // a moving bin drops its even white, so only the odd one can clip it
     always_ff @(posedge clk) begin
