@@ -9,18 +9,17 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_FILES := model/remosaic_model_pkg.sv tb/remosaic_tb.sv
 SIM_MODELS := sim/sky130_sram_2kbyte_1rw1r_32x512_8.v sim/sky130_fd_sc_hd__sdlclkp_4.v
 BENCH_RUNS := workload registers commit pix_reset apb_reset borders no_lead_in zero_weight:clamp malformed \
-  flush_start random highlights:highlight_borders:highlight_reset:highlight_random:clip_level
+  flush_start random highlights:highlight_borders:highlight_reset:highlight_random:clip_level:full_white:full_white_frame
+
+
+# The workload runs at the grade's pixel period, since it gives the activity
+# for power. Every other run takes 9.99 ns, so that the bench's 20 ns APB clock
+# sweeps every phase of the pixel cycle.
+WORKLOAD_PERIOD := 10.0
+BENCH_PERIOD := 9.99
 
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/remosaic/synth
-
-# start of the final revision's metal-only changes (the ECO stage below)
-START_COMMIT := d518fd7bc916edf30bafe13176d7a1f0b89e309d
-START_DIR := $(BUILD)/start
-START_SOURCE := $(START_DIR)/source
-START_BUILD := $(START_DIR)/build
-START_FINAL_DIR := $(START_BUILD)/remosaic/final
-ECO_DIR := $(BUILD)/remosaic/metal_eco
 
 .PHONY: all kit synth bench ci signoff clean
 
@@ -90,40 +89,28 @@ base_interface_check_bad: $(BASE_DEF)
 $(LAYOUT_DIR)/1_floorplan.odb: LAYOUT_ENV += FLOW_PIN_DEF=$(abspath $(BASE_INTERFACE))
 $(LAYOUT_DIR)/1_floorplan.odb: $(BASE_INTERFACE)
 
-# Release 1.1 and later changes of the final revision are metal-only. Their
-# start is the routed layout of the start commit, whose base layers hold the
-# spare gates. The patch comes from the start's synthesized netlist, the new
-# one, and the start's routed netlist and driver slews, and the ECO stage
-# (tools/flow.mk) connects it on the start layout.
-$(eval $(call commit_source,$(START_DIR),$(START_COMMIT)))
-
-$(START_FINAL_DIR)/remosaic.def: $(START_SOURCE)/.commit
-	$(MAKE) -C $(START_SOURCE) finish BUILD=$(abspath $(START_BUILD)) LAYOUT_THREADS=8 THREADS=8
-
-start_layout: $(START_FINAL_DIR)/remosaic.def
-
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
   $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-ECO_PATCH = python3 scripts/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY)) \
-  --drive-liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-  --layout $(ECO_DIR)/start.v --slews $(ECO_DIR)/start_slew.txt --def $(START_FINAL_DIR)/remosaic.def \
-  --hold scan_en=0 --hold test_mode=0
 
-$(ECO_DIR)/patch.tcl: scripts/eco_patch.py $(SYNTH_DIR)/remosaic.v $(ECO_DIR)/start.v $(START_FINAL_DIR)/remosaic.def
-	$(ECO_PATCH) --old $(START_BUILD)/remosaic/synth/remosaic.v --new $(SYNTH_DIR)/remosaic.v \
-	  --out $@ --report $(ECO_DIR)/patch.rpt
+# Releases 2.0 and 2.1, the 82.5 MHz grade, rebuild from the commit of release
+# 2.1 in a folder of their own: release 2.0 by the whole flow, release 2.1 by
+# its metal-only change of release 2.0's layout, and release_2_signoff runs
+# that commit's whole sign-off of both.
+RELEASE_2_COMMIT := b2a9a338b5c29476673266058b8e0a54d31f153a
+RELEASE_2_DIR := $(BUILD)/release_2
+RELEASE_2_SOURCE := $(RELEASE_2_DIR)/source
+$(eval $(call commit_source,$(RELEASE_2_DIR),$(RELEASE_2_COMMIT)))
 
-eco_patch: $(ECO_DIR)/patch.tcl
+release_2_0_layout: $(RELEASE_2_SOURCE)/.commit
+	$(MAKE) -C $(RELEASE_2_SOURCE) finish LAYOUT_THREADS=8 THREADS=8
 
-# the bad input is the start's own netlist as the new one, which changes no
-# endpoint and must fail
-eco_patch_bad: $(ECO_DIR)/start.v $(ECO_DIR)/start_slew.txt $(START_FINAL_DIR)/remosaic.def
-	! $(ECO_PATCH) --old $(START_BUILD)/remosaic/synth/remosaic.v --new $(START_BUILD)/remosaic/synth/remosaic.v \
-	  --out $(ECO_DIR)/patch_bad.tcl --report $(ECO_DIR)/patch_bad.rpt
-	grep -q '^ECO FAIL' $(ECO_DIR)/patch_bad.rpt
-	echo "eco_patch_bad: an unchanged netlist failed, as expected"
+release_2_1_layout: $(RELEASE_2_SOURCE)/.commit
+	$(MAKE) -C $(RELEASE_2_SOURCE) eco_layout LAYOUT_THREADS=8 THREADS=8
 
-.PHONY: start_layout eco_patch eco_patch_bad
+release_2_signoff: $(RELEASE_2_SOURCE)/.commit
+	$(MAKE) -C $(RELEASE_2_SOURCE) signoff THREADS=8
+
+.PHONY: release_2_0_layout release_2_1_layout release_2_signoff
 
 include tools/equiv.mk
 include tools/checks.mk
@@ -141,8 +128,9 @@ $(BENCH_DIR)/Vremosaic_tb: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
 bench: $(BENCH_DIR)/Vremosaic_tb
 	@for run in $(BENCH_RUNS); do \
 	  args="+test=$$run"; [ $$run = random ] && args="$$args +seed=1"; \
+	  period=$(BENCH_PERIOD); [ $$run = workload ] && period=$(WORKLOAD_PERIOD); \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/Vremosaic_tb $$args +period_ns=12.121 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_DIR)/Vremosaic_tb $$args +period_ns=$$period > $(BENCH_DIR)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  printf '%-32s %-12s %6.1f s\n' $$run "$$(grep -m1 "^BENCH" $(BENCH_DIR)/$$run.log)" $$(python3 -c "print($$end - $$start)"); \
 	done
@@ -168,7 +156,7 @@ FULL_FRAME_DIR := $(BUILD)/full_frame
 full_frame:
 	$(MAKE) --no-print-directory BENCH_DIR=$(FULL_FRAME_DIR)/bench $(FULL_FRAME_DIR)/bench/Vremosaic_tb
 	start=$$(date +%s.%N); \
-	  $(FULL_FRAME_DIR)/bench/Vremosaic_tb +test=full_frame +seed=1 +period_ns=12.121 > $(FULL_FRAME_DIR)/full_frame.log 2>&1; \
+	  $(FULL_FRAME_DIR)/bench/Vremosaic_tb +test=full_frame +seed=1 +period_ns=$(WORKLOAD_PERIOD) > $(FULL_FRAME_DIR)/full_frame.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  grep -E '^(ERROR|FIGURE|BENCH)' $(FULL_FRAME_DIR)/full_frame.log; \
 	  python3 -c "print('wall time %.1f s' % ($$end - $$start))"; \
@@ -203,7 +191,7 @@ floorplan_check floorplan_check_bad: export CHECK_BASE_DEF = $(abspath $(BASE_IN
 
 # each corner's timing model has its own clock-to-output; the bad input gives
 # the fast corner the slow model, which must fail
-VIEWS_CHECK_DIRS ?= $(ECO_BUILD)/views $(BUILD)/remosaic/views $(BASE_BUILD)/remosaic/views
+VIEWS_CHECK_DIRS ?= $(BUILD)/remosaic/views $(BASE_BUILD)/remosaic/views
 views_check:
 	status=0; for dir in $(VIEWS_CHECK_DIRS); do echo "views in $$dir"; \
 	  python3 scripts/views_check.py $$dir || status=1; done; exit $$status
@@ -218,12 +206,12 @@ views_check_bad:
 
 .PHONY: views_check views_check_bad
 
-# Release 2.1 and later metal-only changes of release 2.0 (the integration
-# notes' Metal-only changes section): release 2.0's sources stay as they are,
-# and the change's patch in eco/NAME is applied to a copy in the build
-# folder, which is synthesized and judged on its own. The layout rules are in
-# tools/eco.mk.
-ECO_NAME ?= full_white
+# A metal-only change of this release (the integration notes' Metal-only
+# changes section) keeps the sources as they are: its patch in eco/NAME is
+# applied to a copy in the build folder, which is synthesized and judged on
+# its own, and its edit script is applied to this release's routed layout.
+# make ECO_NAME=NAME runs it. The layout rules are in tools/eco.mk.
+ECO_NAME ?=
 ECO_BUILD := $(BUILD)/eco/$(ECO_NAME)
 ECO_COPY := $(ECO_BUILD)/copy
 ECO_CHANGE := eco/$(ECO_NAME)/change.patch
@@ -231,6 +219,7 @@ ECO_SOURCES := $(shell find rtl model tb tests sim -type f) design.json
 ECO_RTL_FILES := $(addprefix $(ECO_COPY)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 $(ECO_COPY)/.patched: $(ECO_CHANGE) $(ECO_SOURCES)
+	test -n "$(ECO_NAME)" || (echo "ECO_NAME names the change in eco/"; false)
 	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
 	cp -r rtl model tb tests sim design.json $(ECO_COPY)/
 	patch -d $(ECO_COPY) -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO_CHANGE)
@@ -242,7 +231,7 @@ $(ECO_BUILD)/synth/remosaic.v: $(ECO_COPY)/.patched constraints/remosaic.sdc too
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL_FILES)" synth
 endif
 
-# endpoints whose function the change alters, against release 2.0's netlist
+# endpoints whose function the change alters, against this release's netlist
 $(ECO_BUILD)/endpoints.rpt: scripts/eco_patch.py $(SYNTH_DIR)/remosaic.v $(ECO_BUILD)/synth/remosaic.v
 	python3 scripts/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY)) --hold scan_en=0 --hold test_mode=0 \
 	  --old $(SYNTH_DIR)/remosaic.v --new $(ECO_BUILD)/synth/remosaic.v --list --report $@ > /dev/null
@@ -253,8 +242,8 @@ eco_synth: $(ECO_BUILD)/synth/remosaic.v
 eco_endpoints: $(ECO_BUILD)/endpoints.rpt
 
 # Only the nets that the change touched, and the tie nets of the spare
-# clusters it used, may differ from release 2.0's layout. The bad input moves
-# a wire of a net that the change leaves alone.
+# clusters it used, may differ from this release's layout. The bad input
+# moves a wire of a net that the change leaves alone.
 ECO_FINAL := $(ECO_BUILD)/final/remosaic
 eco_nets: $(ECO_FINAL).def
 	python3 scripts/net_compare.py $(LAYOUT_FINAL).def $(ECO_FINAL).def \
@@ -271,7 +260,7 @@ eco_nets_bad: $(ECO_FINAL).def
 # the own checks on the change's layout, with its parasitics and its copy's
 # RTL, model and testbench. Only the RTL reset run takes the copy's sources,
 # since RTL_FILES given to a make that also builds layouts would synthesize
-# release 2.0 from them.
+# this release from them.
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/remosaic_$(ECO_NAME)
 eco_own_checks:
 	$(MAKE) --no-print-directory floorplan_check FLOORPLAN_DB=$(ECO_FINAL).odb LAYOUT_UTILIZATION=47.0
@@ -285,24 +274,15 @@ eco_idle_power:
 	$(MAKE) --no-print-directory idle_power POWER_ODB=$(ECO_FINAL).odb POWER_DEF=$(ECO_FINAL).def \
 	  POWER_DIR=$(ECO_BUILD)/power POWER_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef CHECK_BENCH_ROOT=$(ECO_COPY)
 
-# the README's picture, from release 2.1's routed layout
-doc_picture: $(ECO_FINAL).png
-	convert $< -resize 900x doc/images/layout.png
-
-# hand-off views of release 2.1, and of release 2.0
-views:
-	$(MAKE) --no-print-directory layout_views VIEWS_DIR=$(ECO_BUILD)/views VIEW_SOURCE_DIR=$(ECO_BUILD)/final
-
-views_2_0:
-	$(MAKE) --no-print-directory layout_views
-
-.PHONY: eco_copy eco_synth eco_endpoints eco_nets eco_nets_bad eco_own_checks eco_idle_power doc_picture views views_2_0
+.PHONY: eco_copy eco_synth eco_endpoints eco_nets eco_nets_bad eco_own_checks eco_idle_power
 
 include tools/eco.mk
 
-# the root of each bin's select tree in release 2.0's routed netlist, where
-# release 2.1's edit goes (run r46)
-eco_select_tree: $(ECO_START)/start.v
-	python3 scripts/select_tree.py $< --group 'u_bin.white[0],u_bin.colour[0]' --group 'u_bin.white[1],u_bin.colour[1]'
+# the README's picture, from the routed layout
+doc_picture: $(LAYOUT_FINAL).png
+	convert $< -resize 900x doc/images/layout.png
 
-.PHONY: eco_select_tree
+# hand-off views
+views: layout_views
+
+.PHONY: doc_picture views

@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "pix_clk",
-      "period_ns": 12.121,
-      "target_ns": 12.121
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "apb_clk",
@@ -59,18 +59,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=registers",
-      "+test=commit",
-      "+test=pix_reset",
-      "+test=apb_reset",
-      "+test=borders",
-      "+test=no_lead_in",
-      "+test=zero_weight:clamp",
-      "+test=malformed",
-      "+test=flush_start",
-      "+test=random +seed=1",
-      "+test=highlights:highlight_borders:highlight_reset:highlight_random:clip_level"
+      "+test=workload +period_ns=10.0",
+      "+test=registers +period_ns=9.99",
+      "+test=commit +period_ns=9.99",
+      "+test=pix_reset +period_ns=9.99",
+      "+test=apb_reset +period_ns=9.99",
+      "+test=borders +period_ns=9.99",
+      "+test=no_lead_in +period_ns=9.99",
+      "+test=zero_weight:clamp +period_ns=9.99",
+      "+test=malformed +period_ns=9.99",
+      "+test=flush_start +period_ns=9.99",
+      "+test=random +seed=1 +period_ns=9.99",
+      "+test=highlights:highlight_borders:highlight_reset:highlight_random:clip_level:full_white:full_white_frame +period_ns=9.99"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,7 +12,7 @@ set def_file [env_or CHECK_DEF $repo_dir/build/remosaic/final/remosaic.def]
 set sdc_file [env_or CHECK_SDC $repo_dir/constraints/remosaic.sdc]
 set view_dir [env_or CHECK_VIEW_DIR $repo_dir/build/kit]
 # the extracted parasitics of the sign-off run are read as inputs only
-set spef_dir [env_or CHECK_SPEF_DIR $repo_dir/build/signoff/remosaic/parasitics]
+set spef_dir [env_or CHECK_SPEF_DIR $repo_dir/build/signoff/remosaic_100mhz/parasitics]
 set corners [env_or CHECK_CORNERS {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}]
 set bound_ps [env_or CHECK_BOUND_PS ""]
 set pin_limit_ns [env_or CHECK_PIN_LIMIT_NS 0.15]

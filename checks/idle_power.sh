@@ -62,7 +62,8 @@ if [ -n "$stale" ]; then
 fi
 
 # whole workload, which gives the windows
-run="$bench +test=workload +period_ns=12.121 +verilator+rand+reset+2 +verilator+seed+1"
+period=10.0
+run="$bench +test=workload +period_ns=$period +verilator+rand+reset+2 +verilator+seed+1"
 rm -f "$power_dir/idle.saif"
 $run > "$power_dir/workload.log" 2>&1 || true
 grep -q '^BENCH PASS' "$power_dir/workload.log" \
@@ -108,11 +109,11 @@ done
 # toggles show whether the dump covers the window.
 while read -r name start end; do
   [ -s "$power_dir/$name.saif" ] || fail "no $name activity, see $power_dir/$name.log"
-  python3 - "$power_dir/$name.saif" "$start" "$end" <<'SCRIPT' || fail "the $name activity does not cover its window"
+  python3 - "$power_dir/$name.saif" "$start" "$end" "$period" <<'SCRIPT' || fail "the $name activity does not cover its window"
 import re
 import sys
 
-path, start_ns, end_ns = sys.argv[1], int(sys.argv[2]), int(sys.argv[3])
+path, start_ns, end_ns, period_ns = sys.argv[1], int(sys.argv[2]), int(sys.argv[3]), float(sys.argv[4])
 text = open(path).read()
 second = text.find("\n (INSTANCE ", text.find("\n (INSTANCE ") + 1)
 if second > 0:
@@ -126,7 +127,7 @@ open(path, "w").write(text)
 
 clock = re.search(r"\(pix_clk \(T0 \d+\) \(T1 \d+\).*?\(TC (\d+)\)", text[text.find("(INSTANCE dut"):])
 toggles = int(clock.group(1)) if clock else 0
-expected = 2.0 * (end_ns - start_ns) / 12.121
+expected = 2.0 * (end_ns - start_ns) / period_ns
 print("pix_clk toggles in the %s window: %d, %.0f expected" % (path.split("/")[-1][:-5], toggles, expected))
 if abs(toggles - expected) > 0.001 * expected:
     sys.exit(1)

@@ -18,11 +18,12 @@ set def_file [env_or CHECK_DEF $repo_dir/build/remosaic/final/remosaic.def]
 set sdc_file [env_or CHECK_SDC $repo_dir/constraints/remosaic.sdc]
 set view_dir [env_or CHECK_VIEW_DIR $repo_dir/build/kit]
 # the extracted parasitics of the sign-off run are read as inputs only
-set spef_file [env_or CHECK_SPEF $repo_dir/build/signoff/remosaic/parasitics/tt_025C_1v80.spef]
+set spef_file [env_or CHECK_SPEF $repo_dir/build/signoff/remosaic_100mhz/parasitics/tt_025C_1v80.spef]
 set power_dir $::env(CHECK_POWER_DIR)
 set limit_pct [env_or CHECK_LIMIT_PCT 15.0]
 set min_annotated_pct 95.0
-set frame_cycles 1375000
+# a 60 fps frame on the 100 MHz pixel clock
+set frame_cycles 1666667
 set pixel_cycles 921600
 set_thread_count [env_or CHECK_THREADS 4]
 

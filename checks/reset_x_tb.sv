@@ -4,7 +4,7 @@ module reset_x_tb #(
   parameter int NEIGHBORS = 0
 );
 
-  localparam realtime PIX_PERIOD = 12.121;
+  localparam realtime PIX_PERIOD = 10.0;
   localparam realtime APB_PERIOD = 20.0;
   localparam int RESET_CYCLES = 4;
   localparam int RELEASE_CYCLES = 3;

@@ -13,7 +13,7 @@ source /opt/signoff/sdc.tcl
 if {$mode eq "shift"} {
   set pix_period 40.0
 } else {
-  set pix_period 12.121
+  set pix_period 10.0
 }
 create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
 set_clock_uncertainty -setup 0.36 [get_clocks pix_clk]

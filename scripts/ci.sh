@@ -41,36 +41,13 @@ signoff_only() {
   [ $status -eq 0 ] && ! grep -q '^SIGNOFF FAIL\|^SIGNOFF ERROR' "$out.log"
 }
 
-# The function checks of release 2.0 and of release 2.1's patched copy run
-# side by side, each on one core less than THREADS, which keeps two of them
-# within the machine's 15 cores at THREADS=8. A patch that no longer applies
-# fails here.
-function_checks() {
-  local jobs=$(( threads > 1 ? threads - 1 : 1 ))
-  local only=lock,design,bench,coverage,mutants
-  make eco_copy || return 1
-  signoff_only remosaic build/signoff/ci "$jobs" --only "$only" > build/signoff/ci.out 2>&1 &
-  local release=$!
-  signoff_only remosaic_full_white build/signoff/ci_eco "$jobs" --only "$only" > build/signoff/ci_eco.out 2>&1 &
-  local change=$!
-  local status=0
-  wait $release || status=1
-  wait $change || status=1
-  echo "--- release 2.0"
-  cat build/signoff/ci.out
-  echo "--- release 2.1, patched copy"
-  cat build/signoff/ci_eco.out
-  return $status
-}
-
 mkdir -p build/signoff
-step function function_checks
+step function signoff_only remosaic_100mhz build/signoff/ci "$threads" --only lock,design,bench,coverage,mutants
 step layout make detail_place LAYOUT_THREADS="$threads" THREADS="$threads"
-step eco_endpoints make eco_endpoints THREADS="$threads"
 step flow_check make flow_check flow_check_bad LAYOUT_THREADS="$threads"
 step equivalence make equiv THREADS="$threads"
 step equivalence_bad make equiv_bad THREADS="$threads"
-step early signoff_only remosaic build/signoff/early "$threads" --early build/remosaic/layout/6_dplace.def
+step early signoff_only remosaic_100mhz build/signoff/early "$threads" --early build/remosaic/layout/6_dplace.def
 step floorplan_check make floorplan_check floorplan_check_bad LAYOUT_THREADS="$threads"
 step grid_check make grid_check grid_check_bad GRID_DEF=build/remosaic/layout/6_dplace.def
 step scan_shift make scan_shift scan_shift_bad

@@ -18,7 +18,7 @@ proc fail {message} {
 set def_file [env_or BREAKDOWN_DEF ""]
 set spef_file [env_or BREAKDOWN_SPEF ""]
 set view_dir [env_or BREAKDOWN_VIEW_DIR $repo_dir/build/kit]
-set limits_file [env_or BREAKDOWN_LIMITS $repo_dir/signoff/remosaic.limits.toml]
+set limits_file [env_or BREAKDOWN_LIMITS $repo_dir/signoff/remosaic_100mhz.limits.toml]
 set activity_file [env_or BREAKDOWN_ACTIVITY ""]
 set saif_parts [env_or BREAKDOWN_SAIF ""]
 set sdc_file $repo_dir/constraints/remosaic.sdc

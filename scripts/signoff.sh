@@ -1,7 +1,6 @@
 #!/bin/bash
-# whole sign-off from a clean checkout: the base layout from its commit,
-# release 2.0's layout, the sign-off command and the project's own checks on
-# it, then the same for release 2.1, the metal-only change of release 2.0
+# whole sign-off from a clean checkout: the base layout from its commit, this
+# release's layout, the sign-off command and the project's own checks on it
 set -uo pipefail
 
 threads="${THREADS:-8}"
@@ -39,37 +38,25 @@ signoff_run() {
 }
 
 step base_layout make base_layout THREADS="$threads"
+step base_interfastep base_layout make base_layout THREADS="$threads"
 step base_interface make base_interface_check base_interface_check_bad
 step layout make finish final_picture LAYOUT_THREADS="$threads" THREADS="$threads"
-step views_2_0 make views_2_0 LAYOUT_THREADS="$threads" THREADS="$threads"
+step views make views LAYOUT_THREADS="$threads" THREADS="$threads"
 step base_views make base_views THREADS="$threads"
-step signoff signoff_run remosaic
+step views_check make views_check views_check_bad
+step signoff signoff_run remosaic_100mhz
+step path_groups make path_groups_final
 step floorplan_check make floorplan_check LAYOUT_THREADS="$threads" LAYOUT_UTILIZATION=47.0
 step grid_check make grid_check grid_check_bad
 step scan_shift make scan_shift SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 step reset_x make reset_x SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
-
+step extra_gatesim make extra_gatesim SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 step bank_gate_check make bank_gate_check bank_gate_check_bad THREADS="$threads"
 step clock_skew make clock_skew
 step idle_power make idle_power
 step power_breakdown make power_breakdown
 
-# release 2.1: the patched copy, the edit proved on release 2.0's netlist,
-# the edit on release 2.0's layout, then its sign-off and own checks
-step eco_endpoints make eco_endpoints THREADS="$threads"
-step eco_equiv make eco_equiv eco_equiv_bad
-step eco_layout make eco_layout eco_picture LAYOUT_THREADS="$threads"
-step eco_nets make eco_nets eco_nets_bad
-step views make views LAYOUT_THREADS="$threads" THREADS="$threads"
-step views_check make views_check views_check_bad
-step eco_signoff signoff_run remosaic_full_white
-step eco_own_checks make eco_own_checks LAYOUT_THREADS="$threads"
-step eco_extra_gatesim make eco_extra_gatesim
-step eco_idle_power make eco_idle_power
-
-echo "failed:$failures"
-echo "$passed passed, $failed failed"
-echo "sign-off command's verdicts:"
+gn-off command's verdicts:"
 printf '%s' "$verdicts"
 if echo "$verdicts" | grep -q OPEN; then
   echo "not signed off where OPEN: the open items in signoff/pending failed"

@@ -88,6 +88,6 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned, and the interface ignores the two byte-address bits"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=10.0"
 from_ns = "active_start_ns"
 to_ns = "active_end_ns"

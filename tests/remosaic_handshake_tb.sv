@@ -202,12 +202,14 @@ package remosaic_handshake_pkg;
     //
     // The hold-off matters only when the pixel side first samples that acknowledge at the third edge after its
     // domain leaves reset. A pin pulse of 1 ns just after the APB side sampled the request does that when the
-    // next pixel edge follows the sample by 2 to 3.5 ns, and the trial waits for such a phase.
+    // next pixel edge follows the sample by 2 ns to 2 * Tapb - 3 * Tpix, less 0.15 ns, and no more than a pixel
+    // period less 0.5 ns (2 to 3.5 ns at 12.121 ns, 2 to 9.49 ns at 9.99 ns). The trial waits for such a phase.
     task pix_reset_trial(place_t place, int offset, int width);
       longint first;
       longint reset_at;
       longint leave;
       longint nudge;
+      longint latest;
       transfer_t line_transfer;
       transfer_t frame_transfer;
       bit [9:0] expected;
@@ -219,9 +221,12 @@ package remosaic_handshake_pkg;
       align(first);
       line_transfer = transfer_from(first + 3 * pix_period_ps);
       tries = 0;
+      latest = 2 * apb_period_ps - 3 * pix_period_ps - 150;
+      if (latest > pix_period_ps - 500)
+        latest = pix_period_ps - 500;
       while (place == SHORT_AFTER_SAMPLING && tries < 80 &&
              (next_pix_edge(line_transfer.sampled) - line_transfer.sampled < 2000 ||
-              next_pix_edge(line_transfer.sampled) - line_transfer.sampled > 3500)) begin
+              next_pix_edge(line_transfer.sampled) - line_transfer.sampled > latest)) begin
         align(first);
         line_transfer = transfer_from(first + 3 * pix_period_ps);
         tries++;

@@ -27,8 +27,9 @@ endef
 define run_cases
 	status=0; for run in $(3); do \
 	  args="+test=$$run"; [ $$run = random ] && args="$$args +seed=1"; \
+	  period=$(BENCH_PERIOD); [ $$run = workload ] && period=$(WORKLOAD_PERIOD); \
 	  start=$$(date +%s.%N); \
-	  $(1) $$args +period_ns=12.121 > $(2)/$$run.log 2>&1; \
+	  $(1) $$args +period_ns=$$period > $(2)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result="$$(grep -m1 -E '^(BANK GATE FAIL|BENCH)' $(2)/$$run.log)"; \
 	  printf '%-32s %-12s %6.1f s\n' $$run "$${result:-no result}" $$(python3 -c "print($$end - $$start)"); \

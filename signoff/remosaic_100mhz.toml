@@ -1,0 +1,40 @@
+include = ["signoff/remosaic_100mhz.limits.toml", "signoff/remosaic.common.toml"]
+design = "design.json"
+
+# Release 3.0, the 100 MHz grade of the final revision. make signoff builds
+# it into build/remosaic; a trial layout elsewhere is judged with
+# -D build=FOLDER
+[vars]
+build = "build/remosaic"
+
+[files]
+synth = "$build/synth/remosaic.v"
+def = "$build/final/remosaic.def"
+gds = "$build/final/remosaic.gds"
+
+# New base layers in the base revision's outline, ports, pins and pin order;
+# make signoff rebuilds the base revision from its commit
+[frozen]
+start = "build/base/build/remosaic/final/remosaic.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Every run but the workload takes a pixel period of 9.99 ns, so that the
+# bench's 20 ns APB clock sweeps every phase of the pixel cycle (the review
+# table's S-1).
+
+# the clock gating cases (the specification's Clock gating section and the
+# review table's P-2 to P-4 and G-1 to G-6), in a bench of their own beside
+# the locked one
+[[extra_bench]]
+top = "remosaic_gating_tb"
+files = ["model/remosaic_model_pkg.sv", "tb/remosaic_tb.sv", "tests/remosaic_gating_tb.sv"]
+plusargs = ["+test=gate_frame_start +period_ns=9.99", "+test=gate_enable_commit +period_ns=9.99",
+  "+test=gate_rows +period_ns=9.99", "+test=gate_resets +period_ns=9.99"]
+
+# FLAGS transfers around a pixel reset, an APB reset and the opening cycle
+# (the review table's B-1, B-2 and B-7)
+[[extra_bench]]
+top = "remosaic_handshake_tb"
+files = ["model/remosaic_model_pkg.sv", "tb/remosaic_tb.sv", "tests/remosaic_handshake_tb.sv"]
+plusargs = ["+test=flags_opening +period_ns=9.99", "+test=flags_pix_reset +period_ns=9.99",
+  "+test=flags_apb_reset +period_ns=9.99"]
