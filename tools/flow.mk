@@ -81,21 +81,6 @@ $(LAYOUT_DIR)/8_route.odb: flow/route.tcl $(LAYOUT_DIR)/7_cts.odb $(wildcard $(L
 $(LAYOUT_DIR)/9_eco.odb: flow/eco.tcl $(LAYOUT_DIR)/8_route.odb $(wildcard $(LAYOUT_SDC))
 	$(call layout_stage,flow/eco.tcl,9_eco)
 
-# metal-only change: the start layout's routed netlist for the patch, the
-# patch connected on the start layout, then the final files
-$(ECO_DIR)/start.v $(ECO_DIR)/start_slew.txt &: flow/eco_start.tcl $(START_FINAL_DIR)/remosaic.def
-	mkdir -p $(ECO_DIR)
-	$(LAYOUT_ENV) FLOW_BUILD_DIR=$(abspath $(ECO_DIR)) FLOW_ECO_START_DB=$(abspath $(START_FINAL_DIR)/remosaic.odb) \
-	  FLOW_ECO_DIR=$(abspath $(ECO_DIR)) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/eco_start.tcl \
-	  > $(ECO_DIR)/start.log 2>&1 || (tail -20 $(ECO_DIR)/start.log; false)
-
-# laypnr's router cures antenna violations with added cells unless it is
-# held to metal bridges
-$(ECO_DIR)/eco.odb: LAYOUT_ENV += FLOW_BUILD_DIR=$(abspath $(ECO_DIR)) FLOW_ECO_START_DB=$(abspath $(START_FINAL_DIR)/remosaic.odb) \
-  FLOW_ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) FLOW_ECO_DIR=$(abspath $(ECO_DIR)) FLOW_ECO_ROUTE_OPTIONS=-bridge_antennas
-$(ECO_DIR)/eco.odb: flow/eco_metal.tcl $(ECO_DIR)/patch.tcl $(wildcard $(LAYOUT_SDC))
-	$(LAYPNR) flow/eco_metal.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; false)
-
 $(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds: LAYOUT_ENV += FLOW_FINAL_DIR=$(abspath $(LAYOUT_FINAL_DIR))
 $(LAYOUT_FINAL).odb $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds &: flow/finish.tcl flow/stream.py $(LAYOUT_DIR)/9_eco.odb
 	mkdir -p $(LAYOUT_FINAL_DIR)
@@ -135,7 +120,25 @@ cts: $(LAYOUT_DIR)/7_cts.odb
 route: $(LAYOUT_DIR)/8_route.odb
 eco: $(LAYOUT_DIR)/9_eco.odb
 finish: $(LAYOUT_FINAL).gds
-metal_eco: $(ECO_DIR)/eco.odb
 final_picture: $(LAYOUT_FINAL).png
 
-.PHONY: cts route eco finish full_finish metal_eco final_picture layout_views
+.PHONY: cts route eco finish final_picture layout_views
+
+# setup endpoints of the pixel clock by unit, below a slack bound: on the
+# placed layout with estimated wires, and on the routed one with the sign-off
+# command's parasitics at ss
+GROUPS_SLACK ?= 0.5
+path_groups: $(LAYOUT_DIR)/6_dplace.odb
+	$(LAYOUT_ENV) FLOW_GROUPS_DB=$(abspath $<) FLOW_GROUPS_SLACK=$(GROUPS_SLACK) \
+	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/path_groups.tcl > $(LAYOUT_DIR)/path_groups.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/path_groups.log; false)
+	sed -n '/^pix_clk setup/,$$p' $(LAYOUT_DIR)/path_groups.log
+
+GROUPS_SPEF ?= $(BUILD)/signoff/remosaic_100mhz/parasitics/ss_100C_1v60.spef
+path_groups_final: $(LAYOUT_FINAL).odb
+	$(LAYOUT_ENV) FLOW_GROUPS_DB=$(abspath $<) FLOW_GROUPS_SPEF=$(abspath $(GROUPS_SPEF)) FLOW_GROUPS_SLACK=$(GROUPS_SLACK) \
+	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/path_groups.tcl > $(LAYOUT_FINAL_DIR)/path_groups.log 2>&1 \
+	  || (tail -20 $(LAYOUT_FINAL_DIR)/path_groups.log; false)
+	sed -n '/^pix_clk setup/,$$p' $(LAYOUT_FINAL_DIR)/path_groups.log
+
+.PHONY: path_groups path_groups_final

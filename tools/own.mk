@@ -48,7 +48,7 @@ clock_skew_bad:
 
 # idle power against the 60 fps average, from the routed workload
 POWER_DEF ?= $(LAYOUT_FINAL_DIR)/remosaic.def
-POWER_SPEF ?= $(BUILD)/signoff/remosaic/parasitics/tt_025C_1v80.spef
+POWER_SPEF ?= $(BUILD)/signoff/remosaic_100mhz/parasitics/tt_025C_1v80.spef
 POWER_VIEW_DIR ?= $(KIT_DIR)
 IDLE_POWER_ENV = CHECK_DEF=$(abspath $(POWER_DEF)) CHECK_SPEF=$(abspath $(POWER_SPEF)) \
   CHECK_VIEW_DIR=$(abspath $(POWER_VIEW_DIR)) CHECK_THREADS=4 CHECK_TIMER=laypnr
@@ -67,10 +67,10 @@ idle_power_bad:
 # power by group on a routed layout, from the sign-off command's activity or
 # from SAIF parts (NAME.saif:START_NS:END_NS, weighted by their length)
 BREAKDOWN_DEF ?= $(LAYOUT_FINAL_DIR)/remosaic.def
-BREAKDOWN_SPEF ?= $(BUILD)/signoff/remosaic/parasitics/tt_025C_1v80.spef
+BREAKDOWN_SPEF ?= $(BUILD)/signoff/remosaic_100mhz/parasitics/tt_025C_1v80.spef
 BREAKDOWN_SAIF ?=
-BREAKDOWN_ACTIVITY ?= $(if $(BREAKDOWN_SAIF),,$(BUILD)/signoff/remosaic/activity/activity.tcl)
-BREAKDOWN_LIMITS ?= signoff/remosaic.limits.toml
+BREAKDOWN_ACTIVITY ?= $(if $(BREAKDOWN_SAIF),,$(BUILD)/signoff/remosaic_100mhz/activity/activity.tcl)
+BREAKDOWN_LIMITS ?= signoff/remosaic_100mhz.limits.toml
 BREAKDOWN_LOG = $(BUILD)/breakdown/power_breakdown.log
 power_breakdown:
 	mkdir -p $(dir $(BREAKDOWN_LOG))

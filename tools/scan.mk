@@ -89,3 +89,23 @@ reset_x_bad: $(NO_RESET_RTL) $(RTL_FILES) $(RTL_MODELS) checks/reset_x_tb.sv
 	  --top reset_x_tb -G NEIGHBORS=$(NEIGHBORS),bay_frame)
 
 .PHONY: scan_shift scan_shift_bad reset_x reset_x_rtl reset_x_netlist reset_x_bad
+
+# extra_gatesim(netlist, source root, folder): the extra benches on a routed
+# netlist, which the sign-off command runs on the RTL alone, each at 9.99 ns
+EXTRA_RUNS := remosaic_gating_tb:gate_frame_start remosaic_gating_tb:gate_enable_commit \
+  remosaic_gating_tb:gate_rows remosaic_gating_tb:gate_resets remosaic_handshake_tb:flags_opening \
+  remosaic_handshake_tb:flags_pix_reset remosaic_handshake_tb:flags_apb_reset
+define extra_gatesim
+	mkdir -p $(3)
+	status=0; for run in $(EXTRA_RUNS); do top=$${run%%:*}; test=$${run#*:}; \
+	  bench=$$(echo $$top | sed 's/^remosaic_//; s/_tb$$//'); \
+	  $(POPPY) --timescale 1ns/1ps $(GATE_MODELS) $(1) $(2)/model/remosaic_model_pkg.sv $(2)/tb/remosaic_tb.sv \
+	    $(2)/tests/$$top.sv --top $$top +test=$$test +period_ns=$(BENCH_PERIOD) > $(3)/$$test.log 2>&1 || status=1; \
+	  printf '%-10s %-20s %s\n' $$bench $$test "$$(grep -m1 '^BENCH' $(3)/$$test.log || echo 'no result')"; \
+	  grep -q '^BENCH PASS' $(3)/$$test.log || status=1; done; exit $$status
+endef
+
+extra_gatesim: $(SCAN_NETLIST)
+	$(call extra_gatesim,$<,.,$(BUILD)/remosaic/extra_gatesim)
+
+.PHONY: extra_gatesim
