@@ -34,6 +34,7 @@ module frame_ctrl
   output logic         lb_rd_valid,
   output logic [9:0]   lb_rd_pair,
   output logic         lb_rd_ahead,
+  output logic [9:0]   lb_rd_next,
 
   // line buffer write and window, eleven cycles behind s2
   output logic         lb_wr_valid,
@@ -231,6 +232,10 @@ module frame_ctrl
       read_count <= lb_rd_pair + 10'd1;
     end
   end
+
+  // the pair of the next cycle, for the line buffer's address registers
+  assign lb_rd_next = delay_first[READ_DELAY-1] ? 10'd0 :
+                      lb_rd_valid ? lb_rd_pair + 10'd1 : read_count;
 
   // row values move to the window one cycle ahead of its first pair
   logic [9:0] write_count;

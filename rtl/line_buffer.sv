@@ -11,6 +11,7 @@ module line_buffer (
   input  logic           rd_valid,
   input  logic           rd_ahead,
   input  logic [9:0]     rd_pair,
+  input  logic [9:0]     rd_next,
   output logic [4*48-1:0] rd_bins
 );
 
@@ -32,6 +33,8 @@ module line_buffer (
   logic [31:0] stage_data [2];
 
   logic [9:0]  rd_word;
+  logic [9:0]  next_word;
+  logic        address_clk;
   logic [8:0]  rd_addr_even;
   logic [8:0]  rd_addr_odd;
   logic [1:0]  rd_valid_pipe;
@@ -108,9 +111,32 @@ module line_buffer (
   end
 
   // read addresses
+  // The addresses are formed a cycle ahead and registered, so that the adders
+  // and the wires to the far corner macros fall in separate cycles. The gate
+  // passes exactly the edges that start a read cycle, which the port gates and
+  // the back gate do not all pass.
   assign rd_word = rd_pair + {1'b0, rd_pair[9:1]};
-  assign rd_addr_even = rd_word[9:1] + {8'd0, rd_word[0]};
-  assign rd_addr_odd = rd_word[9:1];
+  assign next_word = rd_next + {1'b0, rd_next[9:1]};
+
+  clock_gate u_gate_address (
+    .clk         (clk),
+    .enable      (rd_ahead),
+    .test_enable (test_enable),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    rd_addr_even <= next_word[9:1] + {8'd0, next_word[0]};
+    rd_addr_odd <= next_word[9:1];
+  end
+
+  // the registers hold the addresses of the pair that is read
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      assert (rd_addr_even == rd_word[9:1] + {8'd0, rd_word[0]} && rd_addr_odd == rd_word[9:1])
+        else $error("line_buffer: read address registers out of step");
+    end
+  end
 
   // slot 0
   sram_512x32 u_lb_mem0_0 (

@@ -16,8 +16,10 @@ module raw_row_buffer (
 );
 
   logic [9:0]  wr_word;
-  logic [8:0]  wr_addr_even;
-  logic [8:0]  wr_addr_odd;
+  logic [9:0]  ahead_word;
+  logic        address_clk;
+  logic [8:0]  addr_even;
+  logic [8:0]  addr_odd;
   logic [23:0] wr_held;
   logic [63:0] wr_bits;
   logic [31:0] wr_low;
@@ -28,8 +30,6 @@ module raw_row_buffer (
   logic [31:0] mem_wr_data [2];
 
   logic [9:0]  rd_word;
-  logic [8:0]  rd_addr_even;
-  logic [8:0]  rd_addr_odd;
   logic [1:0]  rd_valid_pipe;
   logic [2:0]  rd_select_1;
   logic [2:0]  rd_select_2;
@@ -47,8 +47,36 @@ module raw_row_buffer (
 
   // first word touched by a beat is floor(5b/4)
   assign wr_word = wr_beat + {2'b00, wr_beat[9:2]};
-  assign wr_addr_even = wr_word[9:1] + {8'd0, wr_word[0]};
-  assign wr_addr_odd = wr_word[9:1];
+
+  // Both ports take the addresses of the next cycle's beat, formed a cycle
+  // ahead and registered, so that the adders and the wires to the far corner
+  // macros fall in separate cycles. A row either writes or reads, so one pair
+  // of registers serves both ports.
+  assign ahead_word = beat_ahead + {2'b00, beat_ahead[9:2]};
+
+  clock_gate u_gate_address (
+    .clk         (clk),
+    .enable      (wr_ahead || rd_ahead),
+    .test_enable (test_enable),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    addr_even <= ahead_word[9:1] + {8'd0, ahead_word[0]};
+    addr_odd <= ahead_word[9:1];
+  end
+
+  // the registers hold the addresses of the beat that is written or read
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      assert (addr_even == wr_word[9:1] + {8'd0, wr_word[0]} && addr_odd == wr_word[9:1])
+        else $error("raw_row_buffer: write address registers out of step");
+    end
+    if (rd_valid) begin
+      assert (addr_even == rd_word[9:1] + {8'd0, rd_word[0]} && addr_odd == rd_word[9:1])
+        else $error("raw_row_buffer: read address registers out of step");
+    end
+  end
 
   // bits of the previous beat that spill into the next word
   always_ff @(posedge wr_clk) begin
@@ -66,10 +94,8 @@ module raw_row_buffer (
   assign mem_wr_data[0] = wr_word[0] ? wr_high : wr_low;
   assign mem_wr_data[1] = wr_word[0] ? wr_low : wr_high;
 
-  // read addresses
+  // read word, for the unpack selects
   assign rd_word = rd_beat + {2'b00, rd_beat[9:2]};
-  assign rd_addr_even = rd_word[9:1] + {8'd0, rd_word[0]};
-  assign rd_addr_odd = rd_word[9:1];
 
   // Port gate enables for the next edge. A macro works in the low half of
   // its clock, and a gate stops the clock low, so each gate also passes the
@@ -91,12 +117,12 @@ module raw_row_buffer (
     .test_enable (test_enable),
     .wr_gate     (wr_gate[0]),
     .wr_en       (mem_wr_en[0]),
-    .wr_addr     (wr_addr_even),
+    .wr_addr     (addr_even),
     .wr_data     (mem_wr_data[0]),
     .rd_clk      (rd_clk),
     .rd_gate     (rd_gate[0]),
     .rd_en       (rd_valid),
-    .rd_addr     (rd_addr_even),
+    .rd_addr     (addr_even),
     .rd_data     (mem_rd_data[0])
   );
 
@@ -105,12 +131,12 @@ module raw_row_buffer (
     .test_enable (test_enable),
     .wr_gate     (wr_gate[1]),
     .wr_en       (mem_wr_en[1]),
-    .wr_addr     (wr_addr_odd),
+    .wr_addr     (addr_odd),
     .wr_data     (mem_wr_data[1]),
     .rd_clk      (rd_clk),
     .rd_gate     (rd_gate[1]),
     .rd_en       (rd_valid),
-    .rd_addr     (rd_addr_odd),
+    .rd_addr     (addr_odd),
     .rd_data     (mem_rd_data[1])
   );
 

@@ -159,6 +159,7 @@ module remosaic
   logic        lb_rd_valid;
   logic        lb_rd_ahead;
   logic [9:0]  lb_rd_pair;
+  logic [9:0]  lb_rd_next;
   logic        lb_wr_valid;
   logic [9:0]  lb_wr_pair;
   logic [1:0]  lb_wr_slot;
@@ -197,6 +198,7 @@ module remosaic
     .lb_rd_valid    (lb_rd_valid),
     .lb_rd_pair     (lb_rd_pair),
     .lb_rd_ahead    (lb_rd_ahead),
+    .lb_rd_next     (lb_rd_next),
     .lb_wr_valid    (lb_wr_valid),
     .lb_wr_pair     (lb_wr_pair),
     .lb_wr_slot     (lb_wr_slot),
@@ -316,6 +318,7 @@ module remosaic
     .rd_valid    (lb_rd_valid),
     .rd_ahead    (lb_rd_ahead),
     .rd_pair     (lb_rd_pair),
+    .rd_next     (lb_rd_next),
     .rd_bins     (lb_bins)
   );
 
