@@ -38,3 +38,12 @@ top = "remosaic_handshake_tb"
 files = ["model/remosaic_model_pkg.sv", "tb/remosaic_tb.sv", "tests/remosaic_handshake_tb.sv"]
 plusargs = ["+test=flags_opening +period_ns=9.99", "+test=flags_pix_reset +period_ns=9.99",
   "+test=flags_apb_reset +period_ns=9.99"]
+
+# the clock crossings with the APB clock divided from the pixel clock at fixed
+# offsets: a commit at a frame start, an access in the first cycle after each
+# reset, a reset of each domain inside a handshake (the review table's S-1)
+[[extra_bench]]
+top = "remosaic_crossing_tb"
+files = ["model/remosaic_model_pkg.sv", "tb/remosaic_tb.sv", "tests/remosaic_crossing_tb.sv"]
+plusargs = ["+test=commit_start:latencies +period_ns=9.99", "+test=first_cycle:flags_resets +period_ns=9.99",
+  "+test=config_pix_reset +period_ns=9.99", "+test=config_apb_reset +period_ns=9.99"]

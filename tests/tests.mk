@@ -5,6 +5,9 @@ HANDSHAKE_BENCH := tests/remosaic_handshake_tb.sv
 HANDSHAKE_RUNS := flags_opening flags_pix_reset flags_apb_reset
 GATING_BENCH := tests/remosaic_gating_tb.sv
 GATING_RUNS := gate_frame_start gate_enable_commit gate_rows gate_resets
+CROSSING_DIR := $(BUILD)/crossing
+CROSSING_BENCH := tests/remosaic_crossing_tb.sv
+CROSSING_RUNS := commit_start:latencies first_cycle:flags_resets config_pix_reset config_apb_reset
 
 BANK_GATE_CHECK := tests/bank_gate_check.sv
 BANK_GATE_DIR := $(HANDSHAKE_DIR)/bank_gate
@@ -43,6 +46,13 @@ $(HANDSHAKE_DIR)/bench/Vremosaic_handshake_tb: $(RTL_FILES) $(SIM_MODELS) $(BENC
 
 handshake_bench: $(HANDSHAKE_DIR)/bench/Vremosaic_handshake_tb
 	@$(call run_cases,$<,$(HANDSHAKE_DIR)/bench,$(HANDSHAKE_RUNS))
+
+# crossing bench, the APB clock divided from the pixel clock
+$(CROSSING_DIR)/bench/Vremosaic_crossing_tb: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(CROSSING_BENCH)
+	$(call verilate,$(CROSSING_DIR)/bench,remosaic_crossing_tb,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(CROSSING_BENCH))
+
+crossing_bench: $(CROSSING_DIR)/bench/Vremosaic_crossing_tb
+	@$(call run_cases,$<,$(CROSSING_DIR)/bench,$(CROSSING_RUNS))
 
 # bank_gate_benches(folder, rtl files, stamp): the locked bench and both extra
 # benches with the check bound in
@@ -92,4 +102,4 @@ bank_gate_check_bad: $(call BANK_GATE_TARGETS,$(BANK_GATE_BAD_DIR))
 	  || (echo "bank_gate_check_bad: the runs failed, but not by the bank gate check"; false)
 	@echo "bank_gate_check_bad: the check failed on the patched copy, as expected"
 
-.PHONY: handshake_bench bank_gate_check bank_gate_check_bad
+.PHONY: handshake_bench crossing_bench bank_gate_check bank_gate_check_bad
