@@ -94,7 +94,9 @@ reset_x_bad: $(NO_RESET_RTL) $(RTL_FILES) $(RTL_MODELS) checks/reset_x_tb.sv
 # netlist, which the sign-off command runs on the RTL alone, each at 9.99 ns
 EXTRA_RUNS := remosaic_gating_tb:gate_frame_start remosaic_gating_tb:gate_enable_commit \
   remosaic_gating_tb:gate_rows remosaic_gating_tb:gate_resets remosaic_handshake_tb:flags_opening \
-  remosaic_handshake_tb:flags_pix_reset remosaic_handshake_tb:flags_apb_reset
+  remosaic_handshake_tb:flags_pix_reset remosaic_handshake_tb:flags_apb_reset \
+  remosaic_crossing_tb:commit_start:latencies remosaic_crossing_tb:first_cycle:flags_resets \
+  remosaic_crossing_tb:config_pix_reset remosaic_crossing_tb:config_apb_reset
 define extra_gatesim
 	mkdir -p $(3)
 	status=0; for run in $(EXTRA_RUNS); do top=$${run%%:*}; test=$${run#*:}; \
