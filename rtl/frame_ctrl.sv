@@ -3,6 +3,7 @@ module frame_ctrl
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // from the input unit
   input  logic         load,
@@ -71,6 +72,7 @@ module frame_ctrl
   assign raw_beat_ahead = ahead_index;
 
   // flush rows after the frame end
+  logic        sequencer_clk;
   logic        flushing;
   logic [9:0]  flush_count;
   logic [1:0]  flush_left;
@@ -99,13 +101,19 @@ module frame_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flushing <= 1'b0;
+    end else begin
+      flushing <= flushing_next;
+    end
+  end
+
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       flush_count <= '0;
       flush_left <= '0;
       flush_row <= '0;
       flush_height <= '0;
       drain <= '0;
     end else begin
-      flushing <= flushing_next;
       if (frame_done) begin
         flush_height <= done_height;
         flush_row <= (done_height >= 10'd2) ? done_height - 10'd2 : 10'd0;
@@ -141,6 +149,22 @@ module frame_ctrl
   assign slot_first = slot_live ? beat_first : flush_first;
   assign slot_last = slot_live ? beat_last : flush_last;
   assign binned_row = row_index[10:1];
+
+  // The sequencer's registers load only while a row slot or a flush is in
+  // the pipeline, or at a frame's end, so between frames a gate of their own
+  // stops them. It is also open in reset, for a two-state simulation that
+  // starts with the reset low.
+  logic [WINDOW_DELAY:1] delay_valid;
+  logic                  sequencer_enable;
+
+  assign sequencer_enable = slot_valid || (delay_valid != '0) || frame_done || (drain != 6'd0) || !rst_n;
+
+  clock_gate u_gate_sequencer (
+    .clk         (clk),
+    .enable      (sequencer_enable),
+    .test_enable (test_enable),
+    .gclk        (sequencer_clk)
+  );
 
   // window rows of the output row, mirrored at the edges
   logic signed [11:0] out_row;
@@ -186,7 +210,7 @@ module frame_ctrl
   logic [3:0]  row_tag;
   logic [1:0]  row_slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_sel <= '0;
       row_tag <= '0;
@@ -199,12 +223,11 @@ module frame_ctrl
   end
 
   // valid pipeline
-  logic [WINDOW_DELAY:1] delay_valid;
   logic [WINDOW_DELAY:1] delay_first;
   logic [WINDOW_DELAY:1] delay_last;
   logic [WINDOW_DELAY:1] delay_live;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid <= '0;
       delay_first <= '0;
@@ -225,7 +248,7 @@ module frame_ctrl
   assign lb_rd_ahead = delay_valid[READ_DELAY-1];
   assign lb_rd_pair = delay_first[READ_DELAY] ? 10'd0 : read_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_count <= '0;
     end else if (lb_rd_valid) begin
@@ -240,7 +263,7 @@ module frame_ctrl
   // row values move to the window one cycle ahead of its first pair
   logic [9:0] write_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_sel <= '0;
       win_tag <= '0;

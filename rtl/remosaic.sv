@@ -175,6 +175,7 @@ module remosaic
   frame_ctrl u_frame (
     .clk            (pix_clk),
     .rst_n          (pix_rst_sync_n),
+    .test_enable    (scan_en),
     .load           (load),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
