@@ -18,7 +18,11 @@ The plan's section on release 2.1 was reviewed before its design (E-1 to E-5),
 and its change was then reviewed from the requirements, the specification and
 the change alone, without the RTL, and added R21-1 to R21-14. The review of release 1.1's
 hand-off added R4-1 to R4-4, and the power breakdown of release 1.1 (run r39)
-added PW-1. No requirement was eased.
+added PW-1. The plan's section on release 3.0, the 100 MHz grade, was reviewed
+before its design (S-1 to S-4). Its change list was then read, with the
+requirements, the specification and that section but without the RTL, by two
+reviewers, whose findings are merged as R30-1 to R30-14. No requirement was
+eased.
 
 .. list-table::
    :header-rows: 1
@@ -374,4 +378,93 @@ added PW-1. No requirement was eased.
      - minor
      - A frame with such bins at row starts, inside a 5 by 5 window and after the first site of a row, every pixel checked against the model.
      - patched bench ``full_white_frame``
-
+   * - S-1
+     - At 10.0 ns the bench's 20 ns APB clock holds one phase against the pixel clock for a whole run, so every crossing takes the same number of cycles and a commit at a frame start, an access after a reset and a reset inside a handshake are each simulated one way only.
+     - serious
+     - Every run but the workload takes 9.99 ns, which sweeps the phase every 500 APB cycles, and the workload keeps 10.0 ns for power. An extra bench divides the APB clock from the pixel clock at fixed offsets, and the interface states the crossing latencies at the new ratio. At 9.99 ns the FLAGS bench's hold-off case needed its phase window derived for the period (2 ns to 2 Tapb - 3 Tpix less 0.15 ns), since the window of 12.121 ns was not reached.
+     - design description and extra benches at 9.99 ns; ``tests/remosaic_crossing_tb.sv`` (four runs, a copy with a one-stage commit synchronizer fails two); the interface's Crossing latencies section
+   * - S-2
+     - A saturation taken from a carry-save tree's sum and carry words misses the overflow that the carry from the low bits makes.
+     - serious
+     - Not needed: synthesized at 10.000 ns, the running-ratio loop met its limit, the period less 1 ns, with +0.376 ns at placement and +0.957 ns at ss after routing, so the loop was not rewritten and keeps its adder and saturation select. The locked bench's ``clamp`` run holds the ends of the ratio range (ALPHA 0 and 15, whites 0 and 1 beside colour 1,023, colour 0).
+     - the loop's path group and full path at ss (runs r49, r51); locked bench ``zero_weight:clamp``
+   * - S-3
+     - The timing deficit had been taken from release 1.1 (+1.088 ns) in place of release 2.1 (+0.575 ns).
+     - minor
+     - The top group is every endpoint with less than 2.121 ns of slack in release 2.1 (543 endpoints on its own layout). At 10.000 ns the synthesized design missed by 0.162 ns at placement and by 0.095 ns at sign-off, in the memory address paths only.
+     - path groups by unit on release 2.1's layout and at 10.000 ns (run r49)
+   * - S-4
+     - BUILD does not tell the two grades apart, and later metal changes of each grade could read the same METAL_REV.
+     - minor
+     - BUILD names the function. A later metal-only change of either grade takes the next unused METAL_REV (interface, BUILD).
+     - locked bench ``registers`` reads 0x0000210C
+   * - R30-1
+     - The packer budget of 6.1 ns leaves 3.9 ns after the edge at 10 ns. Counted from the clock pin rather than from the registers' mean clock arrival, the output views give about 4.4 ns and miss.
+     - serious
+     - The integration notes state that every port budget is counted from the mean clock arrival at the block's registers, and give the insertion delay at each corner, which the chip's clock tree must balance.
+     - sign-off port budgets in both modes; the integration notes' Speed grades section
+   * - R30-2
+     - Gating the registers that decide a frame start (the input stages, mark detection, the sequencer's start logic and every gate-enable register) would lose the first beats after idle.
+     - serious
+     - Those registers stay on the free clock. The new sequencer gate holds only registers that load while a row slot or flush is in the pipeline or at a frame's end, and its enable is the union of their load conditions.
+     - locked bench ``no_lead_in``, ``flush_start`` and ``workload`` on the RTL and the routed netlist; three copies that each lose one term of the enable
+   * - R30-3
+     - A feature read as "METAL_REV of N or more" breaks once the two grades take different later changes.
+     - minor
+     - The interface keeps the threshold rule for the values up to 2, which both grades carry, and states that a later value names one change, present where that change's notes list it.
+     - none (documents)
+   * - R30-4
+     - The ratio divider has no bits to rebalance, and a step can take about 4.5 ns at ss.
+     - minor
+     - Not needed: both dividers met at 10.000 ns as synthesized (chroma divider +1.170 ns, ratio divider +1.255 ns at ss after routing).
+     - path groups at ss (run r51)
+   * - R30-5
+     - A fixed offset gives one outcome of a commit at a frame start, and an offset of 0 is decided by event order.
+     - minor
+     - The crossing bench uses offsets of 0.5 to 9.5 ns, never 0, and commits one cycle before, at and after the frame start's sample, so both outcomes occur and are checked. The 9.99 ns runs sweep the phase in between.
+     - ``tests/remosaic_crossing_tb.sv`` ``commit_start``
+   * - R30-6
+     - Address registers beside the corner macros make short paths at ff.
+     - minor
+     - The address registers are placed by the flow between their adders and the macros. Hold at ff on every memory pin is in the sign-off slack check, and the memory input transitions stay in the own clock skew check.
+     - sign-off hold at ss and ff; own memory input transition check
+   * - R30-7
+     - Dropping the running-ratio loop's 1 ns margin would leave nothing to report the loop's own slack.
+     - minor
+     - The limit of the period less 1 ns is kept (specification, Timing), and the path groups report the loop's slack and path.
+     - ``make path_groups_final`` (run r51)
+   * - R30-8
+     - The grade's goal of 115 mW reads as a relaxed form of 75 mW (80.3 mW scaled to 100 MHz).
+     - minor
+     - The documents state that 115 mW is the grade's own goal, derived from release 2.1's measured power. Release 2.1's goal of 75 mW stays open at its commit.
+     - README and integration notes; release 2.1's pending list at commit b2a9a33
+   * - R30-9
+     - Line-buffer address registers at the corners on the free clock would add idle clock power, and behind the port or back gates they would miss the edge before a row's first read.
+     - serious
+     - The addresses are registered behind a gate of their own whose enable is the read of the next cycle, so the gate passes exactly the edges that start a read cycle. Assertions check the registered addresses at every access of both buffers.
+     - the assertions in every bench run; copies that clock the registers on the read's own enable fail ``borders``
+   * - R30-10
+     - The four-cycle hold-off after a pixel reset might not cover a stale acknowledge when a pixel cycle is 10 ns.
+     - serious
+     - None needed. At 9.99 ns the acknowledge of a transfer sampled before the reset reaches the pixel side before the first event after the reset can open a transfer: a copy without the hold-off passes ``flags_pix_reset`` at 9.99 ns and fails it at 12.121 ns.
+     - ``flags_pix_reset`` at 9.99 ns; the crossing bench's ``flags_resets``
+   * - R30-11
+     - A proof that the saturation is unreachable must cover a row's first site.
+     - minor
+     - Not applicable: the saturation stays in the loop.
+     - none
+   * - R30-12
+     - The reset pins' 10 ns bound now equals one pixel period.
+     - minor
+     - The bound is kept. It holds a release within one cycle of either clock, which 10 ns still is, and the sign-off slack check times both pins against it at every corner.
+     - sign-off slack on the reset paths
+   * - R30-13
+     - Synthesis could merge added copies of the centre white sums.
+     - minor
+     - Not applicable: the window class met at 10.000 ns without copies, and synthesis keeps every register.
+     - path groups (runs r49, r51)
+   * - R30-14
+     - The half-cycle SRAM read now has 5.0 ns, and its margin rests on the macro's typical-only view.
+     - minor
+     - Every figure on an SRAM path is stated as an estimate, as in earlier releases.
+     - none (documents)

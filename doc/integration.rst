@@ -73,6 +73,7 @@ Clocks and resets
 clock        function               shift             reset
 ===========  =====================  ================  ================
 ``pix_clk``  82.5 MHz (12.121 ns)   25 MHz (40 ns)    ``pix_rst_n``
+             or 100 MHz (10.000 ns)
 ``apb_clk``  50 MHz (20 ns)         25 MHz (40 ns)    ``apb_rst_n``
 ===========  =====================  ================  ================
 
@@ -121,6 +122,13 @@ APB             ``apb_p*`` outputs                   apb      output 10 ns
 scan            ``scan_in[6:0]``, ``scan_out[6:0]``  pix      40% of the period
 scan            ``scan_in[7]``, ``scan_out[7]``      apb      40% of the period
 ==============  ===================================  =======  =================
+
+The delays keep these values at both speed grades, because the neighbours'
+clock-to-output and setup do not shrink with the clock. At 100 MHz the Bayer
+output register therefore has 3.9 ns after its edge and the readout input
+register 5.2 ns before it, counted from the registers' mean clock arrival, not
+from the ``pix_clk`` pin. The chip's clock tree must balance ``pix_clk`` to the
+block's insertion delay at each corner (Speed grades).
 
 The minimum delay of every port is 0, and the shift mode keeps the functional
 delays of the readout, Bayer and APB ports. Each test pin meets a buffer beside

@@ -11,7 +11,7 @@ Ports
 =================  =====  ======  ==========  =====================================
 port               dir    width   clock       function
 =================  =====  ======  ==========  =====================================
-``pix_clk``        in     1                   pixel clock, 82.5 MHz
+``pix_clk``        in     1                   pixel clock, 82.5 or 100 MHz
 ``pix_rst_n``      in     1       async       pixel domain reset, active low
 ``rdo_valid``      in     1       pix_clk     readout beat valid
 ``rdo_frame``      in     1       pix_clk     readout frame mark (level)
@@ -169,8 +169,8 @@ bits     field       value
          recovery
 15:12    METAL_REV   metal revision: 0 in the base revision and in release 1.0
                      of the final revision, 1 in releases 1.1 and 2.0, 2 in
-                     release 2.1. Every later metal-only change of a revision
-                     increments it.
+                     releases 2.1 and 3.0. Every later metal-only
+                     change takes the next unused value.
 =======  ==========  ==========================================================
 
 Software decodes BUILD field by field and ignores bits that it does not know.
@@ -181,7 +181,16 @@ count never falls within a revision. The clip level of 1,008 is present where
 bit 8 is 1 and METAL_REV is 1 or more, and a white at or above the clip level
 is no evidence of motion where bit 8 is 1 and METAL_REV is 2 or more. With NEIGHBORS at 12, BUILD
 reads 0x0000000C in the base revision, 0x0000010C in release 1.0, 0x0000110C in
-releases 1.1 and 2.0 and 0x0000210C in release 2.1.
+releases 1.1 and 2.0 and 0x0000210C in releases 2.1 and 3.0.
+
+BUILD names the function, not the layout or the clock. Release 3.0 is the
+100 MHz grade of release 2.1's function and reads the same BUILD, as releases
+1.1 and 2.0 share 0x0000110C. A metal-only change made later to either grade
+takes the next unused METAL_REV, so each value from 3 on names one function
+and is never used by both grades for different changes. The rule above that a
+feature is present from some METAL_REV on holds for the values up to 2, which
+both grades carry. A feature added at 3 or later is present at the values that
+the change's own notes list, since the other grade may not carry it.
 
 The reset values of the staging set are the defaults of the specification:
 CTRL 0x3, gains 0x100, NOISE 0x00400010, BLEND 0x304, WTABLE0 0x89ABCDEF,
@@ -196,6 +205,37 @@ frame is always processed with one set. A set with ``ENABLE`` at 0 is taken in
 the same way, and its frame is then ignored. The pending bit is 1 from the commit until the
 handshake has closed, which is a few cycles of each clock after that frame
 start.
+
+Crossing latencies
+~~~~~~~~~~~~~~~~~~
+
+At 100 MHz the pixel clock runs two cycles to each APB cycle, and the figures
+below hold over every phase of the two clocks. A commit's setup edge is the
+rising edge of ``apb_clk`` that starts the commit's transfer, a frame start's
+sample is the rising edge of ``pix_clk`` at which ``rdo_frame`` is first seen
+high, and a change shows in the first read whose setup edge comes at or after
+it.
+
+==============================  ==============================  ==================================
+from                            to                              latency at 100 MHz
+==============================  ==============================  ==================================
+commit, setup edge              STATUS pending set              the next transfer (60 ns)
+commit, setup edge              frame start that takes the set  its sample 30 to 40 ns later or
+                                                                after; earlier samples take the
+                                                                set before it
+frame start, sample             STATUS loaded set               30 to 50 ns
+frame start, sample             STATUS pending clear            130 to 150 ns
+readout event, sample           FLAGS bit set                   70 to 90 ns
+``apb_rst_n`` alone, domain     STATUS settled                  3 APB cycles (60 ns)
+leaves reset
+==============================  ==============================  ==================================
+
+The APB side leaves reset waiting to see the acknowledge low. In its first
+cycle STATUS reads 0x1 and a commit is refused with ``apb_pslverr``. The
+loaded bit, which crosses through its own synchronizer, shows from the second
+cycle, and pending clears three cycles after the domain leaves reset. The
+extra crossing bench (tests/) measures each figure with APB edges 0.5 to 9.5
+ns after a pixel edge.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -291,17 +331,19 @@ row. Release 1.1 is a metal-only change of release 1.0 and differs from it only
 in the clip level and in METAL_REV. Release 2.0 has new base layers and is
 the same as release 1.1 at the boundary. Release 2.1 is a metal-only change
 of release 2.0 and differs from it only in METAL_REV and in the noise test of a
-bin with a white at the clip level.
+bin with a white at the clip level. Release 3.0 is release 2.1's function on a
+100 MHz pixel clock, with new base layers, and is the same as release 2.1 at
+the boundary cycle for cycle.
 
-===============================  ==========  ==========  ==========  ==========  ==========
-figure                           base        final 1.0   final 1.1   final 2.0   final 2.1
-===============================  ==========  ==========  ==========  ==========  ==========
-BUILD bit 8, highlight recovery  0           1           1           1           1
-BUILD [15:12], METAL_REV         0           0           1           1           2
-white clip level                 none        1,023       1,008       1,008       1,008
-white pair tested at 1,008 up    yes         yes         yes         yes         no
-Bayer latency                    28 cycles   34 cycles   34 cycles   34 cycles   34 cycles
-===============================  ==========  ==========  ==========  ==========  ==========
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+figure                           base        final 1.0   final 1.1   final 2.0   final 2.1   final 3.0
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+BUILD bit 8, highlight recovery  0           1           1           1           1           1
+BUILD [15:12], METAL_REV         0           0           1           1           2           2
+white clip level                 none        1,023       1,008       1,008       1,008       1,008
+white pair tested at 1,008 up    yes         yes         yes         yes         no          no
+Bayer latency                    28 cycles   34 cycles   34 cycles   34 cycles   34 cycles   34 cycles
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
 
 A white sample at or above the clip level clips its bin (specification, Clipped
 bins). From release 1.1 these are the whites with their six upper bits all ones.

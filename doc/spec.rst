@@ -4,7 +4,8 @@ Remosaic engine specification
 The remosaic engine converts the RGBW readout of a 2560x1440 sensor into a
 1280x720 Bayer stream. Each 2x2 block of raw pixels is binned into one output
 site. The engine sits between the column readout and the CSI-2 packer, runs on
-one 82.5 MHz pixel clock (``pix_clk``, 12.121 ns) and is configured over a
+one pixel clock (``pix_clk``) of 82.5 MHz (12.121 ns) or, in the 100 MHz
+grade, 100 MHz (10.000 ns), and is configured over a
 32-bit APB port on its own 50 MHz clock (``apb_clk``), asynchronous to the
 pixel clock. It is one flat block, ``remosaic``, in sky130hd with ten
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
@@ -290,6 +291,15 @@ cycle after the window stage, and the address adders and the wires to the far
 corner macros fall in separate cycles (runs r19 and r25). The write then trails
 the read of its slot by at least five words.
 
+From release 3.0 the read addresses of the line buffer and the addresses of
+the raw row buffer are registered too. Each is formed a cycle ahead, from the
+sequencer's pair of the next cycle or the predicted beat, and held behind a
+gate of its own that passes the edges that start an access cycle, so the
+latency is unchanged. The raw row buffer's two ports share one pair of
+address registers, because a row either writes or reads. In simulation the
+buffers stop with an error when a registered address differs from the one of
+the access (run r50).
+
 Read data leave the macros after the falling clock edge, so every read is
 captured in a register beside the macro with no logic before it, and unpacked in
 the next cycle.
@@ -313,9 +323,13 @@ Clocks and resets
 ================  ===========  ==========  ==========
 clock             port         func        shift
 ================  ===========  ==========  ==========
-``pix_clk``       pix_clk      12.121 ns   40 ns
+``pix_clk``       pix_clk      12.121 ns,  40 ns
+                               10.000 ns
 ``apb_clk``       apb_clk      20 ns       40 ns
 ================  ===========  ==========  ==========
+
+The pixel clock is 12.121 ns in release 2.1 and 10.000 ns in release 3.0, the
+two speed grades of the final revision's function.
 
 Each domain has an active-low reset (``pix_rst_n``, ``apb_rst_n``) that is
 asserted asynchronously and released through a two-stage ``reset_sync`` in its
@@ -456,11 +470,14 @@ frame start to frame end, and a free branch out to 20 gates at the macros would
 add its buffers to the idle power (review finding P-2). The register that
 captures a port's read data stays on its unit's clock, which is open for every
 capture edge, the edge after the read, which the port gate passes too. The
-line buffer's read address and read valid come from the sequencer on the free
-clock, so the first read of a row needs no edge of the back gate.
+line buffer's read valid comes from the sequencer on the free clock, so the
+first read of a row needs no edge of the back gate, and from release 3.0 its
+read addresses are registered behind a gate that passes the edge before each
+read cycle (Memories).
 
 The readout input register and the stage after it, the mark detection, the
-sequencer, every gate's enable register, the line buffer's write enables, the
+sequencer's slot and flush state, every gate's enable register, the line
+buffer's write enables, the
 ``bay_valid``, ``bay_frame`` and ``bay_line`` registers and both
 synchronizers run on the free clock; s2's data and ``bay_data`` have bank
 gates of their own (below). The readout
@@ -498,7 +515,22 @@ gate              clocks                                  open
 ``u_gate_held``                                           transfer
 ``u_gate_bay``    ``bay_data``                            with a Bayer beat, the edge
                                                           after it, and in reset
+``u_frame.``      the sequencer's row selects and tags,   while a slot is at s2 or in
+``u_gate_``       its valid pipeline, the line buffer's   the valid pipeline, at a
+``sequencer``     read and write pair counts and the      frame's end and while the
+                  flush row, height and drain counts      drain counts, and in reset
+``u_lb.u_gate_``  the line buffer's read addresses        the read valid of the next
+``address``                                               cycle
+``u_raw.``        the raw row buffer's addresses          a raw write or read of the
+``u_gate_``                                               next cycle
+``address``
 ================  ======================================  ===========================
+
+Release 3.0 added the last three. At 100 MHz a 60 fps frame has 44.7% of its
+cycles without pixels, against 33.0% at 82.5 MHz, so idle power weighs more in
+the frame's average. With release 2.1's clocking at 100 MHz it was 16.04% of
+that average (run r51). The sequencer gate takes 144 registers off the free
+clock between frames (run r52).
 
 Between events the registers behind these gates hold values that nothing
 reads: s2's data counts only with its valid, and ``bay_data`` is already zero
@@ -517,15 +549,19 @@ adds no other clock gates, so every other register that holds its value does so
 through an enable.
 
 Power is judged as standard-cell power. The 60 fps figure is the average over a
-whole 60 fps frame of 1,375,000 cycles, of which 921,600 carry pixels. It weights
-the active-row power of the workload and its idle power by their cycles. Idle
-power, with the block enabled between frames, must be at most 15% of that
-average, which is about 10.6% of active-row power.
+whole 60 fps frame of 1,375,000 cycles at 82.5 MHz, or 1,666,667 cycles at
+100 MHz, of which 921,600 carry pixels. It weights the active-row power of the
+workload and its idle power by their cycles. Idle power, with the block
+enabled between frames, must be at most 15% of that average, which is about
+10.6% of active-row power at 82.5 MHz and 8.9% at 100 MHz.
 
 Active power is judged over the workload's window with the macros included,
 as the sum of the standard cells' power, each macro's Liberty power and a
 fixed 5.0 mW a macro from the specification's limits, against a goal of at
-most 75 mW. The idle bound above stays on standard-cell power alone. Reports give it with and without the
+most 75 mW at 82.5 MHz and 115 mW at 100 MHz. The 100 MHz goal is the grade's
+own: release 2.1's measured 49.0 mW of macro Liberty and standard-cell power,
+scaled to 100 MHz, with the fixed 50 mW gives 109.4 mW, and the goal leaves
+5.6 mW for the upsizing that the faster clock needs. The idle bound above stays on standard-cell power alone. Reports give it with and without the
 macros. The macro's Liberty charges every clock edge at a port the same energy
 whether the port is selected or not, so the macro part of the port gates'
 saving is the model's figure: it counts the edges that a gate stops. A silicon

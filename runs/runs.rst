@@ -57,6 +57,10 @@ r45    make signoff, release 2.0   sign-off          +0.576   0        +0.086  0
 r46    2.1 edit, physical checks   sign-off          +0.575   0        +0.087  0         0      392,782
 r47    whole sign-off, 2.1         sign-off          +0.575   0        +0.087  0         0      392,782
 r48    make signoff, release 2.1   sign-off          +0.575   0        +0.087  0         0      392,782
+r49    10.000 ns, release 2.1 RTL  sign-off slack    -0.095   -0.186   +0.096  0         n/a    n/a
+r50    line buffer addresses       sign-off slack    -0.174   -0.174   +0.086  0         n/a    n/a
+r51    raw buffer addresses        sign-off slack    +0.827   0        +0.083  0         n/a    n/a
+r52    sequencer clock gate        sign-off slack    +0.722   0        +0.096  0         n/a    n/a
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -127,4 +131,10 @@ r47        cbdc7b1    working checkout of 68e7c90 with the files of
                       cbdc7b1; own checks by cbdc7b1's rules
 r48        b2a9a33    fresh clone without tags, empty build folder
                       and HOME; release 2.1
+r49        35d15e2    path groups of release 2.1 from its layout of
+                      r47 and the constraints of b2a9a33
+r50        d0daa91    the line buffer's change alone, made from a
+                      working copy
+r51        d0daa91
+r52        cca26bc
 =========  =========  ===============================================
