@@ -101,3 +101,7 @@ foreach pair [lsort [array names pairs]] {
 }
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
+# the running ratio loop in full
+set ratio_loop [get_cells {u_chroma.g_group?0?.ratio?* u_chroma.g_group?1?.ratio?*}]
+report_checks -path_delay max -from $ratio_loop -to $ratio_loop -digits 3
