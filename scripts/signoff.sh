@@ -38,7 +38,6 @@ signoff_run() {
 }
 
 step base_layout make base_layout THREADS="$threads"
-step base_interfastep base_layout make base_layout THREADS="$threads"
 step base_interface make base_interface_check base_interface_check_bad
 step layout make finish final_picture LAYOUT_THREADS="$threads" THREADS="$threads"
 step views make views LAYOUT_THREADS="$threads" THREADS="$threads"
@@ -46,17 +45,20 @@ step base_views make base_views THREADS="$threads"
 step views_check make views_check views_check_bad
 step signoff signoff_run remosaic_100mhz
 step path_groups make path_groups_final
+step unit_equiv make unit_equiv unit_equiv_bad
 step floorplan_check make floorplan_check LAYOUT_THREADS="$threads" LAYOUT_UTILIZATION=47.0
 step grid_check make grid_check grid_check_bad
 step scan_shift make scan_shift SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 step reset_x make reset_x SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 step extra_gatesim make extra_gatesim SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
-step bank_gate_check make bank_gate_check bank_gate_check_bad THREADS="$threads"
-step clock_skew make clock_skew
-step idle_power make idle_power
+step bank_gate_check make bank_gate_check bank_gate_check_bad sequencer_gate_check_bad THREADS="$threads"
+step clock_skew make clock_skew clock_skew_bad
+step idle_power make idle_power idle_power_bad
 step power_breakdown make power_breakdown
 
-gn-off command's verdicts:"
+echo "failed:$failures"
+echo "$passed passed, $failed failed"
+echo "sign-off command's verdicts:"
 printf '%s' "$verdicts"
 if echo "$verdicts" | grep -q OPEN; then
   echo "not signed off where OPEN: the open items in signoff/pending failed"

@@ -102,4 +102,9 @@ bank_gate_check_bad: $(call BANK_GATE_TARGETS,$(BANK_GATE_BAD_DIR))
 	  || (echo "bank_gate_check_bad: the runs failed, but not by the bank gate check"; false)
 	@echo "bank_gate_check_bad: the check failed on the patched copy, as expected"
 
-.PHONY: handshake_bench crossing_bench bank_gate_check bank_gate_check_bad
+# a second bad input, whose sequencer gate never closes
+sequencer_gate_check_bad:
+	$(MAKE) --no-print-directory bank_gate_check_bad BANK_GATE_PATCH=tests/cases/sequencer_gate_open.patch \
+	  BANK_GATE_BAD_DIR=$(BUILD)/sequencer_gate_bad
+
+.PHONY: handshake_bench crossing_bench sequencer_gate_check_bad bank_gate_check bank_gate_check_bad
