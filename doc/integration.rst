@@ -73,7 +73,8 @@ Clocks and resets
 clock        function               shift             reset
 ===========  =====================  ================  ================
 ``pix_clk``  82.5 MHz (12.121 ns)   25 MHz (40 ns)    ``pix_rst_n``
-             or 100 MHz (10.000 ns)
+             or 100 MHz (10.000
+             ns)
 ``apb_clk``  50 MHz (20 ns)         25 MHz (40 ns)    ``apb_rst_n``
 ===========  =====================  ================  ================
 
@@ -198,16 +199,16 @@ pins, pin order, outline, memories and register map, with every field and reset
 value. As the interface specification's Final revision section gives, it
 differs at the boundary in these figures only:
 
-===================================  ==========  ==========  ==========  ==========  ==========
-figure                               base        final 1.0   final 1.1   final 2.0   final 2.1
-===================================  ==========  ==========  ==========  ==========  ==========
-BUILD, with NEIGHBORS at 12          0x0000000C  0x0000010C  0x0000110C  0x0000110C  0x0000210C
-BUILD bit 8, highlight recovery      0           1           1           1           1
-BUILD [15:12], METAL_REV             0           0           1           1           2
-white clip level                     none        1,023       1,008       1,008       1,008
-white pair tested at 1,008 up        yes         yes         yes         yes         no
-Bayer latency                        28 cycles   34 cycles   34 cycles   34 cycles   34 cycles
-===================================  ==========  ==========  ==========  ==========  ==========
+===================================  ==========  ==========  ==========  ==========  ==========  ==========
+figure                               base        final 1.0   final 1.1   final 2.0   final 2.1   final 3.0
+===================================  ==========  ==========  ==========  ==========  ==========  ==========
+BUILD, with NEIGHBORS at 12          0x0000000C  0x0000010C  0x0000110C  0x0000110C  0x0000210C  0x0000210C
+BUILD bit 8, highlight recovery      0           1           1           1           1           1
+BUILD [15:12], METAL_REV             0           0           1           1           2           2
+white clip level                     none        1,023       1,008       1,008       1,008       1,008
+white pair tested at 1,008 up        yes         yes         yes         yes         no          no
+Bayer latency                        28 cycles   34 cycles   34 cycles   34 cycles   34 cycles   34 cycles
+===================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 In release 1.1 a white sample clips its bin from 1,008 up (its six upper bits
 all ones) in place of exactly 1,023, and METAL_REV reads 1. Every later
@@ -258,8 +259,59 @@ model's figure, the edges that the port gates stop. A silicon macro likely
 spends less on an edge without a select, so its saving in silicon is likely
 smaller than the model's.
 
+Speed grades
+------------
+
+The final revision's function comes in two grades, which are the same at the
+pins cycle for cycle: every port, protocol, register, reset value, BUILD
+(0x0000210C), the Bayer latency of 34 cycles and the row pair of 1,280 cycles.
+Software cannot tell them apart, and a board can fit either in the same
+footprint of the block.
+
+==========================  ========================  ========================
+figure                      release 2.1               release 3.0
+==========================  ========================  ========================
+``pix_clk``                 82.5 MHz (12.121 ns)      100 MHz (10.000 ns)
+``apb_clk``, shift          50 MHz, 25 MHz            50 MHz, 25 MHz
+base layers                 release 2.0's, with the   its own, in the base
+                            metal change of 2.1       revision's outline, pins,
+                                                      macro places and grid
+port budgets                readout 4.8 ns, packer    the same absolute values
+                            6.1 ns, APB 10 ns
+``pix_clk`` insertion       3.38 / 1.87 / 1.23 ns     3.43 / 1.87 / 1.24 ns
+delay, ss / tt / ff
+active power, workload      98.99 mW (32.75 without   110.97 mW (41.33 without
+                            the macros)               the macros)
+idle power, 60 fps          13.78% of 22.97 mW        11.05% of 24.02 mW
+60 fps frame                1,375,000 cycles          1,666,667 cycles
+rebuilt from                commit b2a9a33            the head
+==========================  ========================  ========================
+
+The port budgets keep their absolute values at 100 MHz, so the Bayer output
+register has 3.9 ns after its clock edge and the readout input register
+5.2 ns before it. Both are counted from the mean clock arrival at the block's
+registers, which the table gives as the insertion delay. The chip's clock tree
+must deliver ``pix_clk`` to the block's pin that much ahead of its own
+registers, at each corner, or the budgets shrink by the difference.
+
+Release 3.0 is not a retimed copy of release 2.1's layout. It was synthesized
+and laid out for 10.000 ns, its memory addresses are registered a cycle ahead,
+and a clock gate stops the sequencer between frames (the specification's
+Memories and Clock gating sections). Its power is higher because the same
+switching happens in less time and the faster clock needs larger cells, and
+its idle share is lower because of the new gate. Each grade rebuilds from its
+own commit, as the README's Releases section gives.
+
 Metal-only changes
 ------------------
+
+From release 3.0 the metal-only rules start from release 3.0's routed layout,
+and a change is named by ``make ECO_NAME=NAME``, with its patch and edit in
+eco/NAME and its configuration in signoff/remosaic_NAME.toml. Release 2.1's
+own patch, edit and configuration stand at commit b2a9a33, where ``make
+eco_layout`` rebuilds it. A later change of either grade takes the next unused
+METAL_REV (the interface specification's BUILD section). The form below is
+described as release 2.1 made it, on release 2.0's layout.
 
 Release 2.1 is a metal-only change of release 2.0's routed layout (DEF
 cf316ee8), made in the form that the requirements' Verification and sign-off
@@ -337,7 +389,10 @@ and prove nothing.
 Open items
 ----------
 
-The sign-off's list of open items (signoff/pending) holds three entries.
+The head's list of open items (signoff/pending) holds one entry, the base
+revision's utilization. The list at commit b2a9a33 also holds the power goal
+of releases 2.0 and 2.1, which stays open for the 82.5 MHz grade. Release
+3.0's goal of 115 mW is its own and is met (110.97 mW, run r53).
 
 * The base revision's utilization of 32.7% routed (run r25) against 43.5%.
   The design has about 0.36 mm2 of cells, not the 0.55 mm2 planned (run r01),
@@ -346,8 +401,8 @@ The sign-off's list of open items (signoff/pending) holds three entries.
   that holds the macro grid with channels that route. The final revision is
   held to at most 47.0% in the same outline, and its measured figures stand
   in the README's Targets table.
-* Release 2.0's active power over the workload window, against the goal of
-  75 mW (run r44). Three attempts reached 98.8 to 99.7 mW (runs r40 to r42).
+* Releases 2.0 and 2.1, at their commit: active power over the workload
+  window against the goal of 75 mW (run r44). Three attempts reached 98.8 to 99.7 mW (runs r40 to r42).
   50 mW of the figure is the fixed 5.0 mW a macro of the specification's
   limits, which no clock gate changes, and the idle target holds the
   standard cells' active-row power at least 9.45 times their idle power, so

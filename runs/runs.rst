@@ -61,6 +61,7 @@ r49    10.000 ns, release 2.1 RTL  sign-off slack    -0.095   -0.186   +0.096  0
 r50    line buffer addresses       sign-off slack    -0.174   -0.174   +0.086  0         n/a    n/a
 r51    raw buffer addresses        sign-off slack    +0.827   0        +0.083  0         n/a    n/a
 r52    sequencer clock gate        sign-off slack    +0.722   0        +0.096  0         n/a    n/a
+r53    whole sign-off, 3.0         sign-off          +0.722   0        +0.096  0         0      424,137
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -137,4 +138,5 @@ r50        d0daa91    the line buffer's change alone, made from a
                       working copy
 r51        d0daa91
 r52        cca26bc
+r53        235abc2    working checkout, base layout already built
 =========  =========  ===============================================

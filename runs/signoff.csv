@@ -17,6 +17,24 @@ remosaic,setup_slack_ns,0.576107
 remosaic,synth_cells,24969
 remosaic,timed_endpoints,25291
 remosaic,wire_length_um,2.27277e+06
+remosaic_100mhz,bench_active_end_ns,9.20387e+06
+remosaic_100mhz,bench_active_start_ns,51870
+remosaic_100mhz,bench_idle_end_ns,9.43383e+06
+remosaic_100mhz,bench_idle_start_ns,9.23383e+06
+remosaic_100mhz,bench_row_pair_cycles,1280
+remosaic_100mhz,cell_area_um2,424137
+remosaic_100mhz,core_area_um2,4.0046e+06
+remosaic_100mhz,die_area_um2,4.09302e+06
+remosaic_100mhz,excepted_endpoints,1982
+remosaic_100mhz,exceptions,11
+remosaic_100mhz,hold_slack_ns,0.095724
+remosaic_100mhz,max_delays_ns,58
+remosaic_100mhz,period_ns,10
+remosaic_100mhz,power_mw,110.966
+remosaic_100mhz,setup_slack_ns,0.722157
+remosaic_100mhz,synth_cells,27808
+remosaic_100mhz,timed_endpoints,25441
+remosaic_100mhz,wire_length_um,2.38009e+06
 remosaic_full_white,bench_active_end_ns,1.11569e+07
 remosaic_full_white,bench_active_start_ns,62816
 remosaic_full_white,bench_idle_end_ns,1.14356e+07
