@@ -62,6 +62,7 @@ r50    line buffer addresses       sign-off slack    -0.174   -0.174   +0.086  0
 r51    raw buffer addresses        sign-off slack    +0.827   0        +0.083  0         n/a    n/a
 r52    sequencer clock gate        sign-off slack    +0.722   0        +0.096  0         n/a    n/a
 r53    whole sign-off, 3.0         sign-off          +0.722   0        +0.096  0         0      424,137
+r54    make signoff, release 3.0   sign-off          +0.722   0        +0.096  0         0      424,137
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -139,4 +140,6 @@ r50        d0daa91    the line buffer's change alone, made from a
 r51        d0daa91
 r52        cca26bc
 r53        235abc2    working checkout, base layout already built
+r54        5832734    fresh clone without tags, empty build folder
+                      and HOME; release 3.0
 =========  =========  ===============================================
