@@ -95,20 +95,24 @@ ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 # Releases 2.0 and 2.1, the 82.5 MHz grade, rebuild from the commit of release
 # 2.1 in a folder of their own: release 2.0 by the whole flow, release 2.1 by
 # its metal-only change of release 2.0's layout, and release_2_signoff runs
-# that commit's whole sign-off of both.
+# that commit's whole sign-off of both. The folder is an extract, not a clone,
+# so its rules that rebuild the base revision from its commit take this
+# clone's history through GIT_DIR.
 RELEASE_2_COMMIT := b2a9a338b5c29476673266058b8e0a54d31f153a
 RELEASE_2_DIR := $(BUILD)/release_2
 RELEASE_2_SOURCE := $(RELEASE_2_DIR)/source
 $(eval $(call commit_source,$(RELEASE_2_DIR),$(RELEASE_2_COMMIT)))
 
+RELEASE_2_MAKE = GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_2_SOURCE)
+
 release_2_0_layout: $(RELEASE_2_SOURCE)/.commit
-	$(MAKE) -C $(RELEASE_2_SOURCE) finish LAYOUT_THREADS=8 THREADS=8
+	$(RELEASE_2_MAKE) finish LAYOUT_THREADS=8 THREADS=8
 
 release_2_1_layout: $(RELEASE_2_SOURCE)/.commit
-	$(MAKE) -C $(RELEASE_2_SOURCE) eco_layout LAYOUT_THREADS=8 THREADS=8
+	$(RELEASE_2_MAKE) eco_layout LAYOUT_THREADS=8 THREADS=8
 
 release_2_signoff: $(RELEASE_2_SOURCE)/.commit
-	$(MAKE) -C $(RELEASE_2_SOURCE) signoff THREADS=8
+	$(RELEASE_2_MAKE) signoff THREADS=8
 
 .PHONY: release_2_0_layout release_2_1_layout release_2_signoff
 
