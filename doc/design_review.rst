@@ -446,8 +446,8 @@ eased.
    * - R30-10
      - The four-cycle hold-off after a pixel reset might not cover a stale acknowledge when a pixel cycle is 10 ns.
      - serious
-     - None needed. At 9.99 ns the acknowledge of a transfer sampled before the reset reaches the pixel side before the first event after the reset can open a transfer: a copy without the hold-off passes ``flags_pix_reset`` at 9.99 ns and fails it at 12.121 ns.
-     - ``flags_pix_reset`` at 9.99 ns; the crossing bench's ``flags_resets``
+     - None needed in the design. At 9.99 ns the acknowledge of a transfer sampled before the reset reaches the pixel side before the first event after the reset can open a transfer, so a copy without the hold-off passes ``flags_pix_reset`` at 9.99 ns and the sign-off's runs at that period never exercised it. The FLAGS bench's three runs now repeat at 12.121 ns in both configurations (the function is the same at any pixel clock up to 100 MHz), and ``make flags_holdoff_bad`` shows the copy without the hold-off failing ``flags_pix_reset`` there (tests/cases/flags_holdoff_removed.patch).
+     - ``flags_pix_reset`` at 9.99 and 12.121 ns in the sign-off's extra benches; ``make flags_holdoff_bad`` in CI and make signoff; the crossing bench's ``flags_resets``
    * - R30-11
      - A proof that the saturation is unreachable must cover a row's first site.
      - minor

@@ -52,7 +52,7 @@ step floorplan_check make floorplan_check floorplan_check_bad LAYOUT_THREADS="$t
 step grid_check make grid_check grid_check_bad GRID_DEF=build/remosaic/layout/6_dplace.def
 step scan_shift make scan_shift scan_shift_bad
 step reset_x make reset_x reset_x_bad
-step bank_gate_check make bank_gate_check bank_gate_check_bad sequencer_gate_check_bad THREADS="$threads"
+step bank_gate_check make bank_gate_check bank_gate_check_bad sequencer_gate_check_bad flags_holdoff_bad THREADS="$threads"
 
 [ -n "$failures" ] && echo "failed, not listed:$failures"
 [ $listed -gt 0 ] && echo "$listed of the failures are listed misses in signoff/pending"

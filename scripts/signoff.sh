@@ -51,7 +51,7 @@ step grid_check make grid_check grid_check_bad
 step scan_shift make scan_shift SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 step reset_x make reset_x SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
 step extra_gatesim make extra_gatesim SCAN_DB="$final_db" SCAN_DIR=build/remosaic/scan_final
-step bank_gate_check make bank_gate_check bank_gate_check_bad sequencer_gate_check_bad THREADS="$threads"
+step bank_gate_check make bank_gate_check bank_gate_check_bad sequencer_gate_check_bad flags_holdoff_bad THREADS="$threads"
 step clock_skew make clock_skew clock_skew_bad
 step idle_power make idle_power idle_power_bad
 step power_breakdown make power_breakdown

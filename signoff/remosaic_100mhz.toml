@@ -32,12 +32,15 @@ plusargs = ["+test=gate_frame_start +period_ns=9.99", "+test=gate_enable_commit 
   "+test=gate_rows +period_ns=9.99", "+test=gate_resets +period_ns=9.99"]
 
 # FLAGS transfers around a pixel reset, an APB reset and the opening cycle
-# (the review table's B-1, B-2 and B-7)
+# (the review table's B-1, B-2 and B-7). They run again at 12.121 ns, where an
+# acknowledge from before a pixel reset can meet a new transfer, so that the
+# hold-off is exercised (R30-10).
 [[extra_bench]]
 top = "remosaic_handshake_tb"
 files = ["model/remosaic_model_pkg.sv", "tb/remosaic_tb.sv", "tests/remosaic_handshake_tb.sv"]
 plusargs = ["+test=flags_opening +period_ns=9.99", "+test=flags_pix_reset +period_ns=9.99",
-  "+test=flags_apb_reset +period_ns=9.99"]
+  "+test=flags_apb_reset +period_ns=9.99", "+test=flags_opening +period_ns=12.121",
+  "+test=flags_pix_reset +period_ns=12.121", "+test=flags_apb_reset +period_ns=12.121"]
 
 # the clock crossings with the APB clock divided from the pixel clock at fixed
 # offsets: a commit at a frame start, an access in the first cycle after each
