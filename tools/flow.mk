@@ -8,9 +8,12 @@ LAYOUT_SDC ?= constraints/remosaic.sdc
 LAYOUT_THREADS ?= 4
 LAYOUT_UTILIZATION ?= 47.0
 
+PLACE_REGIONS ?=
 LAYOUT_ENV = FLOW_BUILD_DIR=$(abspath $(LAYOUT_DIR)) FLOW_VIEW_DIR=$(abspath $(KIT_DIR)) \
-  FLOW_NETLIST=$(abspath $(LAYOUT_NETLIST)) FLOW_SDC=$(abspath $(LAYOUT_SDC)) FLOW_THREADS=$(LAYOUT_THREADS)
+  FLOW_NETLIST=$(abspath $(LAYOUT_NETLIST)) FLOW_SDC=$(abspath $(LAYOUT_SDC)) FLOW_THREADS=$(LAYOUT_THREADS) \
+  $(if $(PLACE_REGIONS),FLOW_REGIONS=$(abspath $(PLACE_REGIONS)))
 LAYPNR = $(LAYOUT_ENV) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+LAYOUT_TOOL = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # stage(script, log)
 define layout_stage
@@ -18,8 +21,9 @@ define layout_stage
 	$(LAYPNR) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || (tail -30 $(LAYOUT_DIR)/$(2).log; false)
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(LAYOUT_NETLIST) $(KIT_DIR)/.done
-	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+$(LAYOUT_DIR)/1_floorplan.odb: $(FLOORPLAN_SCRIPT) flow/settings.tcl $(LAYOUT_NETLIST) $(KIT_DIR)/.done $(PLACE_REGIONS)
+	$(call layout_stage,$(FLOORPLAN_SCRIPT),1_floorplan)
 
 $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
 	$(call layout_stage,flow/pdn.tcl,2_pdn)
@@ -27,7 +31,7 @@ $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
 $(LAYOUT_DIR)/3_scan.odb: flow/scan_insert.tcl $(LAYOUT_DIR)/2_pdn.odb
 	$(call layout_stage,flow/scan_insert.tcl,3_scan)
 
-$(LAYOUT_DIR)/4_gplace.odb: flow/place.tcl $(LAYOUT_DIR)/3_scan.odb $(wildcard $(LAYOUT_SDC))
+$(LAYOUT_DIR)/4_gplace.odb: flow/place.tcl $(LAYOUT_DIR)/3_scan.odb $(wildcard $(LAYOUT_SDC)) $(PLACE_REGIONS)
 	$(call layout_stage,flow/place.tcl,4_gplace)
 
 $(LAYOUT_DIR)/5_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/4_gplace.odb
@@ -141,4 +145,14 @@ path_groups_final: $(LAYOUT_FINAL).odb
 	  || (tail -20 $(LAYOUT_FINAL_DIR)/path_groups.log; false)
 	sed -n '/^pix_clk setup/,$$p' $(LAYOUT_FINAL_DIR)/path_groups.log
 
-.PHONY: path_groups path_groups_final
+# nets across each section of the band (two macro rows only)
+layout_crossings: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_DIR)/6_dplace.odb
+	$(LAYOUT_ENV) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/crossings.tcl > $(LAYOUT_DIR)/crossings.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/crossings.log; false)
+	$(LAYOUT_ENV) FLOW_CROSSINGS_DB=$(abspath $(LAYOUT_DIR)/6_dplace.odb) FLOW_CROSSINGS_PLACED=1 \
+	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/crossings.tcl > $(LAYOUT_DIR)/crossings_placed.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/crossings_placed.log; false)
+	grep -v '^\[\|^read \|generated-by' $(LAYOUT_DIR)/crossings.log
+	grep -v '^\[\|^read \|generated-by' $(LAYOUT_DIR)/crossings_placed.log
+
+.PHONY: path_groups path_groups_final layout_crossings

@@ -24,11 +24,12 @@ $(POWER_DIR)/remosaic.v: power_netlist_always
 # each corner is checked in a session of its own
 CLOCK_SKEW_ENV = CHECK_DEF=$(abspath $(LAYOUT_FINAL_DIR)/remosaic.def)
 CLOCK_SKEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_SKEW_LOG ?= $(BUILD)/clock_skew
 clock_skew:
 	status=0; for corner in $(CLOCK_SKEW_CORNERS); do \
 	  $(CLOCK_SKEW_ENV) CHECK_CORNERS=$$corner laypnr -threads 4 -no_splash -exit checks/clock_skew.tcl \
-	    > $(BUILD)/clock_skew_$$corner.log 2>&1 || status=1; \
-	  sed -n '/^clock /,$$p' $(BUILD)/clock_skew_$$corner.log | grep -v '^pix_clk  u_\|^apb_clk  u_'; \
+	    > $(CLOCK_SKEW_LOG)_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^clock /,$$p' $(CLOCK_SKEW_LOG)_$$corner.log | grep -v '^pix_clk  u_\|^apb_clk  u_'; \
 	done; exit $$status
 
 # each bad input must fail the check with its own verdict line:
@@ -71,7 +72,7 @@ BREAKDOWN_SPEF ?= $(BUILD)/signoff/remosaic_100mhz/parasitics/tt_025C_1v80.spef
 BREAKDOWN_SAIF ?=
 BREAKDOWN_ACTIVITY ?= $(if $(BREAKDOWN_SAIF),,$(BUILD)/signoff/remosaic_100mhz/activity/activity.tcl)
 BREAKDOWN_LIMITS ?= signoff/remosaic_100mhz.limits.toml
-BREAKDOWN_LOG = $(BUILD)/breakdown/power_breakdown.log
+BREAKDOWN_LOG ?= $(BUILD)/breakdown/power_breakdown.log
 power_breakdown:
 	mkdir -p $(dir $(BREAKDOWN_LOG))
 	BREAKDOWN_DEF=$(abspath $(BREAKDOWN_DEF)) BREAKDOWN_SPEF=$(abspath $(BREAKDOWN_SPEF)) \

@@ -95,19 +95,23 @@ reset_x_bad: $(NO_RESET_RTL) $(RTL_FILES) $(RTL_MODELS) checks/reset_x_tb.sv
 EXTRA_RUNS := remosaic_gating_tb:gate_frame_start remosaic_gating_tb:gate_enable_commit \
   remosaic_gating_tb:gate_rows remosaic_gating_tb:gate_resets remosaic_handshake_tb:flags_opening \
   remosaic_handshake_tb:flags_pix_reset remosaic_handshake_tb:flags_apb_reset \
+  remosaic_handshake_tb:flags_opening@12.121 remosaic_handshake_tb:flags_pix_reset@12.121 \
+  remosaic_handshake_tb:flags_apb_reset@12.121 \
   remosaic_crossing_tb:commit_start:latencies remosaic_crossing_tb:first_cycle:flags_resets \
   remosaic_crossing_tb:config_pix_reset remosaic_crossing_tb:config_apb_reset
 define extra_gatesim
 	mkdir -p $(3)
-	status=0; for run in $(EXTRA_RUNS); do top=$${run%%:*}; test=$${run#*:}; \
+	status=0; for run in $(EXTRA_RUNS); do top=$${run%%:*}; test=$${run#*:}; period=$(BENCH_PERIOD); \
+	  case $$test in *@*) period=$${test#*@}; test=$${test%@*};; esac; log=$(3)/$$test@$$period.log; \
 	  bench=$$(echo $$top | sed 's/^remosaic_//; s/_tb$$//'); \
 	  $(POPPY) --timescale 1ns/1ps $(GATE_MODELS) $(1) $(2)/model/remosaic_model_pkg.sv $(2)/tb/remosaic_tb.sv \
-	    $(2)/tests/$$top.sv --top $$top +test=$$test +period_ns=$(BENCH_PERIOD) > $(3)/$$test.log 2>&1 || status=1; \
-	  printf '%-10s %-20s %s\n' $$bench $$test "$$(grep -m1 '^BENCH' $(3)/$$test.log || echo 'no result')"; \
-	  grep -q '^BENCH PASS' $(3)/$$test.log || status=1; done; exit $$status
+	    $(2)/tests/$$top.sv --top $$top +test=$$test +period_ns=$$period > $$log 2>&1 || status=1; \
+	  printf '%-10s %-28s %s\n' $$bench $$test@$$period "$$(grep -m1 '^BENCH' $$log || echo 'no result')"; \
+	  grep -q '^BENCH PASS' $$log || status=1; done; exit $$status
 endef
 
+EXTRA_GATESIM_DIR ?= $(BUILD)/remosaic/extra_gatesim
 extra_gatesim: $(SCAN_NETLIST)
-	$(call extra_gatesim,$<,.,$(BUILD)/remosaic/extra_gatesim)
+	$(call extra_gatesim,$<,.,$(EXTRA_GATESIM_DIR))
 
 .PHONY: extra_gatesim
