@@ -195,7 +195,7 @@ floorplan_check floorplan_check_bad: export CHECK_BASE_DEF = $(abspath $(BASE_IN
 
 # each corner's timing model has its own clock-to-output; the bad input gives
 # the fast corner the slow model, which must fail
-VIEWS_CHECK_DIRS ?= $(BUILD)/remosaic/views $(BASE_BUILD)/remosaic/views
+VIEWS_CHECK_DIRS ?= $(BUILD)/remosaic/views $(BUILD)/low/views $(BASE_BUILD)/remosaic/views
 views_check:
 	status=0; for dir in $(VIEWS_CHECK_DIRS); do echo "views in $$dir"; \
 	  python3 scripts/views_check.py $$dir || status=1; done; exit $$status
@@ -286,7 +286,53 @@ include tools/eco.mk
 doc_picture: $(LAYOUT_FINAL).png
 	convert $< -resize 900x doc/images/layout.png
 
-# hand-off views
-views: layout_views
+# hand-off views of releases 3.0 and 4.0
+views: layout_views low_layout_views
 
 .PHONY: doc_picture views
+
+# Release 4.0, the low outline: release 3.0's netlist and constraints in
+# two macro rows of five, built in a folder of its own. low_NAME runs the
+# layout rule NAME there. Its global route may end with a few edges over,
+# which the detailed router clears, and repair after the tree keeps 0.8 ns
+# in hand, since routes along the crowded band come out longer than their
+# estimates (with 0.4 ns the routed layout missed by 0.456 ns). The spare
+# fabric keeps release 3.0's 100 clusters, more than the reach needs here.
+LOW_DIR := $(BUILD)/low
+LOW_LAYOUT = LAYOUT_DIR=$(LOW_DIR)/layout LAYOUT_FINAL_DIR=$(LOW_DIR)/final VIEWS_DIR=$(LOW_DIR)/views \
+  FLOORPLAN_SCRIPT=flow/floorplan_low.tcl PLACE_REGIONS=flow/low_regions.tcl
+low_%:
+	FLOW_ALLOW_CONGESTION=1 FLOW_SETUP_MARGIN=0.8 FLOW_SPARE_CLUSTERS=100 $(MAKE) --no-print-directory $* $(LOW_LAYOUT)
+
+# the own checks on release 4.0's routed layout, with its sign-off parasitics
+LOW_FINAL := $(LOW_DIR)/final/remosaic
+LOW_SIGNOFF_DIR := $(BUILD)/signoff/remosaic_low
+LOW_SCAN = SCAN_DB=$(LOW_FINAL).odb SCAN_DIR=$(LOW_DIR)/scan_final
+
+low_scan_checks:
+	$(MAKE) --no-print-directory scan_shift reset_x $(LOW_SCAN)
+
+low_extra_gatesim:
+	$(MAKE) --no-print-directory extra_gatesim $(LOW_SCAN) EXTRA_GATESIM_DIR=$(LOW_DIR)/extra_gatesim
+
+low_clock_skew:
+	$(MAKE) --no-print-directory clock_skew CLOCK_SKEW_LOG=$(LOW_DIR)/clock_skew \
+	  CLOCK_SKEW_ENV="CHECK_DEF=$(abspath $(LOW_FINAL).def) CHECK_SPEF_DIR=$(abspath $(LOW_SIGNOFF_DIR))/parasitics"
+
+LOW_POWER = POWER_ODB=$(LOW_FINAL).odb POWER_DEF=$(LOW_FINAL).def POWER_DIR=$(LOW_DIR)/power \
+  POWER_SPEF=$(LOW_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef
+low_idle_power:
+	$(MAKE) --no-print-directory idle_power idle_power_bad $(LOW_POWER)
+
+low_power_breakdown:
+	$(MAKE) --no-print-directory power_breakdown BREAKDOWN_DEF=$(LOW_FINAL).def \
+	  BREAKDOWN_SPEF=$(LOW_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef \
+	  BREAKDOWN_ACTIVITY=$(LOW_SIGNOFF_DIR)/activity/activity.tcl BREAKDOWN_LIMITS=signoff/remosaic_low.limits.toml \
+	  BREAKDOWN_LOG=$(LOW_DIR)/breakdown/power_breakdown.log
+
+low_path_groups_final:
+	$(MAKE) --no-print-directory path_groups_final $(LOW_LAYOUT) GROUPS_SPEF=$(LOW_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
+
+include checks/low.mk
+
+.PHONY: low_scan_checks low_extra_gatesim low_clock_skew low_idle_power low_power_breakdown low_path_groups_final

@@ -54,10 +54,8 @@ proc enable_register {gate} {
 }
 
 # unit clock gates and their enable registers side by side at the band centre
-set band_lx [[macro_box *lb_mem1_0*] xMax]
-set band_ux [[macro_box *lb_mem1_1*] xMin]
-set band_ly [[macro_box *lb_mem3_0*] yMax]
-set band_uy [[macro_box *raw_mem0*] yMin]
+source [file join $flow_dir units.tcl]
+lassign [datapath_band] band_lx band_ly band_ux band_uy
 set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
@@ -265,29 +263,46 @@ foreach pin $port_gate_clocks {
 }
 set_dont_touch [get_cells [concat $west $east port_clock_root]]
 
-# row channels that the chains follow
-set north_channel_y [expr {([[macro_box *lb_mem1_0*] yMax] + [[macro_box *lb_mem0_0*] yMin]) / 2}]
-set south_channel_y [expr {([[macro_box *lb_mem1_0*] yMin] + [[macro_box *lb_mem2_0*] yMax]) / 2}]
+# Channels that the chains follow: the row channels where there are three
+# macro rows, and the band's middle where there are two. With two rows the
+# chain then turns into the column channel beside the pin for a last leg,
+# because the write clock pins sit at the rows' outer corners.
+set macro_rows [lsort -unique [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : [continue]}
+}]]
+if {[llength $macro_rows] == 2} {
+  set north_channel_y [expr {($band_ly + $band_uy) / 2}]
+  set south_channel_y $north_channel_y
+  set last_leg 1
+} else {
+  set north_channel_y [expr {([[macro_box *lb_mem1_0*] yMax] + [[macro_box *lb_mem0_0*] yMin]) / 2}]
+  set south_channel_y [expr {([[macro_box *lb_mem1_0*] yMin] + [[macro_box *lb_mem2_0*] yMax]) / 2}]
+  set last_leg 0
+}
 set middle_y [expr {($north_channel_y + $south_channel_y) / 2}]
 
 proc chain_points {start pin stages} {
-  global north_channel_y south_channel_y middle_y core
+  global north_channel_y south_channel_y middle_y core last_leg
   lassign $start start_x start_y
   set box [$pin getBBox]
   set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set channel_y [expr {$pin_y >= $middle_y ? $north_channel_y : $south_channel_y}]
   set first [expr {abs($channel_y - $start_y)}]
-  set length [expr {$first + abs($pin_x - $start_x)}]
+  set second [expr {$first + abs($pin_x - $start_x)}]
+  set length [expr {$second + ($last_leg ? abs($pin_y - $channel_y) : 0)}]
   set points {}
   for {set stage 0} {$stage < $stages} {incr stage} {
     set along [expr {$stages > 1 ? $length * $stage / ($stages - 1) : 0}]
     if {$along <= $first} {
       set y [expr {$start_y + ($channel_y > $start_y ? $along : -$along)}]
       lappend points [list $start_x $y]
-    } else {
+    } elseif {$along <= $second} {
       set x [expr {$start_x + ($pin_x > $start_x ? 1 : -1) * ($along - $first)}]
       lappend points [list $x $channel_y]
+    } else {
+      set y [expr {$channel_y + ($pin_y > $channel_y ? 1 : -1) * ($along - $second)}]
+      lappend points [list $pin_x $y]
     }
   }
   return $points

@@ -32,23 +32,38 @@ if {$timed} {
 
 set cells [report_utilization]
 
-# centre band: between the middle-row macros and between the outer rows
-set band_lx [[macro_box *lb_mem1_0*] xMax]
-set band_ux [[macro_box *lb_mem1_1*] xMin]
-set band_ly [[macro_box *lb_mem3_0*] yMax]
-set band_uy [[macro_box *raw_mem0*] yMin]
-set band_cells 0.0
-foreach inst $cells {
-  set box [$inst getBBox]
-  set dx [expr {min([$box xMax], $band_ux) - max([$box xMin], $band_lx)}]
-  set dy [expr {min([$box yMax], $band_uy) - max([$box yMin], $band_ly)}]
-  if {$dx > 0 && $dy > 0} {
-    set band_cells [expr {$band_cells + double($dx) * $dy}]
+# density of the datapath band, and of each placement region where a region
+# list is given
+source [file join $flow_dir units.tcl]
+proc cell_area_in {cells box} {
+  lassign $box lx ly ux uy
+  set area 0.0
+  foreach inst $cells {
+    set cell [$inst getBBox]
+    set dx [expr {min([$cell xMax], $ux) - max([$cell xMin], $lx)}]
+    set dy [expr {min([$cell yMax], $uy) - max([$cell yMin], $ly)}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area + double($dx) * $dy}]
+    }
+  }
+  return $area
+}
+set band [datapath_band]
+lassign $band band_lx band_ly band_ux band_uy
+set band_area [expr {double($band_ux - $band_lx) * ($band_uy - $band_ly)}]
+puts [format "centre band density %.2f %% (%.0f by %.0f um)" [expr {100.0 * [cell_area_in $cells $band] / $band_area}] \
+  [expr {($band_ux - $band_lx) / double($dbu)}] [expr {($band_uy - $band_ly) / double($dbu)}]]
+set regions_file [env_or FLOW_REGIONS ""]
+if {$regions_file ne ""} {
+  source $regions_file
+  dict for {name boxes} [region_boxes $place_regions] {
+    set area 0.0
+    foreach box $boxes {
+      set area [expr {$area + [cell_area_in $cells $box]}]
+    }
+    puts [format "region %-8s density %.2f %%" $name [expr {100.0 * $area / [boxes_area $boxes]}]]
   }
 }
-set band_area [expr {double($band_ux - $band_lx) * ($band_uy - $band_ly)}]
-puts [format "centre band density %.2f %% (%.0f by %.0f um)" [expr {100.0 * $band_cells / $band_area}] \
-  [expr {($band_ux - $band_lx) / double($dbu)}] [expr {($band_uy - $band_ly) / double($dbu)}]]
 
 report_design_area
 write_db $build_dir/6_dplace.odb

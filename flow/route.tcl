@@ -15,7 +15,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_report_file $build_dir/8_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/8_congestion.rpt -verbose {*}$route_congestion
 estimate_parasitics -global_routing
 puts "at global route"
 report_timing_summary

@@ -69,7 +69,7 @@ set supply_pin_length 10.0
 
 # taps and placement
 set tap_distance 14
-set place_density 0.55
+set place_density [env_or FLOW_PLACE_DENSITY 0.55]
 
 # Spare gates for metal-only changes sit in clusters, each row site within
 # the reach of one (Floorplan in the specification).
@@ -142,6 +142,9 @@ set clock_layers met3-met4
 # the north pins. Any cut in its capacity overflows global routing there, and
 # the rest of the die is lightly used, so no layer is adjusted.
 set layer_adjustments {}
+# The low outline's global route may end with a few edges over, which the
+# detailed router clears; the design rule check judges the result.
+set route_congestion [expr {[env_or FLOW_ALLOW_CONGESTION 0] ? "-allow_congestion" : ""}]
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set antenna_rounds 3

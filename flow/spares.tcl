@@ -32,7 +32,7 @@ foreach piece [lsort -integer -index 2 [lsort -integer -index 0 $pieces]] {
 # centre, so every row site is within the reach of a cluster, measured along
 # x and y as a fix wire runs.
 set reach [expr {round($spare_reach * $dbu)}]
-set sites {}
+set tilings {}
 foreach region $regions {
   lassign $region x0 x1 y0 y1
   set width [expr {$x1 - $x0}]
@@ -49,7 +49,41 @@ foreach region $regions {
       set best [list $count $columns $rows_of_tiles]
     }
   }
-  lassign $best count columns rows_of_tiles
+  lappend tilings [list $region [lindex $best 1] [lindex $best 2]]
+}
+
+# Where the specification fixes the number of clusters and the reach needs
+# fewer, the region whose tiles are largest takes another column of tiles
+# until the number is reached.
+set cluster_target [env_or FLOW_SPARE_CLUSTERS 0]
+proc cluster_count {tilings} {
+  set count 0
+  foreach tiling $tilings {
+    incr count [expr {[lindex $tiling 1] * [lindex $tiling 2]}]
+  }
+  return $count
+}
+while {[cluster_count $tilings] < $cluster_target} {
+  set largest 0
+  set chosen 0
+  for {set index 0} {$index < [llength $tilings]} {incr index} {
+    lassign [lindex $tilings $index] region columns rows_of_tiles
+    lassign $region x0 x1 y0 y1
+    set tile_area [expr {double($x1 - $x0) * ($y1 - $y0) / $columns / $rows_of_tiles}]
+    if {$tile_area > $largest} {
+      set largest $tile_area
+      set chosen $index
+    }
+  }
+  lset tilings $chosen 1 [expr {[lindex $tilings $chosen 1] + 1}]
+}
+
+set sites {}
+foreach tiling $tilings {
+  lassign $tiling region columns rows_of_tiles
+  lassign $region x0 x1 y0 y1
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
   for {set row_index 0} {$row_index < $rows_of_tiles} {incr row_index} {
     for {set column 0} {$column < $columns} {incr column} {
       lappend sites [list [expr {$x0 + round(($column + 0.5) * $width / $columns)}] \

@@ -54,6 +54,15 @@ step scan_shift make scan_shift scan_shift_bad
 step reset_x make reset_x reset_x_bad
 step bank_gate_check make bank_gate_check bank_gate_check_bad sequencer_gate_check_bad flags_holdoff_bad THREADS="$threads"
 
+# release 4.0, the low outline, to detailed placement
+low_placed=build/low/layout/6_dplace
+step low_layout make low_detail_place LAYOUT_THREADS="$threads" THREADS="$threads"
+step low_flow_check make low_flow_check LAYOUT_THREADS="$threads"
+step low_early signoff_only remosaic_low build/signoff/low_early "$threads" --early $low_placed.def
+step low_floorplan_check make low_floorplan_check FLOORPLAN_LOW_DB=$low_placed.odb LAYOUT_THREADS="$threads"
+step low_floorplan_check_bad make low_floorplan_check_bad FLOORPLAN_LOW_DB=$low_placed.odb LAYOUT_THREADS="$threads"
+step low_grid_check make low_grid_check low_grid_check_bad LOW_DEF=$low_placed.def
+
 [ -n "$failures" ] && echo "failed, not listed:$failures"
 [ $listed -gt 0 ] && echo "$listed of the failures are listed misses in signoff/pending"
 echo "$passed passed, $failed failed"

@@ -13,6 +13,10 @@ holds the grid: rails, straps, vias and the macros' supply connections.
       compares a layout's grid with the record, and prints GRID PASS or
       GRID FAIL with the straps that differ
 
+With --label, for example --label "release 4.0's routed layout", the record
+is of that layout's grid rather than the base revision's, and both the
+header and the check's messages name it.
+
 A DEF without a SPECIALNETS section, or a record that can't be read, fails.
 """
 
@@ -86,7 +90,18 @@ def main():
     parser.add_argument("--write")
     parser.add_argument("--source")
     parser.add_argument("--check")
+    parser.add_argument("--label")
     args = parser.parse_args()
+    if args.label:
+        owner = f"The power grid of {args.label}"
+        reference = "recorded"
+        unlisted = "not recorded"
+        match = f"the one recorded from {args.label}"
+    else:
+        owner = "The base revision's power grid"
+        reference = "base"
+        unlisted = "not in the base"
+        match = "the base revision's"
     if bool(args.write) == bool(args.check):
         print("GRID FAIL: give one of --write and --check")
         return 1
@@ -102,7 +117,7 @@ def main():
             print("GRID FAIL: --write needs --source COMMIT")
             return 1
         with open(args.write, "w") as out:
-            out.write("# The base revision's power grid, written by scripts/grid_check.py from\n")
+            out.write(f"# {owner}, written by scripts/grid_check.py from\n")
             out.write(f"# the routed DEF of commit {args.source}. Generated: do not edit.\n")
             out.write(f"digest {digest}\n")
             for layer in sorted(counts):
@@ -119,24 +134,24 @@ def main():
         return 1
     problems = []
     if counts != want_counts:
-        problems.append(f"shapes by layer {counts}, base {want_counts}")
+        problems.append(f"shapes by layer {counts}, {reference} {want_counts}")
     missing = sorted(set(want_straps) - set(straps))
     extra = sorted(set(straps) - set(want_straps))
     for strap in missing[:5]:
-        problems.append(f"base strap missing: {strap}")
+        problems.append(f"{reference} strap missing: {strap}")
     for strap in extra[:5]:
-        problems.append(f"strap not in the base: {strap}")
+        problems.append(f"strap {unlisted}: {strap}")
     if len(missing) + len(extra) > 10:
         problems.append(f"{len(missing)} straps missing and {len(extra)} added in all")
     if digest != want_digest:
-        problems.append(f"grid digest {digest}, base {want_digest}")
+        problems.append(f"grid digest {digest}, {reference} {want_digest}")
     print(f"{args.def_file}: {len(lines)} lines of special nets, {len(straps)} straps on {', '.join(STRAP_LAYERS)}")
     if problems:
         for problem in problems:
             print(f"  {problem}")
         print("GRID FAIL")
         return 1
-    print("GRID PASS: the power grid is the base revision's, shape for shape")
+    print(f"GRID PASS: the power grid is {match}, shape for shape")
     return 0
 
 

@@ -1,6 +1,7 @@
 #!/bin/bash
-# whole sign-off from a clean checkout: the base layout from its commit, this
-# release's layout, the sign-off command and the project's own checks on it
+# whole sign-off from a clean checkout: the base layout from its commit,
+# the layouts of releases 3.0 and 4.0, the sign-off command and the project's
+# own checks on each
 set -uo pipefail
 
 threads="${THREADS:-8}"
@@ -9,12 +10,19 @@ passed=0
 failed=0
 failures=""
 
+# A step that fails and stands in signoff/pending as signoff_NAME with its
+# figure is reported as a listed miss.
+listed=0
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
   if "$@"; then
     passed=$((passed + 1))
+  elif grep -q "^signoff_$name " signoff/pending; then
+    listed=$((listed + 1))
+    echo "=== $name FAILED, a listed miss:"
+    grep "^signoff_$name " signoff/pending
   else
     failed=$((failed + 1))
     failures="$failures $name"
@@ -56,8 +64,24 @@ step clock_skew make clock_skew clock_skew_bad
 step idle_power make idle_power idle_power_bad
 step power_breakdown make power_breakdown
 
-echo "failed:$failures"
-echo "$passed passed, $failed failed"
+# release 4.0, the low outline; its frozen check reads release 3.0's layout
+step low_layout make low_finish low_final_picture LAYOUT_THREADS="$threads" THREADS="$threads"
+step low_views make low_layout_views LAYOUT_THREADS="$threads" THREADS="$threads"
+step low_signoff signoff_run remosaic_low
+step low_path_groups make low_path_groups_final
+step low_crossings make low_layout_crossings LAYOUT_THREADS="$threads"
+step low_interface make low_interface_check low_interface_check_bad
+step low_floorplan_check make low_floorplan_check LAYOUT_THREADS="$threads"
+step low_floorplan_check_bad make low_floorplan_check_bad LAYOUT_THREADS="$threads"
+step low_grid_check make low_grid_check low_grid_check_bad
+step low_scan_checks make low_scan_checks
+step low_extra_gatesim make low_extra_gatesim
+step low_clock_skew make low_clock_skew
+step low_idle_power make low_idle_power
+step low_power_breakdown make low_power_breakdown
+
+echo "failed, not listed:$failures"
+echo "$passed passed, $listed listed misses, $failed failed"
 echo "sign-off command's verdicts:"
 printf '%s' "$verdicts"
 if echo "$verdicts" | grep -q OPEN; then
