@@ -64,6 +64,7 @@ r52    sequencer clock gate        sign-off slack    +0.722   0        +0.096  0
 r53    whole sign-off, 3.0         sign-off          +0.722   0        +0.096  0         0      424,137
 r54    make signoff, release 3.0   sign-off          +0.722   0        +0.096  0         0      424,137
 r55    releases 2.0, 2.1 rebuilt   sign-off          +0.576   0        +0.086  0         0      392,782
+r56    releases 2.0, 2.1 in full   sign-off          +0.576   0        +0.086  0         0      392,782
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -145,4 +146,6 @@ r54        5832734    fresh clone without tags, empty build folder
                       and HOME; release 3.0
 r55        cb04fcb    make release_2_signoff, extract of b2a9a33;
                       the fix of 82614a4 for the failed steps
+r56        0b65d08    make release_2_signoff in full, extract of
+                      b2a9a33
 =========  =========  ===============================================
