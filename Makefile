@@ -296,13 +296,20 @@ views: layout_views low_layout_views
 # layout rule NAME there. Its global route may end with a few edges over,
 # which the detailed router clears, and repair after the tree keeps 0.8 ns
 # in hand, since routes along the crowded band come out longer than their
-# estimates (with 0.4 ns the routed layout missed by 0.456 ns). The spare
-# fabric keeps release 3.0's 100 clusters, more than the reach needs here.
+# estimates (with 0.4 ns the routed layout missed by 0.456 ns). The routed
+# layout's slew and load repair keeps 20% of each limit in hand, since after
+# a repair to the limits themselves the sign-off extraction read 11 pins up
+# to 0.16 ns over the slew limit and one memory output over its load limit.
+# Two-pin nets that the router took far round are split by a buffer.
+# The spare fabric keeps release 3.0's 100 clusters, more than the reach
+# needs here.
 LOW_DIR := $(BUILD)/low
 LOW_LAYOUT = LAYOUT_DIR=$(LOW_DIR)/layout LAYOUT_FINAL_DIR=$(LOW_DIR)/final VIEWS_DIR=$(LOW_DIR)/views \
   FLOORPLAN_SCRIPT=flow/floorplan_low.tcl PLACE_REGIONS=flow/low_regions.tcl
 low_%:
-	FLOW_ALLOW_CONGESTION=1 FLOW_SETUP_MARGIN=0.8 FLOW_SPARE_CLUSTERS=100 $(MAKE) --no-print-directory $* $(LOW_LAYOUT)
+	FLOW_ALLOW_CONGESTION=1 FLOW_SETUP_MARGIN=0.8 FLOW_SPARE_CLUSTERS=100 FLOW_ECO_SLEW_MARGIN=20 FLOW_ECO_CAP_MARGIN=20 \
+	  FLOW_ECO_SPLIT_DETOURS=1 \
+	  $(MAKE) --no-print-directory $* $(LOW_LAYOUT)
 
 # the own checks on release 4.0's routed layout, with its sign-off parasitics
 LOW_FINAL := $(LOW_DIR)/final/remosaic

@@ -10,6 +10,7 @@ set_corner_rc
 stage_settings
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Parasitics of a sign-off run can be given as a folder of CORNER.spef files;
 # otherwise the routed wires are extracted here with the same rules.
@@ -105,7 +106,8 @@ foreach pin $slow_pins {
 }
 puts "eco: [llength $slow_pins] slow pins, $upsized drivers upsized"
 
-repair_design
+
+repair_design {*}$eco_design_margins
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
@@ -163,6 +165,91 @@ if {[dict size $touched]} {
   detailed_route {*}$route_options
 }
 repair_antennas_and_route $route_options $build_dir/9_eco_antennas.rpt
+
+# Where the band is crowded, the router can take a two-pin net far round
+# (2.3 mm for a span of 0.5 mm in release 4.0), past what the strongest
+# driver holds to the slew limit. Such a net gets a buffer halfway between
+# its pins, and both halves are routed again, for up to two rounds.
+proc detoured_nets {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"
+        || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set points {}
+    set load ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+      }
+    }
+    lassign $points x1 y1 x2 y2
+    set span [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set length [[$net getWire] getLength]
+    if {$load ne "" && $length >= $::eco_detour_length * $::dbu && $length >= 2 * $span} {
+      lappend found [list $net $load [expr {($x1 + $x2) / 2.0 / $::dbu}] [expr {($y1 + $y2) / 2.0 / $::dbu}] \
+        [expr {$length / double($::dbu)}] [expr {$span / double($::dbu)}]]
+    }
+  }
+  return $found
+}
+
+for {set round 1} {$eco_split_detours && $round <= 2} {incr round} {
+  set detours [detoured_nets]
+  puts "eco: round $round, [llength $detours] detoured nets"
+  if {![llength $detours]} {
+    break
+  }
+  global_route -start_incremental
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  foreach detour $detours {
+    lassign $detour net load x y length span
+    puts [format "eco: %s routed %.0f um for a span of %.0f um, split" [$net getName] $length $span]
+    odb::dbWire_destroy [$net getWire]
+    # a load kept beside a memory pin stays kept
+    set load_cell [[$load getInst] getName]
+    set kept [[$load getInst] isDoNotTouch]
+    if {$kept} {
+      unset_dont_touch [get_cells $load_cell]
+    }
+    insert_buffer -buffer_cell $eco_split_buffer -load_pins [get_pins $load_cell/[[$load getMTerm] getName]] \
+      -location [list $x $y] -buffer_name eco_split -net_name eco_split
+    if {$kept} {
+      set_dont_touch [get_cells $load_cell]
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/9_eco_split_congestion.rpt
+  global_connect
+  detailed_route {*}$route_options
+  repair_antennas_and_route $route_options $build_dir/9_eco_antennas.rpt
+}
 
 write_db $build_dir/9_eco.odb
 

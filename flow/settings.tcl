@@ -152,6 +152,18 @@ set antenna_rounds 3
 # routed changes
 set eco_setup_margin 0.0
 set eco_hold_margin 0.03
+# Slew and load repair on the routed layout may keep a share of each limit
+# in hand (percent), where the sign-off extraction reads some long nets above
+# the flow's own.
+set eco_split_detours [env_or FLOW_ECO_SPLIT_DETOURS 0]
+set eco_detour_length 800.0
+set eco_split_buffer sky130_fd_sc_hd__buf_8
+set eco_design_margins {}
+foreach {option name} {-slew_margin FLOW_ECO_SLEW_MARGIN -cap_margin FLOW_ECO_CAP_MARGIN} {
+  if {[env_or $name 0] > 0} {
+    lappend eco_design_margins $option [env_or $name 0]
+  }
+}
 # A spare gate drives at most this far, in um, before a spare buffer, and a
 # spare buffer at most the span. The buffer's transition per load (ns/pF)
 # weighs the endpoint's distance when a cluster is chosen. Touched nets are
