@@ -201,12 +201,18 @@ foreach entry [split [string range $text $start $end] ";"] {
   if {[$block findBTerm $name] eq "NULL"} {
     error "floorplan: $name of $pin_def is no port of this design"
   }
-  # pins on the horizontal layer stand on the west or east edge, the others
-  # on the north or south edge
-  if {$layer eq $pin_layer_horizontal} {
-    set edge [expr {$x < $old_die_ux - $x ? "west" : "east"}]
-  } else {
-    set edge [expr {$y < $old_die_uy - $y ? "south" : "north"}]
+  # A pin stands on the die edge nearest to it. One whose layer runs along
+  # another edge sits in a corner (scan_in[7] in the south-west one) and keeps
+  # its place there, so that each edge keeps its order from the corner.
+  set distances [list west $x east [expr {$old_die_ux - $x}] south $y north [expr {$old_die_uy - $y}]]
+  set edge west
+  foreach {side distance} $distances {
+    if {$distance < [dict get $distances $edge]} {
+      set edge $side
+    }
+  }
+  if {($layer eq $pin_layer_horizontal) != ($edge in {west east})} {
+    set edge corner
   }
   lappend old_pins [list $name $layer $x1 $y1 $x2 $y2 $x $y $edge]
 }
@@ -221,6 +227,7 @@ foreach pin $old_pins {
     north {lappend old_north_x $x}
     south {lappend old_south_x $x}
     west {lappend west_pins $pin}
+    corner {}
     default {error "floorplan: $name on the $edge edge, which this outline does not use"}
   }
 }
@@ -291,6 +298,10 @@ foreach pin [concat $west_order [lsearch -all -inline -not -index 8 $old_pins we
       set new_x $x
       set new_y [expr {$west_first + $index * $west_pitch}]
       incr index
+    }
+    corner {
+      set new_x [expr {2 * $x < $old_die_ux ? $x : $die_ux_dbu - ($old_die_ux - $x)}]
+      set new_y [expr {2 * $y < $old_die_uy ? $y : $die_uy_dbu - ($old_die_uy - $y)}]
     }
   }
   set bterm [$block findBTerm $name]
