@@ -282,9 +282,11 @@ eco_idle_power:
 
 include tools/eco.mk
 
-# the README's picture, from the routed layout
+# the README's picture is release 4.0's routed layout (make low_doc_picture),
+# and the integration notes hold release 3.0's (make doc_picture)
+DOC_PICTURE ?= $(if $(filter $(LOW_DIR)/%,$(LAYOUT_FINAL_DIR)),doc/images/layout.png,doc/images/layout_3_0.png)
 doc_picture: $(LAYOUT_FINAL).png
-	convert $< -resize 900x doc/images/layout.png
+	convert $< -resize 900x $(DOC_PICTURE)
 
 # hand-off views of releases 3.0 and 4.0
 views: layout_views low_layout_views
@@ -297,18 +299,20 @@ views: layout_views low_layout_views
 # which the detailed router clears, and repair after the tree keeps 0.8 ns
 # in hand, since routes along the crowded band come out longer than their
 # estimates (with 0.4 ns the routed layout missed by 0.456 ns). The routed
-# layout's slew and load repair keeps 20% of each limit in hand, since after
-# a repair to the limits themselves the sign-off extraction read 11 pins up
-# to 0.16 ns over the slew limit and one memory output over its load limit.
-# Two-pin nets that the router took far round are split by a buffer.
+# layout's repair keeps 0.15 ns of setup, 30% of the slew limit and 20% of
+# the load limit in hand, since the sign-off extraction read two endpoints
+# 0.10 ns below the flow's, three pins over the slew limit after a repair
+# with 20% in hand and 11 after one with none, and a memory output over its
+# load limit. Two-pin nets that the router took far round are split by a
+# buffer.
 # The spare fabric keeps release 3.0's 100 clusters, more than the reach
 # needs here.
 LOW_DIR := $(BUILD)/low
 LOW_LAYOUT = LAYOUT_DIR=$(LOW_DIR)/layout LAYOUT_FINAL_DIR=$(LOW_DIR)/final VIEWS_DIR=$(LOW_DIR)/views \
   FLOORPLAN_SCRIPT=flow/floorplan_low.tcl PLACE_REGIONS=flow/low_regions.tcl
 low_%:
-	FLOW_ALLOW_CONGESTION=1 FLOW_SETUP_MARGIN=0.8 FLOW_SPARE_CLUSTERS=100 FLOW_ECO_SLEW_MARGIN=20 FLOW_ECO_CAP_MARGIN=20 \
-	  FLOW_ECO_SPLIT_DETOURS=1 \
+	FLOW_ALLOW_CONGESTION=1 FLOW_SETUP_MARGIN=0.8 FLOW_SPARE_CLUSTERS=100 FLOW_ECO_SLEW_MARGIN=30 FLOW_ECO_CAP_MARGIN=20 \
+	  FLOW_ECO_SETUP_MARGIN=0.15 FLOW_ECO_SPLIT_DETOURS=1 \
 	  $(MAKE) --no-print-directory $* $(LOW_LAYOUT)
 
 # the own checks on release 4.0's routed layout, with its sign-off parasitics

@@ -150,7 +150,7 @@ set antenna_margin 30
 set antenna_rounds 3
 
 # routed changes
-set eco_setup_margin 0.0
+set eco_setup_margin [env_or FLOW_ECO_SETUP_MARGIN 0.0]
 set eco_hold_margin 0.03
 # Slew and load repair on the routed layout may keep a share of each limit
 # in hand (percent), where the sign-off extraction reads some long nets above
