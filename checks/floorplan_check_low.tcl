@@ -280,6 +280,9 @@ set south_lx ""
 set south_ux ""
 set supply_edges [dict create]
 set compared 0
+set corner_pins {}
+# a pin this near the south or north edge stands in a corner (um)
+set corner_reach [expr {round([check_setting CHECK_CORNER_REACH 1.0] * $dbu)}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set group [port_group $name]
@@ -345,6 +348,10 @@ foreach bterm [$block getBTerms] {
       west {
         if {$edge ne "west" || $layer ne "met3"} {
           lappend problems "$name at [um $x] [um $y] on $layer, not on met3 at the west edge"
+        } elseif {[$box yMin] - [$die yMin] <= $corner_reach || [$die yMax] - [$box yMax] <= $corner_reach} {
+          # a corner pin of release 3.0 keeps its corner, so that each edge
+          # keeps its order from it; the interface holds its place
+          lappend corner_pins $name
         } elseif {$band ne {} && ![inside $y [lindex $band 1] [lindex $band 3]]} {
           lappend problems "$name at [um $x] [um $y] outside the band"
         }
@@ -392,7 +399,8 @@ if {$south_lx ne ""} {
   }
 }
 report_item pins [lsort -unique $problems] \
-  "north [dict get $counts north], south [dict get $counts south], west [dict get $counts west],\
+  "north [dict get $counts north], south [dict get $counts south], west [dict get $counts west]\
+    ([llength $corner_pins] in a corner[expr {[llength $corner_pins] ? ": [join $corner_pins {, }]" : ""}]),\
     $compared at the interface's places, supplies west and east"
 
 dict set item_problems scan [check_scan]
