@@ -251,6 +251,116 @@ for {set round 1} {$eco_split_detours && $round <= 2} {incr round} {
   repair_antennas_and_route $route_options $build_dir/9_eco_antennas.rpt
 }
 
+# The routed register tree comes out later than the tree builder's
+# estimate, and more so than the memory clock chains, which run straight
+# along the channels: in release 4.0's band the registers' mean came 0.75 ns
+# after the estimate and the memory pins 0.45 ns after theirs, so that two
+# raw-pair pins were clocked 0.513 ns before the registers' mean at sign-off,
+# against the specification's 0.5 ns. A memory clock pin clocked more than
+# eco_macro_clock_early ns before the registers' mean at the slow corner, on
+# the wires as routed, gets one clock buffer ahead of it, beside its chain's
+# last buffer, and only the nets of the new buffers are routed again.
+proc pix_clock_arrivals {} {
+  set register_times {}
+  set macro_pins {}
+  foreach pin [all_registers -clock pix_clk -edge_triggered -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if {$master eq $::sram_master} {
+      lappend macro_pins [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    } elseif {![string match *sdlclkp* $master]} {
+      lappend register_times [get_property $pin arrival_max_rise]
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}] $macro_pins]
+}
+if {$eco_macro_clock_early > 0} {
+  extract_corners 9_eco_clock
+  lassign [pix_clock_arrivals] register_mean macro_pins
+  set early {}
+  foreach entry $macro_pins {
+    lassign $entry name time
+    set offset [expr {$time - $register_mean}]
+    puts [format "eco: %s at %+.3f ns from the registers' mean of %.3f ns" $name $offset $register_mean]
+    if {$offset < -$eco_macro_clock_early} {
+      lappend early $name
+    }
+  }
+  puts "eco: [llength $early] memory clock pins more than $eco_macro_clock_early ns early"
+  if {[llength $early]} {
+    global_route -start_incremental
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
+    set clock_master [[ord::get_db] findMaster $eco_macro_clock_buffer]
+    set index 0
+    foreach name $early {
+      regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      set net [$iterm getNet]
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        error "eco: no driver on the clock net of $name"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set buffer [odb::dbInst_create $block $clock_master eco_clock_$index]
+      set output [odb::dbNet_create $block eco_clock_net_$index]
+      $output setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $iterm connect $output
+      lassign [[$driver getInst] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "eco: $name behind eco_clock_$index ($eco_macro_clock_buffer), beside [[$driver getInst] getName]"
+      incr index
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+      }
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/9_eco_clock_congestion.rpt
+    global_connect
+    detailed_route {*}$route_options
+    repair_antennas_and_route $route_options $build_dir/9_eco_antennas.rpt
+    extract_corners 9_eco_clock
+    lassign [pix_clock_arrivals] register_mean macro_pins
+    foreach entry $macro_pins {
+      lassign $entry name time
+      if {$name in $early} {
+        puts [format "eco: %s now at %+.3f ns from the registers' mean of %.3f ns" $name \
+          [expr {$time - $register_mean}] $register_mean]
+      }
+    }
+  }
+}
+
 write_db $build_dir/9_eco.odb
 
 # timing on the new wires

@@ -156,6 +156,10 @@ set eco_hold_margin 0.03
 # in hand (percent), where the sign-off extraction reads some long nets above
 # the flow's own.
 set eco_split_detours [env_or FLOW_ECO_SPLIT_DETOURS 0]
+# memory clock pins clocked more than this (ns) before the registers' mean
+# on the routed wires get a clock buffer ahead of them; 0 leaves them
+set eco_macro_clock_early [env_or FLOW_ECO_MACRO_CLOCK_EARLY 0]
+set eco_macro_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set eco_detour_length 800.0
 set eco_split_buffer sky130_fd_sc_hd__buf_8
 set eco_design_margins {}
