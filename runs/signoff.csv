@@ -53,3 +53,21 @@ remosaic_full_white,setup_slack_ns,0.57534
 remosaic_full_white,synth_cells,25047
 remosaic_full_white,timed_endpoints,25291
 remosaic_full_white,wire_length_um,2.27382e+06
+remosaic_low,bench_active_end_ns,9.20387e+06
+remosaic_low,bench_active_start_ns,51870
+remosaic_low,bench_idle_end_ns,9.43383e+06
+remosaic_low,bench_idle_start_ns,9.23383e+06
+remosaic_low,bench_row_pair_cycles,1280
+remosaic_low,cell_area_um2,475352
+remosaic_low,core_area_um2,4.0146e+06
+remosaic_low,die_area_um2,4.11224e+06
+remosaic_low,excepted_endpoints,1976
+remosaic_low,exceptions,11
+remosaic_low,hold_slack_ns,0.10569
+remosaic_low,max_delays_ns,58
+remosaic_low,period_ns,10
+remosaic_low,power_mw,117.881
+remosaic_low,setup_slack_ns,0.057047
+remosaic_low,synth_cells,27808
+remosaic_low,timed_endpoints,25441
+remosaic_low,wire_length_um,3.05741e+06
