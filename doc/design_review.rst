@@ -21,8 +21,12 @@ hand-off added R4-1 to R4-4, and the power breakdown of release 1.1 (run r39)
 added PW-1. The plan's section on release 3.0, the 100 MHz grade, was reviewed
 before its design (S-1 to S-4). Its change list was then read, with the
 requirements, the specification and that section but without the RTL, by two
-reviewers, whose findings are merged as R30-1 to R30-14. No requirement was
-eased.
+reviewers, whose findings are merged as R30-1 to R30-14. The plan's section
+on release 4.0, the low outline, was reviewed before its design (L-1 to L-5),
+and its change list was then read, with the requirements, the specification
+and that section but without the floorplan scripts, by a reviewer whose
+findings are R40-1 to R40-8; R40-9 came from the routed layout. No
+requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -468,3 +472,73 @@ eased.
      - minor
      - Every figure on an SRAM path is stated as an estimate, as in earlier releases.
      - none (documents)
+   * - L-1
+     - The band has too few horizontal tracks for the outer macros' buses and the configuration's held data: about 490 horizontal nets against about 294 met3 tracks in a 200 um band with per-macro buses.
+     - serious
+     - The buses were already shared in the RTL: write data, write address and read address reach the four macros of one pair member as one net a bit, from one register (R40-2). ``make low_layout_crossings`` counts the nets across each section of the band before placement and again on the placed layout. At 204.46 um the placed layout's global route left 4,018 tracks over, and five placements at 204.46 and 218.26 um (the tallest band under the die height cap) left 3,374 to 12,889 over. The band is 245.86 um, the first step of the 6.9 um row pitch that routed with timing met (232.06 um routed but missed setup by 1.2 ns). The 43.5% floor, the 1,110 um height and the 4,000,000 um2 area are therefore missed and listed.
+     - the crossing count (runs r57 and r58); global-route overflow by zone, scripts/congestion_zones.py (r58)
+   * - L-2
+     - The datapath spreads along the whole band, and a stage that crosses 1 mm between units costs about 2.5 ns.
+     - serious
+     - Placement regions in data-flow order (flow/low_regions.tcl): the APB front end at the west mouth, the output unit beside it over the Bayer pins' channel, binning, divider, input and raw buffer under the raw pair, and the window and chroma lanes in the rest. The regions fence every cell during global placement and are taken down before repair. Compact regions (the window beside its lanes, or the lanes stacked round it) closed timing at placement but overflowed global routing far more (r58).
+     - path groups by unit at the first placement (r57) and on the routed layout (r59)
+   * - L-3
+     - The outline's range started too low and left no room for cell growth.
+     - minor
+     - The outline was set from release 4.0's own placements (r58), at the height that routes.
+     - the floorplan check's utilization on the placed and routed layouts
+   * - L-4
+     - The raw pair's channel, if narrowed to 27 um, would be 77% full before the address registers.
+     - medium
+     - The channel keeps 40.02 um, and the floorplan check holds it to at least 40 um.
+     - global-route overflow by zone (none in that channel, r58); the low floorplan check
+   * - L-5
+     - The static drop estimate was low.
+     - minor
+     - Planned on about 0.9%, within 3%; the sign-off read 0.66% (VPWR) and 0.61% (VGND) with the supplies at the west and east ends of the met5 straps.
+     - the sign-off's IR check (r59)
+   * - R40-1
+     - The configuration's 129 held bits, placed at the west mouth, become one-cycle paths of up to 2.6 mm into the bin, lane and output units.
+     - serious
+     - The held registers are placed with the region of most of their loads (``@load``), so the long wire falls on the crossing into them, which has a 10 ns bound and no logic. At the first placement the output unit's worst path started there (-0.399 ns); on the routed layout two paths from the held set remain under 0.5 ns of slack, the output unit's worst at +0.490 ns and a raw-buffer write data input at +0.373 ns, against a worst path of +0.058 ns elsewhere (r59).
+     - path groups by unit (r57, r59); the sign-off crossings check
+   * - R40-2
+     - The RTL shares the line buffer's buses by pair member (the four even-word and the four odd-word macros), not by row, so no slot assignment keeps a member on one side of the band.
+     - serious
+     - Slots by member, even words west and odd words east, were tried at 218.26 um: 3,374 tracks over against 3,477 with the pairs by read depth, so the pairs keep the slots by read depth (the specification's Low outline section). The count takes the buses at their one register a bit.
+     - the crossing count; global-route overflow (r58)
+   * - R40-3
+     - Binning under the raw pair and the window at the centre claim the same stretch of band.
+     - medium
+     - Every region is a box in flow/low_regions.tcl: binning and its neighbours take the band's north half under the raw pair, and the window and lanes the south half beside it and the rest of the band. The floorplan check holds each region to 65%.
+     - the low floorplan check's regions item (r59)
+   * - R40-4
+     - Release 3.0's Bayer pins, at their spacing, do not fit a 27 um channel.
+     - medium
+     - The Bayer pins close up to two met2 tracks a pin (23.92 um for 27 pins) in the south channel nearest the output unit, in release 3.0's order. Global routing left no track over in that channel.
+     - the low floorplan check's pins item; global-route overflow by zone (r58)
+   * - R40-5
+     - The band's height is quantized by the 6.9 um row pitch, and no step above 211.36 um fits under the 1,110 um cap with 20 um strips.
+     - medium
+     - Confirmed: 218.26 um fits only with 18.3 um strips, and it did not route. The band that routes exceeds the cap, which stands listed with its figure.
+     - the floorplan's printed outline; the low floorplan check's die height item
+   * - R40-6
+     - Shared buses that run along the outer strips could break the 0.15 ns memory input transition.
+     - medium
+     - The memory inputs are held to 0.15 ns by the flow, and the routed layout's repair keeps 30% of the slew limit and 20% of the load limit in hand; memory inputs read at most 0.105 ns at ss (r59).
+     - the clock skew check's memory input transitions at each corner (r59)
+   * - R40-7
+     - Chains stitched by location can end far from their ports at the west mouth, which costs the flow's repair area on paths that sign-off times at the 40 ns shift period.
+     - medium
+     - None in the design. The flow times the scan ports at 40% of the functional period, so repair buffers the long chain ends, and the sign-off times shift at 40 ns.
+     - the sign-off's slack in the shift mode; the scan shift simulation of every chain on the routed netlist (r59)
+   * - R40-8
+     - The reach alone gives fewer than 100 clusters in the low outline.
+     - minor
+     - The spare stage keeps the specification's 100 clusters: where the reach needs fewer, the region with the largest tiles takes another column until the number is reached. Every row site stays within 150 um of a cluster.
+     - the spare stage's log (100 clusters, 1,300 cells)
+   * - R40-9
+     - Found on the routed layout, not by the review: the memory clock chains are balanced against the tree builder's estimate of the registers' arrival, and in the long band the routed register tree came out 0.75 ns later than that estimate and the chains only 0.45 ns later, so two raw-pair clock pins stood 0.513 ns before the registers' mean at ss, over the 0.5 ns bound.
+     - serious
+     - The routed repair puts one clock buffer ahead of each memory clock pin that the routed wires clock more than 0.25 ns before the registers' mean at ss (the flow's extraction reads these pins about 0.14 ns later against the mean than the sign-off's); 13 pins got one, and the latest is 0.321 ns early at ss. Aiming the chains later at the tree was tried and not kept, since it changed every later stage and missed setup.
+     - the clock skew check with the macro pins counted at each corner (r59)

@@ -16,7 +16,9 @@ in the interface specification.
 Outline and pins
 ----------------
 
-The outline was fixed at RTL freeze and is the same in both revisions. The die
+The outline was fixed at RTL freeze and is the same in both revisions and in
+every release up to 3.0; release 4.0 has a low outline of its own, which the
+Outlines section gives. The die
 is 2,890.06 by 1,416.24 um (4,093,020 um2) and the core 2,869.94 by 1,395.36 um
 (4,004,599 um2), with the width along the north and south edges. The ten macros
 of 683.1 by 416.54 um stand on a grid of three rows and four columns, and the
@@ -165,12 +167,11 @@ revision's netlist, and the specifications do not give them.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final revision's current release, 2.1,
-into build/eco/full_white/views, and ``make views_2_0`` those of release 2.0
-into build/remosaic/views. ``make base_views`` rebuilds the base revision from
-its commit (bfbfe06) and writes the same views into
-build/base/build/remosaic/views. Each release in the README's release table
-rebuilds from its commit in the same way.
+``make views`` writes the views of release 3.0 into build/remosaic/views and
+those of release 4.0, with its own outline and pins, into build/low/views.
+``make base_views`` rebuilds the base revision from its commit (bfbfe06) and
+writes the same views into build/base/build/remosaic/views. Each release in
+the README's release table rebuilds from its commit in the same way.
 
 ======================  =========================================================
 view                    content
@@ -302,6 +303,88 @@ switching happens in less time and the faster clock needs larger cells, and
 its idle share is lower because of the new gate. Each grade rebuilds from its
 own commit, as the README's Releases section gives.
 
+Outlines
+--------
+
+Release 3.0 stands in the base outline and release 4.0 in a low outline, for
+a die that places the block under the pixel array, where the block's height
+adds to the die's across the whole array width. The two have the same RTL,
+constraints, ports, pin edges and pin order, and the same function cycle for
+cycle at the pins, so a chip can take either; only the footprint, the pin
+positions along each edge and the supply entry points differ. The
+specification's Floorplan and Low outline sections derive both.
+
+==========================  ==========================  ==========================
+figure                      release 3.0, base outline   release 4.0, low outline
+==========================  ==========================  ==========================
+die                         2,890.06 by 1,416.24 um     3,593.86 by 1,144.24 um
+                            (4,093,020 um2)             (4,112,238 um2)
+core                        2,869.94 by 1,395.36 um     3,573.74 by 1,123.36 um
+macros                      three rows of four, the     two rows of five, the
+                            middle row's two centre     north row mirrored, read
+                            slots left to the datapath  edges facing one band
+datapath                    centre band and middle      one band of 245.86 um
+                            row                         between the rows
+north pins, met2            ``pix_clk``,                the same 45, x 1,739.03 to
+                            ``pix_rst_n``, ``rdo_*``    2,565.19 um, over the raw
+                            (45), x 742.67 to 1,568.83  pair
+                            um, over the raw pair
+south pins, met2            ``bay_*`` (27), x 1,425.31  the same 27, x 713.23 to
+                            to 1,462.11 um, centre      737.15 um, in the south
+                            column channel              channel nearest the output
+                                                        unit
+west pins, met3             ``apb_*``, ``test_mode``,   the same 100 in release
+                            ``scan_*`` (100), y 1.70    3.0's order, y 504.90 to
+                            to 1,414.74 um, at both     639.54 um, at the band's
+                            row channels' mouths and    mouth
+                            both corners
+corner pin                  ``scan_in[7]``, met3, at    the same, at the same
+                            the south-west corner       corner
+supply                      ``VPWR``, ``VGND`` at both  the same, at both ends of
+                            ends of each met5 strap,    each met5 strap, west and
+                            west and east edges         east edges
+``pix_clk`` insertion       3.43 / 1.87 / 1.24 ns       4.82 / 2.65 / 1.72 ns
+delay, ss / tt / ff         (run r53)                   (run r59)
+active power, workload      110.97 mW (41.33 without    117.88 mW (48.27 without
+                            the macros), run r53        the macros), run r59
+static IR drop              0.39% (run r53)             0.66% (run r59)
+rebuilt by                  ``make finish``             ``make low_finish``
+==========================  ==========================  ==========================
+
+Each release's exact pin positions are read from its LEF abstract (``make
+views`` writes release 3.0's into build/remosaic/views and release 4.0's into
+build/low/views) or from its routed DEF in build/remosaic/final and
+build/low/final. Release 4.0's committed interface (flow/low_interface.def)
+holds its die area, macro places and signal pins, as flow/base_interface.def
+holds the base outline's, and its floorplan and grid checks hold the layout
+to it. Along each edge the pins keep release 3.0's order from the corner and
+its layers and shapes; only their spacing along the west edge (two met3
+tracks a pin, 1.36 um) and along the south edge (two met2 tracks, 0.92 um)
+differs, so a chip's routing to the block changes with the outline, but not
+its netlist.
+
+Release 4.0's ``pix_clk`` insertion delay is 1.4 ns longer at ss than
+release 3.0's, since its tree spans a band of 3.57 mm; the port budgets count
+from it, as the Speed grades section gives, so the chip's tree must deliver
+``pix_clk`` to the block's pin that much earlier. Its power is 6.9 mW higher,
+117.88 against 110.97 mW, over the goal of 115 mW, which stands open: 5.4 mW
+of it are the repair and port buffers that the band's long nets need, and the
+rest the longer clock tree and wiring (the README's Power at 100 MHz
+section). The macros, registers and clock gates draw the same in both. The
+static drop is 0.66% with the supplies at both ends of the met5 straps, which
+are 3.57 mm long in the low outline. Idle power is 9.68% of the 60 fps
+average.
+
+Release 3.0's routed layout, from ``make doc_picture`` (run r53):
+
+.. image:: images/layout_3_0.png
+   :width: 600
+
+Release 4.0's is the README's picture. Both releases build from the head:
+``make finish`` builds release 3.0 in build/remosaic and ``make low_finish``
+release 4.0 in build/low; release 3.0 also rebuilds from its commit, 5832734,
+as the README's Releases section gives.
+
 Metal-only changes
 ------------------
 
@@ -389,10 +472,19 @@ and prove nothing.
 Open items
 ----------
 
-The head's list of open items (signoff/pending) holds one entry, the base
-revision's utilization. The list at commit b2a9a33 also holds the power goal
-of releases 2.0 and 2.1, which stays open for the 82.5 MHz grade. Release
-3.0's goal of 115 mW is its own and is met (110.97 mW, run r53).
+The head's list of open items (signoff/pending) holds the base revision's
+utilization and release 4.0's die area, power, utilization and die height.
+The list at commit b2a9a33 also holds the power goal of releases 2.0 and 2.1,
+which stays open for the 82.5 MHz grade. Release 3.0's goal of 115 mW is its
+own and is met (110.97 mW, run r53).
+
+* Release 4.0's die area of 4,112,238 um2 against at most 4,000,000, its
+  height of 1,144.24 um against at most 1,110 um and its routed utilization
+  of 42.22% against 43.5%: the band between the macro rows routes only at
+  245.86 um, 34.5 um above the plan's 211 um (runs r57 and r58).
+* Release 4.0's active power of 117.88 mW against 115 mW (run r59), after
+  three attempts; the band's long nets need 5.4 mW more of repair and port
+  buffers than release 3.0.
 
 * The base revision's utilization of 32.7% routed (run r25) against 43.5%.
   The design has about 0.36 mm2 of cells, not the 0.55 mm2 planned (run r01),

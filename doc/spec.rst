@@ -1071,6 +1071,121 @@ each macro's met4 supply pins. Supplies enter at both ends of the met5 straps,
 on the west and east edges. Static drop is at most 3% of each rail, counting
 5 mW for each macro.
 
+Low outline
+~~~~~~~~~~~
+
+Release 4.0 places release 3.0's netlist in a low outline, for a die that sits
+under the pixel array, where the block's height adds to the die's across the
+whole array width. The ten macros stand in two rows of five with one datapath
+band between them, and the north and south edges keep release 3.0's pins in
+their order.
+
+=====================  ===========  ==================================================
+space                  size         holds
+=====================  ===========  ==================================================
+west and east strips   18.4 um      buffers for the side pins of the end macros
+column channels        27.14 um     side pins of both neighbours, the Bayer pins in
+                                    the one between the south row's first two slots
+raw pair's channel     40.02 um     read-port side pins of both raw macros, readout,
+                                    clock and reset into the band
+south strip            21.88 um     write-pin buffers of the south row
+north strip            22.54 um     write-pin buffers of the north row, the raw
+                                    pair's write data from the readout pins
+band                   245.86 um    all logic, capture registers along both read
+                                    edges
+=====================  ===========  ==================================================
+
+Five macros of 683.1 um and the channels make a core 3,573.74 um wide, with
+every channel on the 0.46 um site grid. Two rows take 833.08 um of height. The
+north row is mirrored, so that every read edge (port 1 data) faces the band,
+and the macros east of the raw pair's channel are flipped, so that their port
+1 address pins face the centre. The row pitch is a whole number of 6.9 um
+steps, as in the base outline, so the band can only be 190.66, 197.56,
+204.46, 211.36, 218.26, 225.16, 232.06, 238.96 or 245.86 um high, and so on.
+
+=========  ======================  ===========================================
+row        slots 0 to 4            reason
+=========  ======================  ===========================================
+north      lb1_0, lb2_0, raw0,     raw pair in the two centre-most slots under
+           raw1, lb0_0             the readout pins
+south      lb1_1, lb2_1, lb3_0,    slot 3's pair nearest the window, since its
+           lb3_1, lb0_1            read logic is the deepest (5.42 ns of slack
+                                   from its capture registers in release 3.0),
+                                   then slot 2's (5.63 ns), then slot 1 (5.96
+                                   ns) west and slot 0 (5.94 ns, and the least
+                                   on its write pins) east, nearer the binning
+                                   unit that writes it
+=========  ======================  ===========================================
+
+A pair's two macros alternate words and are read together, so each pair
+stands one over the other (slots 0, 1 and 4) or side by side (slots 2 and 3).
+
+The band's height was planned from two counts, the datapath's area at the 65%
+bound and the nets that cross each section of the band. Only the read data
+are per-macro wires: the write data, write address and read address reach
+the four macros of one pair member as one net a bit, from one register. At
+the planned 204.46 um the read data, buses and held configuration came to
+about 330 nets at the centre against 300 met3 tracks, and the datapath's own
+wiring between its regions took the centre sections to 164% to 177% before
+placement (run r57). Global routing overflowed in every arrangement tried at
+204.46 um and at 218.26 um, the tallest band under a die height of 1,110 um,
+by 3,374 to 12,889 tracks. At 232.06 um the layout routed but missed setup by
+1.2 ns, and at 245.86 um it routed with nothing over and met timing (run
+r58). The band is therefore 245.86 um, and the die 3,593.86 by 1,144.24 um
+(4,112,238 um2) against the plan's 1,110 um and 4,000,000 um2. The core
+less the macros is 1,169,212 um2, on which 43.5% would need 508,600 um2 of
+cells, and release 4.0's cells fill 42.22% of it after routing (33.50%
+placed, run r59), so the
+utilization floor is missed too. All three stand listed.
+
+The units are placed by region, in data-flow order along the band:
+
+==========  ===========================  =====================================
+region      box                          units
+==========  ===========================  =====================================
+apb         west core edge to 320 um,    APB registers, configuration and
+            whole band                   status crossings, APB reset
+output      320 to 720 um, whole band    output unit, over the Bayer pins'
+                                         channel
+front       1,449 to 2,855 um, north     input, frame control, raw buffer,
+            half                         binning, ratio divider
+back        the rest of the band         window, chroma lanes, line buffer
+==========  ===========================  =====================================
+
+The held configuration registers go with the region of most of their loads,
+so that the long wire from the west mouth falls on the crossing into them,
+which has a 10 ns bound and no logic. Every cell is fenced into its region
+for global placement, and the fences are taken down before repair, so that
+buffers may use any row. Soft blockages keep the datapath out of the column
+channels and out of the north strip over the raw pair, which carries the
+readout pins' wires and the raw pair's write data. On the routed layout the
+regions hold 14.34% (apb), 54.75% (output), 52.75% (front) and 58.37% (back)
+of their area in cells, and the band 53.04%, against the 65% bound (run r59).
+
+The readout, clock and reset pins keep release 3.0's spacing over the raw pair
+(x 1,739.03 to 2,565.19 um). The 27 Bayer pins close up to two met2 tracks a
+pin (x 713.23 to 737.15 um) in the south channel nearest the output unit, which
+runs from 711.62 to 738.76 um. The 100 west pins stand at two met3 tracks a pin
+in the middle of the band's mouth (y 504.90 to 639.54 um), in release 3.0's
+order, and ``scan_in[7]`` keeps release 3.0's place in the south-west corner,
+so that each edge keeps its order from the corner.
+
+The power grid is that of the base outline, drawn for this one: met4 straps
+over the standard-cell areas at a 27.14 um pitch, met5 straps over the whole
+core at 27.2 um, and supply pins only at the west and east ends of the met5
+straps. The straps are 3.57 mm long, and the band draws through fewer of them
+than release 3.0's centre band. The clock root and the unit clock gates stand
+at the band's centre, and the memory clock chains run along the band's middle
+and turn into the column channel beside each write clock pin. The routed
+register tree comes out later than the tree builder's estimate, and later
+than the chains, so the routed repair puts one clock buffer ahead of each
+memory clock pin that the routed wires clock more than 0.25 ns before the
+registers' mean at ss (13 pins in run r59), which holds every memory clock
+pin within 0.321 ns of that mean at ss against the 0.5 ns bound. The 100 spare
+clusters (1,300 cells) keep every row site within 150 um of a cluster; the
+reach alone needs 90 here, and the regions with the largest tiles take the
+other ten.
+
 Timing budget
 -------------
 
