@@ -65,6 +65,10 @@ r53    whole sign-off, 3.0         sign-off          +0.722   0        +0.096  0
 r54    make signoff, release 3.0   sign-off          +0.722   0        +0.096  0         0      424,137
 r55    releases 2.0, 2.1 rebuilt   sign-off          +0.576   0        +0.086  0         0      392,782
 r56    releases 2.0, 2.1 in full   sign-off          +0.576   0        +0.086  0         0      392,782
+r57    4.0 first placement         detailed place    -0.40    -10.31   n/a     n/a       n/a    n/a
+r58    4.0 band height, regions    sign-off slack    +0.363   0        +0.108  0         n/a    n/a
+r59    whole sign-off, 4.0         sign-off          +0.057   0        +0.106  0         0      475,352
+r60    make signoff, 3.0 and 4.0   sign-off          +0.057   0        +0.106  0         0      475,352
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -148,4 +152,12 @@ r55        cb04fcb    make release_2_signoff, extract of b2a9a33;
                       the fix of 82614a4 for the failed steps
 r56        0b65d08    make release_2_signoff in full, extract of
                       b2a9a33
+r57        cd8dc20    crossing count and placements in scratch
+                      folders before it
+r58        9c289ad    band heights and regions in scratch folders;
+                      the kept layout with the flow of 9c289ad
+r59        3c8f699    layout files of aa14e24 (DEF 1753dd91); the
+                      trials before it with 4c20762 and working copies
+r60        9831d18    fresh clone without tags, empty build folder
+                      and HOME; releases 3.0 and 4.0
 =========  =========  ===============================================
