@@ -105,9 +105,8 @@ cells), which the band's 3.57 mm of length and the 0.8 ns repair margin that
 its routes need (r58) bring, 0.9 mW of clock tree and memory chains over the
 longer band, and 0.5 mW of logic. Three attempts at the goal:
 
-1. The layout tool's power recovery (``repair_timing -recover_power 100``,
-   runs/r59_power_recovery.tcl
-   with the setup margin) after the tree and in the routed repair: it changed
+1. The layout tool's power recovery (``repair_timing -recover_power 100``
+   with the setup margin; runs/r59_power_recovery.tcl) after the tree and in the routed repair: it changed
    no cell in either place (run in a scratch session on r59's tree stage and
    in the routed repair of 98a35a64).
 2. A register tree of clkbuf_4 and clkbuf_8 only, and memory chains of
