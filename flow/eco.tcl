@@ -166,6 +166,44 @@ if {[dict size $touched]} {
 }
 repair_antennas_and_route $route_options $build_dir/9_eco_antennas.rpt
 
+# Cells added after routing: the names of the cells before them, and their
+# placement, with every cell that stood before locked, so that only the new
+# cells move; the nets of the new cells lose their wires for the router, and
+# with keep the new cells are kept from later repair.
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [$::block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+proc place_new_cells {before keep} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$::block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      if {$keep} {
+        set_dont_touch [get_cells [$inst getName]]
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+}
+
 # Where the band is crowded, the router can take a two-pin net far round
 # (2.3 mm for a span of 0.5 mm in release 4.0), past what the strongest
 # driver holds to the slew limit. Such a net gets a buffer halfway between
@@ -204,10 +242,7 @@ for {set round 1} {$eco_split_detours && $round <= 2} {incr round} {
     break
   }
   global_route -start_incremental
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
+  set before [instance_names]
   foreach detour $detours {
     lassign $detour net load x y length span
     puts [format "eco: %s routed %.0f um for a span of %.0f um, split" [$net getName] $length $span]
@@ -224,27 +259,7 @@ for {set round 1} {$eco_split_detours && $round <= 2} {incr round} {
       set_dont_touch [get_cells $load_cell]
     }
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-  }
+  place_new_cells $before 0
   global_route -end_incremental -congestion_report_file $build_dir/9_eco_split_congestion.rpt
   global_connect
   detailed_route {*}$route_options
@@ -288,10 +303,7 @@ if {$eco_macro_clock_early > 0} {
   puts "eco: [llength $early] memory clock pins more than $eco_macro_clock_early ns early"
   if {[llength $early]} {
     global_route -start_incremental
-    set before [dict create]
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] 1
-    }
+    set before [instance_names]
     set clock_master [[ord::get_db] findMaster $eco_macro_clock_buffer]
     set index 0
     foreach name $early {
@@ -323,28 +335,7 @@ if {$eco_macro_clock_early > 0} {
       puts "eco: $name behind eco_clock_$index ($eco_macro_clock_buffer), beside [[$driver getInst] getName]"
       incr index
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    foreach inst [$block getInsts] {
-      if {![dict exists $before [$inst getName]]} {
-        set_dont_touch [get_cells [$inst getName]]
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
-        }
-      }
-    }
+    place_new_cells $before 1
     global_route -end_incremental -congestion_report_file $build_dir/9_eco_clock_congestion.rpt
     global_connect
     detailed_route {*}$route_options
