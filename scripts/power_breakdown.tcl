@@ -21,6 +21,7 @@ set view_dir [env_or BREAKDOWN_VIEW_DIR $repo_dir/build/kit]
 set limits_file [env_or BREAKDOWN_LIMITS $repo_dir/signoff/remosaic_100mhz.limits.toml]
 set activity_file [env_or BREAKDOWN_ACTIVITY ""]
 set saif_parts [env_or BREAKDOWN_SAIF ""]
+set origin_rows [env_or BREAKDOWN_ORIGINS 0]
 set sdc_file $repo_dir/constraints/remosaic.sdc
 set min_annotated_pct 95.0
 if {$def_file eq "" || $spef_file eq ""} {
@@ -370,6 +371,98 @@ foreach signal {u_frame.front_enable u_frame.back_enable} {
   } else {
     puts [format "  %-54s %8s" $signal "absent"]
   }
+}
+
+# Repair and port buffers by the signal that they carry (BREAKDOWN_ORIGINS
+# rows, 0 leaves the table out): each buffer or inverter of the group is
+# traced back through the group to the first driver outside it, a port, a
+# register, a macro or a gate, whose name is read with its bit indices taken
+# out. Cells without a unit's name (synthesis, repair and change names)
+# share a row.
+proc repair_origin {inst} {
+  for {set step 0} {$step < 1000} {incr step} {
+    if {![dict exists $::repair_members [$inst getName]]
+        || ![regexp $::buffer_masters [[$inst getMaster] getName]]} {
+      return [origin_label [$inst getName]]
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return "no driver"
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set ports [[$input getNet] getBTerms]
+      if {[llength $ports]} {
+        return "port [origin_label [[lindex $ports 0] getName]]"
+      }
+      return "no driver"
+    }
+    set inst [$driver getInst]
+  }
+  fail "a chain of repair buffers without an end behind [$inst getName]"
+}
+
+proc origin_label {name} {
+  set name [plain $name]
+  regsub {\$_.*$} $name "" name
+  regsub -all {\[[0-9]+\]} $name {[]} name
+  regsub -all {mem[0-9]_[0-9]} $name {mem*} name
+  if {[string first . $name] < 0 && ![string match {port *} $name] && ![regexp {\[\]$} $name]} {
+    return "cells without a unit's name"
+  }
+  return $name
+}
+
+if {$origin_rows > 0} {
+  set repair_key [list logic "repair and port buffers"]
+  set repair_members [dict create]
+  if {[dict exists $groups $repair_key]} {
+    foreach name [dict get $groups $repair_key] {
+      dict set repair_members $name 1
+    }
+  }
+  set origins {}
+  set origin_sum 0.0
+  dict for {name one} $repair_members {
+    set label [repair_origin [$block findInst $name]]
+    set milliwatts [expr {[lindex [dict get $power $name] 3] * 1e3}]
+    if {![dict exists $origins $label]} {
+      dict set origins $label {0 0.0}
+    }
+    lassign [dict get $origins $label] count sum
+    dict set origins $label [list [incr count] [expr {$sum + $milliwatts}]]
+    set origin_sum [expr {$origin_sum + $milliwatts}]
+  }
+  set rows {}
+  dict for {label figures} $origins {
+    lappend rows [list $label {*}$figures]
+  }
+  set rows [lsort -real -decreasing -index 2 $rows]
+  puts ""
+  puts [format "%-56s %7s %10s" "repair and port buffers, by the signal they carry" cells mW]
+  set rest_count 0
+  set rest_sum 0.0
+  foreach row $rows index [lsearch -all $rows *] {
+    lassign $row label count milliwatts
+    if {$index < $origin_rows} {
+      row $label $count $milliwatts
+    } else {
+      incr rest_count $count
+      set rest_sum [expr {$rest_sum + $milliwatts}]
+    }
+  }
+  row "[expr {max(0, [llength $rows] - $origin_rows)}] other signals" $rest_count $rest_sum
+  row "repair and port buffers" [dict size $repair_members] $origin_sum
 }
 
 # every instance once, and the groups add up to the instances' own sum
