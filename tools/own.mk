@@ -73,11 +73,14 @@ BREAKDOWN_SAIF ?=
 BREAKDOWN_ACTIVITY ?= $(if $(BREAKDOWN_SAIF),,$(BUILD)/signoff/remosaic_100mhz/activity/activity.tcl)
 BREAKDOWN_LIMITS ?= signoff/remosaic_100mhz.limits.toml
 BREAKDOWN_LOG ?= $(BUILD)/breakdown/power_breakdown.log
+# rows of the table of repair and port buffers by the signal they carry
+BREAKDOWN_ORIGINS ?= 0
 power_breakdown:
 	mkdir -p $(dir $(BREAKDOWN_LOG))
 	BREAKDOWN_DEF=$(abspath $(BREAKDOWN_DEF)) BREAKDOWN_SPEF=$(abspath $(BREAKDOWN_SPEF)) \
 	  BREAKDOWN_VIEW_DIR=$(abspath $(KIT_DIR)) BREAKDOWN_LIMITS=$(abspath $(BREAKDOWN_LIMITS)) \
 	  BREAKDOWN_ACTIVITY=$(if $(BREAKDOWN_ACTIVITY),$(abspath $(BREAKDOWN_ACTIVITY))) BREAKDOWN_SAIF='$(BREAKDOWN_SAIF)' \
+	  BREAKDOWN_ORIGINS=$(BREAKDOWN_ORIGINS) \
 	  laypnr -threads 4 -no_splash -exit scripts/power_breakdown.tcl > $(BREAKDOWN_LOG) 2>&1; \
 	  if grep -q '^POWER BREAKDOWN PASS' $(BREAKDOWN_LOG); then sed -n '/^annotated/,$$p' $(BREAKDOWN_LOG); \
 	  else tail -5 $(BREAKDOWN_LOG); exit 1; fi
