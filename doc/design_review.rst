@@ -505,8 +505,8 @@ requirement was eased.
    * - R40-2
      - The RTL shares the line buffer's buses by pair member (the four even-word and the four odd-word macros), not by row, so no slot assignment keeps a member on one side of the band.
      - serious
-     - Slots by member, even words west and odd words east, were tried at 218.26 um: 3,374 tracks over against 3,477 with the pairs by read depth, so the pairs keep the slots by read depth (the specification's Low outline section). The count takes the buses at their one register a bit.
-     - the crossing count; global-route overflow (r58)
+     - Slots by member, even words west and odd words east, were tried at 218.26 um: 3,374 tracks over against 3,477 with the pairs by read depth, so the pairs keep the slots by read depth (the specification's Low outline section). The count takes the buses at their one register a bit. On the routed layout at 245.86 um (r61), slots by member saved 0.45 mW of the power goal's 2.9 mW but left 18 pins over the slew limit: the stage registers stay beside the binning unit, so the even members' bus still ran 2 mm west, and a pair's two read words met from far-apart columns (+1.81 mW of read-data buffers).
+     - the crossing count; global-route overflow (r58); routed layout with the slots by member (r61)
    * - R40-3
      - Binning under the raw pair and the window at the centre claim the same stretch of band.
      - medium

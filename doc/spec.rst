@@ -1119,6 +1119,12 @@ south      lb1_1, lb2_1, lb3_0,    slot 3's pair nearest the window, since its
 
 A pair's two macros alternate words and are read together, so each pair
 stands one over the other (slots 0, 1 and 4) or side by side (slots 2 and 3).
+The write data, write address and read address are shared by pair member,
+so slots by member (even words west, odd words east) would give each bus one
+side of the band. Tried on the routed layout (run r61), they saved 0.45 mW
+and broke the slew limit at 18 pins. The stage registers stand beside the
+binning unit, which writes them, so the even bus still ran 2 mm west, and
+each pair's two read words met from columns far apart.
 
 The band's height was planned from two counts, the datapath's area at the 65%
 bound and the nets that cross each section of the band. Only the read data
