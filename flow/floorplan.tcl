@@ -1,25 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_libraries
-read_verilog $netlist
-link_design $design
-
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set grid [expr {[[$db getTech] getManufacturingGrid] / double($dbu)}]
-
-proc snap {value step {base 0.0}} {
-  return [expr {$base + round(($value - $base) / $step) * $step}]
-}
+source [file join [file dirname [info script]] floorplan_common.tcl]
 
 # outline in whole sites and rows
-set site_master [[lindex [$db getLibs] 0] findSite $site]
-set site_width [expr {[$site_master getWidth] / double($dbu)}]
-set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_lx [expr {ceil($die_margin / $site_width) * $site_width}]
@@ -33,15 +15,7 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 
-# tracks
-make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
-make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
-make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
-make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
-make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
-make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
-
-set_routing_layers -signal $signal_layers
+make_floorplan_tracks
 
 # Macro slots by row, column and orientation. Every read port (dout1 on the top
 # edge, addr1 and csb1 on the east edge) is turned toward the datapath band.
@@ -57,20 +31,6 @@ set macro_slots {
   *lb_mem3_1*  south  2  MY
   *lb_mem2_1*  south  3  MY
 }
-
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    lappend macros $inst
-  }
-}
-if {[llength $macros] != 10} {
-  error "floorplan: [llength $macros] instances of $sram_master, 10 expected"
-}
-
-set sram [$db findMaster $sram_master]
-set sram_width [expr {[$sram getWidth] / double($dbu)}]
-set sram_height [expr {[$sram getHeight] / double($dbu)}]
 
 # Column origins. The strips at the west and east core edges hold a tapped row
 # beside the halo, for the buffers that drive the outer macros' side pins, and
@@ -97,30 +57,7 @@ set row_y(middle) [snap [expr {$top - $sram_height}] $grid]
 set row_y(south) [snap [expr {$row_y(middle) - $row_pitch}] $grid]
 set row_y(north) [snap [expr {$row_y(middle) + $row_pitch}] $grid]
 
-set halo [expr {round($macro_halo * $dbu)}]
-set placed {}
-foreach {pattern row column orient} $macro_slots {
-  set found {}
-  foreach inst $macros {
-    if {[string match $pattern [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "floorplan: [llength $found] macros match $pattern"
-  }
-  set inst [lindex $found 0]
-  place_macro -macro_name [$inst getName] -location [list $column_x($column) $row_y($row)] \
-    -orientation $orient -exact
-  $inst setPlacementStatus FIRM
-  $inst setHalo $halo $halo $halo $halo 0
-  lappend placed $inst
-  puts [format "macro %-32s %-6s %d %-4s at %9.3f %9.3f" [$inst getName] $row $column $orient \
-    $column_x($column) $row_y($row)]
-}
-if {[llength [lsort -unique $placed]] != 10} {
-  error "floorplan: two slots match one macro"
-}
+place_macro_slots $macro_slots
 
 # Keep-outs beside the macros' west and east sides where a strip to the core
 # edge is narrower than a tapped row. The strips above and below the outer
@@ -170,24 +107,9 @@ foreach row {south north} {
   }
 }
 
-# taps
-tapcell -tapcell_master $tap_master -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $edge_min_row
+place_taps
 
 # pins
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-
 set north_ports [ports_matching {pix_clk pix_rst_n rdo_*}]
 set south_ports [ports_matching {bay_*}]
 set west_ports [ports_matching {apb_* test_mode scan_en scan_in* scan_out*}]

@@ -1,27 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_libraries
-read_verilog $netlist
-link_design $design
-
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set grid [expr {[[$db getTech] getManufacturingGrid] / double($dbu)}]
-
-proc snap {value step {base 0.0}} {
-  return [expr {$base + round(($value - $base) / $step) * $step}]
-}
-
-set site_master [[lindex [$db getLibs] 0] findSite $site]
-set site_width [expr {[$site_master getWidth] / double($dbu)}]
-set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set sram [$db findMaster $sram_master]
-set sram_width [expr {[$sram getWidth] / double($dbu)}]
-set sram_height [expr {[$sram getHeight] / double($dbu)}]
+source [file join [file dirname [info script]] floorplan_common.tcl]
 
 # Five macro columns: the raw pair's 40 um channel, three column channels and
 # an edge strip at the west and east core edges. The band between the rows
@@ -68,15 +46,7 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 
-# tracks
-make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
-make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
-make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
-make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
-make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
-make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
-
-set_routing_layers -signal $signal_layers
+make_floorplan_tracks
 
 # Macro slots by row and column. The north row is mirrored so that every read
 # edge (port 1 data) faces the band, and the macros east of the raw pair's
@@ -97,40 +67,7 @@ set macro_slots {
   *lb_mem0_1*  south 4  FN
 }
 
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    lappend macros $inst
-  }
-}
-if {[llength $macros] != 10} {
-  error "floorplan: [llength $macros] instances of $sram_master, 10 expected"
-}
-
-set halo [expr {round($macro_halo * $dbu)}]
-set placed {}
-foreach {pattern row column orient} $macro_slots {
-  set found {}
-  foreach inst $macros {
-    if {[string match $pattern [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "floorplan: [llength $found] macros match $pattern"
-  }
-  set inst [lindex $found 0]
-  place_macro -macro_name [$inst getName] -location [list $column_x($column) $row_y($row)] \
-    -orientation [dict get {N R0 S R180 FN MY FS MX} $orient] -exact
-  $inst setPlacementStatus FIRM
-  $inst setHalo $halo $halo $halo $halo 0
-  lappend placed $inst
-  puts [format "macro %-32s %-6s %d %-4s at %9.3f %9.3f" [$inst getName] $row $column $orient \
-    $column_x($column) $row_y($row)]
-}
-if {[llength [lsort -unique $placed]] != 10} {
-  error "floorplan: two slots match one macro"
-}
+place_macro_slots $macro_slots
 
 # Soft blockages over the column channels keep the datapath out of them, so
 # that the macros' side pins and the routes to the outer edge strips are not
@@ -151,24 +88,9 @@ set raw_lx [expr {$column_x(2) - $macro_halo}]
 set raw_ux [expr {$column_x(3) + $sram_width + $macro_halo}]
 create_blockage -soft -region [list $raw_lx [expr {$row_y(north) + $sram_height}] $raw_ux $core_uy]
 
-# taps
-tapcell -tapcell_master $tap_master -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $edge_min_row
+place_taps
 
 # pins
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-
 # Every signal pin keeps release 3.0's layer, shape, edge and order along the
 # edge. The north pins keep their spacing over the raw pair, the Bayer pins
 # theirs at the south column channel nearest the output unit, and the west
