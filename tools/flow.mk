@@ -22,7 +22,7 @@ define layout_stage
 endef
 
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
-$(LAYOUT_DIR)/1_floorplan.odb: $(FLOORPLAN_SCRIPT) flow/settings.tcl $(LAYOUT_NETLIST) $(KIT_DIR)/.done $(PLACE_REGIONS)
+$(LAYOUT_DIR)/1_floorplan.odb: $(FLOORPLAN_SCRIPT) flow/floorplan_common.tcl flow/settings.tcl $(LAYOUT_NETLIST) $(KIT_DIR)/.done $(PLACE_REGIONS)
 	$(call layout_stage,$(FLOORPLAN_SCRIPT),1_floorplan)
 
 $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
