@@ -483,7 +483,7 @@ own and is met (110.97 mW, run r53).
   of 42.22% against 43.5%: the band between the macro rows routes only at
   245.86 um, 34.5 um above the plan's 211 um (runs r57 and r58).
 * Release 4.0's active power of 117.88 mW against 115 mW (run r59), after
-  five attempts (runs r59 and r61). The band's long nets need 5.4 mW more of
+  six attempts (runs r59 and r61). The band's long nets need 5.4 mW more of
   repair and port buffers than release 3.0, and most of it is the wire of
   the signals that cross the band, such as the line buffer's write data
   (3.17 mW), which no layout change tried here shortened.

@@ -1,12 +1,13 @@
-r61: release 4.0's repair buffers by signal, and two more power attempts
-========================================================================
+r61: release 4.0's repair buffers by signal, and three more power attempts
+==========================================================================
 
 Release 4.0 (DEF 1753dd91, run r59) draws 117.88 mW against the goal of at
 most 115 mW. r59's three attempts resized cells or took smaller clock
 buffers. This run first splits the repair and port buffers, which hold 5.4 mW
 of the 6.9 mW over release 3.0, by the signal that they carry, and then tries
 the two changes that the split points to: the line buffer's slots by pair
-member, and the layout tool's own pricing of power. Neither is kept.
+member, and the layout tool's own pricing of power, and then the pricing with
+r59's smaller clock buffers. None is kept.
 
 Every layout below was built at eight threads in a scratch folder by
 ``make low_finish`` with the flow of commit 8bd100d (or the change named),
@@ -98,14 +99,36 @@ b. From the tree on, on r59's placement: repair after the tree resized
    27.56 fF load limit at tt. Other logic drew 8.008 mW (-0.29) and the
    repair buffers 14.592 mW (-0.12). It saved 0.36 mW and was not kept.
 
+Attempt 6: smaller clock buffers with the pricing from the tree on
+------------------------------------------------------------------
+
+r59's attempt 2 (a register tree of clkbuf_4 and clkbuf_8, memory chains of
+clkbuf_8; runs/r59_power_trial.patch) missed setup by 0.075 ns, and attempt
+5b gained setup (+0.243 ns against +0.057 ns). Both together, from r59's
+placement with copies of its stages up to detailed placement:
+
+* Sign-off: 117.16 mW, setup -0.032 ns on r59's worst path
+  (``u_frame.write_count[0]`` to ``u_lb.wr_gate[7]``), hold +0.074 ns, and 4
+  pins over the slew limit at ss (worst 0.849 ns).
+* Breakdown against DEF 1753dd91: the gated tree and memory chains 7.365 mW
+  (-1.05), the free pixel clock tree 1.933 mW (+0.16), other logic 8.675 mW
+  (+0.37, cells sized up for the slower clock edges), repair buffers 14.495
+  mW (-0.21). It saved 0.73 mW, missed setup and the slew limit, and was not
+  kept.
+
+The savings do not add up: the smaller clock buffers alone gave 116.56 mW in
+r59 and 117.16 mW here with the pricing, since the repair sized logic up
+where the clock edges came slower.
+
 Result
 ------
 
-Five attempts have now missed the goal, the best release layout drawing
+Six attempts have now missed the goal, the best release layout drawing
 117.88 mW (r59). Even if the savings of the best three changes added up, the
 smaller clock buffers of r59 (-1.32 mW), the slots by member (-0.45) and the
-pricing from the tree on (-0.36) would leave about 115.8 mW, and each of them
-costs setup or an electrical limit. The cause is the band's length. The
+pricing from the tree on (-0.36) would leave about 115.8 mW, and attempt 6
+shows that they do not add up. Each of them costs setup or an electrical
+limit. The cause is the band's length. The
 units' data cross up to 3.57 mm of band between the regions, and the wire
 there, with its buffers, draws the 5.4 mW of repair and port buffers above
 release 3.0. A layout change cannot shorten that. The goal stays open in
@@ -117,7 +140,10 @@ Commands
 
 The trials ran in scratch folders outside the checkout, each with its own
 build folder (``make low_finish BUILD=FOLDER LAYOUT_THREADS=8 THREADS=8``,
-with ``FLOW_STAGE_SETTINGS=$PWD/tools/power_settings.tcl`` for attempt 5;
-attempt 5b started from copies of r59's stages up to detailed placement).
-Attempt 4 ran from a worktree of 8bd100d with the patch applied. The
+with ``FLOW_STAGE_SETTINGS=$PWD/tools/power_settings.tcl`` for attempts 5
+and 6; attempts 5b and 6 started from copies of r59's stages up to detailed
+placement). Attempt 4 ran from a worktree of 8bd100d with the patch applied,
+and attempt 6 from a worktree of 75ae922 with runs/r59_power_trial.patch
+applied and ``FLOW_CLOCK_BUFFERS="sky130_fd_sc_hd__clkbuf_4
+sky130_fd_sc_hd__clkbuf_8" FLOW_MACRO_CHAIN_BUFFER=sky130_fd_sc_hd__clkbuf_8``. The
 sign-off runs took ``-D build=FOLDER/low`` or the worktree's build link.

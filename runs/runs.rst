@@ -69,7 +69,7 @@ r57    4.0 first placement         detailed place    -0.40    -10.31   n/a     n
 r58    4.0 band height, regions    sign-off slack    +0.363   0        +0.108  0         n/a    n/a
 r59    whole sign-off, 4.0         sign-off          +0.057   0        +0.106  0         0      475,352
 r60    make signoff, 3.0 and 4.0   sign-off          +0.057   0        +0.106  0         0      475,352
-r61    4.0 power, attempts 4, 5    sign-off slack    n/a      n/a      n/a     n/a       n/a    n/a
+r61    4.0 power, attempts 4-6     sign-off slack    n/a      n/a      n/a     n/a       n/a    n/a
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -162,5 +162,6 @@ r59        3c8f699    layout files of aa14e24 (DEF 1753dd91); the
 r60        9831d18    fresh clone without tags, empty build folder
                       and HOME; releases 3.0 and 4.0
 r61        8bd100d    trials in scratch folders with the flow of
-                      8bd100d; buffer table of a66e822
+                      8bd100d (attempt 6: 75ae922); buffer table
+                      of a66e822
 =========  =========  ===============================================
