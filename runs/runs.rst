@@ -70,6 +70,7 @@ r58    4.0 band height, regions    sign-off slack    +0.363   0        +0.108  0
 r59    whole sign-off, 4.0         sign-off          +0.057   0        +0.106  0         0      475,352
 r60    make signoff, 3.0 and 4.0   sign-off          +0.057   0        +0.106  0         0      475,352
 r61    4.0 power, attempts 4-6     sign-off slack    n/a      n/a      n/a     n/a       n/a    n/a
+r62    make signoff, 3.0 and 4.0   sign-off          +0.057   0        +0.106  0         0      475,352
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -164,4 +165,6 @@ r60        9831d18    fresh clone without tags, empty build folder
 r61        8bd100d    trials in scratch folders with the flow of
                       8bd100d (attempt 6: 75ae922); buffer table
                       of a66e822
+r62        9c872e1    fresh clone without tags, empty build folder
+                      and HOME; releases 3.0 and 4.0
 =========  =========  ===============================================
