@@ -151,47 +151,13 @@ if {$pin_def eq ""} {
 } else {
   # A later revision takes every signal pin's layer, place and size from the
   # base revision's routed DEF, so that pins and pin order stay the same.
-  set channel [open $pin_def]
-  set text [read $channel]
-  close $channel
-  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units] || $def_units != $dbu} {
-    error "floorplan: $pin_def is not in this database's units"
-  }
-  set start [string first "\nPINS " $text]
-  set end [string first "\nEND PINS" $text]
-  if {$start < 0 || $end < 0} {
-    error "floorplan: no PINS section in $pin_def"
-  }
   set copied 0
-  foreach entry [split [string range $text $start $end] ";"] {
-    if {![regexp {^\s*-\s+(\S+)\s.*\+ USE (?:SIGNAL|CLOCK).*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} \
-          [string trim $entry] -> name layer x1 y1 x2 y2 x y]} {
-      continue
-    }
-    set name [string map {\\ {}} $name]
-    if {[$block findBTerm $name] eq "NULL"} {
-      error "floorplan: $name of $pin_def is no port of this design"
-    }
-    # the shape is copied as it stands, because place_pin lengthens short pins
-    set bterm [$block findBTerm $name]
-    foreach old_pin [$bterm getBPins] {
-      odb::dbBPin_destroy $old_pin
-    }
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
-      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-    $pin setPlacementStatus PLACED
+  foreach pin [dict get [interface_pins $pin_def] pins] {
+    lassign $pin name layer x1 y1 x2 y2 x y
+    place_pin_shape $name $layer $x1 $y1 $x2 $y2 $x $y
     incr copied
   }
-  set signal_ports 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-      incr signal_ports
-    }
-  }
-  if {$copied != $signal_ports} {
-    error "floorplan: $copied pins copied from $pin_def for $signal_ports signal ports"
-  }
+  check_pins_placed $copied $pin_def
   puts "floorplan: $copied pins as in $pin_def"
 }
 

@@ -1,7 +1,8 @@
 # What the floorplans of both outlines share (flow/floorplan.tcl and
 # flow/floorplan_low.tcl source it after the settings): the design and the
 # kit read in, the sizes of a site and of the memory macro, the routing
-# tracks, the macros placed by slot, the taps and the port groups.
+# tracks, the macros placed by slot, the taps, the port groups, and the
+# pins read from an interface and placed.
 
 proc snap {value step {base 0.0}} {
   return [expr {$base + round(($value - $base) / $step) * $step}]
@@ -97,4 +98,65 @@ proc ports_matching {patterns} {
     }
   }
   return $names
+}
+
+# A port's pin takes the shape (x1 y1 x2 y2, relative to its place) and the
+# layer that an interface gives, at the place x y, all in database units. The
+# shape is copied as it stands, because place_pin lengthens short pins.
+proc place_pin_shape {name layer x1 y1 x2 y2 x y} {
+  set bterm [$::block findBTerm $name]
+  foreach old_pin [$bterm getBPins] {
+    odb::dbBPin_destroy $old_pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+    [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  $pin setPlacementStatus PLACED
+}
+
+# every port but the supplies must have had its pin placed
+proc check_pins_placed {placed source} {
+  set signal_ports 0
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$placed != $signal_ports} {
+    error "floorplan: $placed pins placed from $source for $signal_ports signal ports"
+  }
+}
+
+# The signal pins of an interface DEF, in its order: name, layer, shape (x1
+# y1 x2 y2 relative to the place) and place (x y), in database units, which
+# must be this database's; and its die's upper corner, if it gives one.
+proc interface_pins {pin_def} {
+  set channel [open $pin_def]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units] || $def_units != $::dbu} {
+    error "floorplan: $pin_def is not in this database's units"
+  }
+  set die {}
+  if {[regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> die_ux die_uy]} {
+    set die [list $die_ux $die_uy]
+  }
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < 0} {
+    error "floorplan: no PINS section in $pin_def"
+  }
+  set pins {}
+  foreach entry [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s.*\+ USE (?:SIGNAL|CLOCK).*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} \
+          [string trim $entry] -> name layer x1 y1 x2 y2 x y]} {
+      continue
+    }
+    set name [string map {\\ {}} $name]
+    if {[$::block findBTerm $name] eq "NULL"} {
+      error "floorplan: $name of $pin_def is no port of this design"
+    }
+    lappend pins [list $name $layer $x1 $y1 $x2 $y2 $x $y]
+  }
+  return [dict create die $die pins $pins]
 }

@@ -99,30 +99,14 @@ set pin_def [env_or FLOW_PIN_DEF ""]
 if {$pin_def eq ""} {
   error "floorplan: FLOW_PIN_DEF names the interface whose pins are kept"
 }
-set channel [open $pin_def]
-set text [read $channel]
-close $channel
-if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units] || $def_units != $dbu} {
-  error "floorplan: $pin_def is not in this database's units"
-}
-if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> old_die_ux old_die_uy]} {
+set interface [interface_pins $pin_def]
+if {![llength [dict get $interface die]]} {
   error "floorplan: no die area in $pin_def"
 }
-set start [string first "\nPINS " $text]
-set end [string first "\nEND PINS" $text]
-if {$start < 0 || $end < 0} {
-  error "floorplan: no PINS section in $pin_def"
-}
+lassign [dict get $interface die] old_die_ux old_die_uy
 set old_pins {}
-foreach entry [split [string range $text $start $end] ";"] {
-  if {![regexp {^\s*-\s+(\S+)\s.*\+ USE (?:SIGNAL|CLOCK).*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} \
-        [string trim $entry] -> name layer x1 y1 x2 y2 x y]} {
-    continue
-  }
-  set name [string map {\\ {}} $name]
-  if {[$block findBTerm $name] eq "NULL"} {
-    error "floorplan: $name of $pin_def is no port of this design"
-  }
+foreach pin [dict get $interface pins] {
+  lassign $pin name layer x1 y1 x2 y2 x y
   # A pin stands on the die edge nearest to it. One whose layer runs along
   # another edge sits in a corner (scan_in[7] in the south-west one) and keeps
   # its place there, so that each edge keeps its order from the corner.
@@ -226,25 +210,10 @@ foreach pin [concat $west_order [lsearch -all -inline -not -index 8 $old_pins we
       set new_y [expr {2 * $y < $old_die_uy ? $y : $die_uy_dbu - ($old_die_uy - $y)}]
     }
   }
-  set bterm [$block findBTerm $name]
-  foreach old_pin [$bterm getBPins] {
-    odb::dbBPin_destroy $old_pin
-  }
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
-    [expr {$new_x + $x1}] [expr {$new_y + $y1}] [expr {$new_x + $x2}] [expr {$new_y + $y2}]
-  $bpin setPlacementStatus PLACED
+  place_pin_shape $name $layer $x1 $y1 $x2 $y2 $new_x $new_y
   incr copied
 }
-set signal_ports 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND}} {
-    incr signal_ports
-  }
-}
-if {$copied != $signal_ports} {
-  error "floorplan: $copied pins placed from $pin_def for $signal_ports signal ports"
-}
+check_pins_placed $copied $pin_def
 puts [format "floorplan: %d pins in release 3.0's order, west pins %.2f to %.2f um" $copied \
   [expr {$west_first / double($dbu)}] [expr {($west_first + ($west_count - 1) * $west_pitch) / double($dbu)}]]
 
