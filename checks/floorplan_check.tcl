@@ -196,21 +196,6 @@ verdict keep-outs [expr {[llength $problems] == 0}] \
     : "[llength $strips] edge strips blocked, $mouths mouths softly blocked, halos on every macro"}]
 
 # pins: each group on its edge, west pins only at the row-channel mouths and corners
-proc port_group {name} {
-  foreach {group patterns} {
-    north {pix_clk pix_rst_n rdo_*}
-    south {bay_*}
-    west {apb_* test_mode scan_en scan_in* scan_out*}
-    supply {VPWR VGND}
-  } {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return $group
-      }
-    }
-  }
-  return ""
-}
 set problems {}
 set counts [dict create north 0 south 0 west 0 supply 0]
 foreach pattern {*raw_mem0* *raw_mem1* *lb_mem3_0* *lb_mem3_1*} {

@@ -251,21 +251,6 @@ if {[catch {source $regions_file} message]} {
 }
 
 # pins: each at the interface's layer, shape and place, and each group on its edge
-proc port_group {name} {
-  foreach {group patterns} {
-    north {pix_clk pix_rst_n rdo_*}
-    south {bay_*}
-    west {apb_* test_mode scan_en scan_in* scan_out*}
-    supply {VPWR VGND}
-  } {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return $group
-      }
-    }
-  }
-  return ""
-}
 set problems $interface_problems
 set counts [dict create north 0 south 0 west 0]
 set raw [list [find_macro *raw_mem0*] [find_macro *raw_mem1*]]

@@ -298,3 +298,20 @@ proc finish_check {} {
     exit [expr {[llength $::failures] > 0}]
   }
 }
+
+# the edge that each port group stands on
+proc port_group {name} {
+  foreach {group patterns} {
+    north {pix_clk pix_rst_n rdo_*}
+    south {bay_*}
+    west {apb_* test_mode scan_en scan_in* scan_out*}
+    supply {VPWR VGND}
+  } {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
