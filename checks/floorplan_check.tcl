@@ -51,17 +51,7 @@ foreach {pattern row column facing} $slots {
       || ![inside [$box yMin] [$core yMin] [$core yMax]] || ![inside [$box yMax] [$core yMin] [$core yMax]]} {
     lappend problems "$pattern outside the core"
   }
-  set sum 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {[string match {dout1*} [[$iterm getMTerm] getName]]} {
-      set pin [$iterm getBBox]
-      set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
-      incr count
-    }
-  }
-  set read_y [expr {$sum / max($count, 1)}]
-  set read_edge [expr {abs($read_y - [$box yMin]) < abs($read_y - [$box yMax]) ? "south" : "north"}]
+  set read_edge [read_edge $inst]
   if {$facing ne "any" && $read_edge ne $facing} {
     lappend problems "$pattern [$inst getOrient] reads $read_edge"
   }
@@ -106,16 +96,7 @@ if {$base_def ne ""} {
     }
   }
 }
-foreach a $macros {
-  foreach b $macros {
-    set box_a [$a getBBox]
-    set box_b [$b getBBox]
-    if {$a ne $b && [$box_a xMax] > [$box_b xMin] && [$box_b xMax] > [$box_a xMin]
-        && [$box_a yMax] > [$box_b yMin] && [$box_b yMax] > [$box_a yMin]} {
-      lappend problems "[$a getName] overlaps [$b getName]"
-    }
-  }
-}
+lappend problems {*}[macro_overlaps $macros]
 verdict macros [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lsort -unique $problems] {, }] : "10 in their slots, read edges facing the band[expr {$base_compared ? ", as in the base revision" : ""}]"}]
 
@@ -226,16 +207,7 @@ foreach bterm [$block getBTerms] {
       set layer [[$box getTechLayer] getName]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set edge ""
-      if {[$box xMin] <= [$die xMin]} {
-        set edge west
-      } elseif {[$box xMax] >= [$die xMax]} {
-        set edge east
-      } elseif {[$box yMin] <= [$die yMin]} {
-        set edge south
-      } elseif {[$box yMax] >= [$die yMax]} {
-        set edge north
-      }
+      set edge [box_edge $box $die ""]
       switch $group {
         north {
           if {$edge ne "north" || ![inside $x $north_lx $north_ux]} {

@@ -114,17 +114,7 @@ dict for {row members} $rows {
   foreach inst $members {
     set name [$inst getName]
     set box [$inst getBBox]
-    set sum 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      if {[string match {dout1*} [[$iterm getMTerm] getName]]} {
-        set pin [$iterm getBBox]
-        set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
-        incr count
-      }
-    }
-    set read_y [expr {$sum / max($count, 1)}]
-    set read_edge [expr {abs($read_y - [$box yMin]) < abs($read_y - [$box yMax]) ? "south" : "north"}]
+    set read_edge [read_edge $inst]
     if {$read_edge ne $facing} {
       lappend problems "$name [$inst getOrient] reads $read_edge"
     }
@@ -189,16 +179,7 @@ if {[llength $north] != 5 || [llength $raw_slots] != 2 || [lsearch $raw_slots -1
     || [lindex $raw_slots 1] - [lindex $raw_slots 0] != 1 || [lsearch $raw_slots 2] < 0} {
   lappend problems "raw pair not in the north row's middle slot and one beside it"
 }
-foreach a $macros {
-  foreach b $macros {
-    set box_a [$a getBBox]
-    set box_b [$b getBBox]
-    if {$a ne $b && [$box_a xMax] > [$box_b xMin] && [$box_b xMax] > [$box_a xMin]
-        && [$box_a yMax] > [$box_b yMin] && [$box_b yMax] > [$box_a yMin]} {
-      lappend problems "[$a getName] overlaps [$b getName]"
-    }
-  }
-}
+lappend problems {*}[macro_overlaps $macros]
 report_item macros [lsort -unique $problems] \
   "10 in two rows of five, read edges facing the band, raw pair in the north middle, $interface_compared at the interface's places"
 
@@ -307,16 +288,7 @@ foreach bterm [$block getBTerms] {
     set layer [[$box getTechLayer] getName]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set edge inside
-    if {[$box xMin] <= [$die xMin]} {
-      set edge west
-    } elseif {[$box xMax] >= [$die xMax]} {
-      set edge east
-    } elseif {[$box yMin] <= [$die yMin]} {
-      set edge south
-    } elseif {[$box yMax] >= [$die yMax]} {
-      set edge north
-    }
+    set edge [box_edge $box $die inside]
     switch $group {
       north {
         if {$edge ne "north" || ($raw ne {} && (![inside [$box xMin] $north_lx $north_ux] || ![inside [$box xMax] $north_lx $north_ux]))} {

@@ -315,3 +315,50 @@ proc port_group {name} {
   }
   return ""
 }
+
+# the edge, south or north, of a macro that its read data pins (dout1) are
+# nearer to
+proc read_edge {inst} {
+  set box [$inst getBBox]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[string match {dout1*} [[$iterm getMTerm] getName]]} {
+      set pin [$iterm getBBox]
+      set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+      incr count
+    }
+  }
+  set read_y [expr {$sum / max($count, 1)}]
+  return [expr {abs($read_y - [$box yMin]) < abs($read_y - [$box yMax]) ? "south" : "north"}]
+}
+
+# the die edge that a pin's box touches, west and east first, or none
+proc box_edge {box die none} {
+  if {[$box xMin] <= [$die xMin]} {
+    return west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    return south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    return north
+  }
+  return $none
+}
+
+# a problem for each ordered pair of macros whose boxes overlap
+proc macro_overlaps {macros} {
+  set problems {}
+  foreach a $macros {
+    foreach b $macros {
+      set box_a [$a getBBox]
+      set box_b [$b getBBox]
+      if {$a ne $b && [$box_a xMax] > [$box_b xMin] && [$box_b xMax] > [$box_a xMin]
+          && [$box_a yMax] > [$box_b yMin] && [$box_b yMax] > [$box_a yMin]} {
+        lappend problems "[$a getName] overlaps [$b getName]"
+      }
+    }
+  }
+  return $problems
+}
