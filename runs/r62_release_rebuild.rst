@@ -33,9 +33,9 @@ signoff/pending. The lock check was not applicable in the clone, which has no
 locked limits beside it. The own checks of both releases passed, but the low
 floorplan check's listed items. Its damaged copy failed, as it should.
 
-After this run, commits 713e8f8 and 701a8a4 moved the reading of an
-interface's pins, the placing of pin shapes and the port groups' edges into
-shared procedures. Both releases were rebuilt from them in the working
+After this run, commits 713e8f8, 701a8a4 and 0730c2d moved the reading of
+an interface's pins, the placing of pin shapes, and the floorplan checks' port
+groups, read edges, pin edges and macro overlaps into shared procedures. Both releases were rebuilt from them in the working
 checkout with the same DEF checksums (0062fa9f, 1753dd91), and the floorplan
 checks of both outlines gave the same items as before, their damaged copies
 failing on macros and pins.
