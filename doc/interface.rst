@@ -71,19 +71,20 @@ Horizontal blanking may be zero. After a frame ends the engine emits its last
 two binned rows from the line buffer, which takes 1,280 cycles plus the
 pipeline. The flush runs from the frame end until 32 cycles after its last beat,
 which is at most 1,320 cycles, so that is the minimum vertical blanking from the
-frame end to the next frame start. A frame that starts while the flush runs is
-dropped whole: none of its rows is taken, no configuration is loaded at its
-start, and FRAME_DROPPED is set. The flush then completes with the configuration
-that it started with. After a frame of fewer than four binned rows the flush is
-shorter, and so is the time in which a start is dropped.
+frame end to the next frame start. A frame that is not accepted has no flush. A
+frame that starts while the flush runs is dropped whole: none of its rows is
+taken, no configuration is loaded at its start, and FRAME_DROPPED is set. The
+flush then completes with the configuration that it started with. After a frame
+of fewer than two binned rows the flush is shorter, and so is the time in which
+a start is dropped.
 
 Malformed input
 ~~~~~~~~~~~~~~~
 
 The engine keeps its own row and frame timing, so that malformed input changes
 only pixel values and sets a sticky flag. The output of a frame with any flag
-other than FRAME_DROPPED has the usual number of rows and beats, but its pixel
-values are not specified.
+other than FRAME_DROPPED has the usual number of rows and beats. The table says
+how each beat is taken. The pixel values of such a frame are not specified.
 
 ====================  ====  ======================================================
 case                  flag  outcome
@@ -92,14 +93,18 @@ short row, or a gap   0     a beat of an open row slot with ``rdo_valid`` at 0 i
                             taken as four zero pixels
 long row              1     a valid beat inside a frame after its row slot ended
                             and before the next row start is ignored
-line mark in a row    2     the mark is ignored and the row slot goes on
-valid outside frame   3     a valid beat while ``rdo_frame`` is low, or before
-                            the frame's first row, is ignored
-line mark outside     4     a line mark while ``rdo_frame`` is low is ignored
+line mark in a row    2     a line mark inside a row slot while ``rdo_frame`` is
+                            high is ignored and the row slot goes on
+valid outside frame   3     a valid beat outside a row slot while ``rdo_frame`` is
+                            low, or before the frame's first row, is ignored
+line mark outside     4     a line mark while ``rdo_frame`` is low is ignored,
+                            inside a row slot too
 frame mark in a row   5     a frame end inside a row slot, other than on its last
-                            beat, takes effect when the slot has ended
+                            beat, takes effect when the slot has ended, and the
+                            slot's beats are taken. A frame end on the slot's last
+                            beat takes that beat and is no fault
 missing frame end     6     row starts after the 1,440th are ignored until the
-                            frame ends
+                            frame ends, and flag 1 may also be set for their beats
 odd row count         7     the last even row has no partner and is not binned
 short frame           8     fewer than 8 rows; ``Hb`` rows are still emitted
 frame dropped         9     a frame start inside the flush, see above
@@ -119,8 +124,8 @@ carries the pixels of columns ``2j`` (bits 11:0) and ``2j + 1`` (bits 23:12).
 the last beat of row ``Hb - 1``. ``bay_data`` and ``bay_line`` are 0 whenever
 ``bay_valid`` is 0.
 
-Binned row ``k`` begins 28 cycles after the first beat of raw row ``2k + 5``
-reaches the pins, so in a frame whose rows follow each other with no gap, rows
+Binned row ``k`` begins 34 cycles (28 in the base revision) after the first
+beat of raw row ``2k + 5`` reaches the pins, so in a frame whose rows follow each other with no gap, rows
 start every 1,280 cycles. The last two rows are emitted back to back after the
 frame ends.
 
@@ -209,33 +214,41 @@ start.
 Crossing latencies
 ~~~~~~~~~~~~~~~~~~
 
-At 100 MHz the pixel clock runs two cycles to each APB cycle, and the figures
-below hold over every phase of the two clocks. A commit's setup edge is the
-rising edge of ``apb_clk`` that starts the commit's transfer, a frame start's
-sample is the rising edge of ``pix_clk`` at which ``rdo_frame`` is first seen
-high, and a change shows in the first read whose setup edge comes at or after
-it.
+The figures below hold over every phase of the two clocks, in both columns. A
+transfer's setup edge is the rising edge of ``apb_clk`` that samples its setup
+phase (``apb_psel`` high, ``apb_penable`` low). A frame start's sample is the
+rising edge of ``pix_clk`` at which ``rdo_frame`` is first seen high, and a
+readout event's sample is the edge at which the engine samples it. A change
+shows in the first read whose setup edge comes at or after it.
 
-==============================  ==============================  ==================================
-from                            to                              latency at 100 MHz
-==============================  ==============================  ==================================
-commit, setup edge              STATUS pending set              the next transfer (60 ns)
-commit, setup edge              frame start that takes the set  its sample 30 to 40 ns later or
-                                                                after; earlier samples take the
-                                                                set before it
-frame start, sample             STATUS loaded set               30 to 50 ns
-frame start, sample             STATUS pending clear            130 to 150 ns
-readout event, sample           FLAGS bit set                   70 to 90 ns
-``apb_rst_n`` alone, domain     STATUS settled                  3 APB cycles (60 ns)
+============================  ==========================  ====================  ====================
+from                          to                          at 100 MHz            at 82.5 MHz
+============================  ==========================  ====================  ====================
+commit, setup edge            STATUS pending set          the next transfer     the next transfer
+                                                          (60 ns)               (60 ns)
+commit, setup edge            frame start that takes the  its sample 30 to 40   its sample 32 to 45
+                              set; earlier samples take   ns later or after     ns later or after
+                              the set before it
+frame start, sample           STATUS loaded set           30 to 50 ns           32 to 53 ns
+frame start, sample           STATUS pending clear        130 to 150 ns         132 to 153 ns
+readout event, sample         FLAGS bit set               70 to 90 ns           76 to 97 ns
+readout event while a status  FLAGS bit set               at most 260 ns        at most 280 ns
+transfer is open, sample
+``apb_rst_n`` alone, domain   STATUS settled              3 APB cycles (60 ns)  3 APB cycles (60 ns)
 leaves reset
-==============================  ==============================  ==================================
+============================  ==========================  ====================  ====================
 
-The APB side leaves reset waiting to see the acknowledge low. In its first
-cycle STATUS reads 0x1 and a commit is refused with ``apb_pslverr``. The
-loaded bit, which crosses through its own synchronizer, shows from the second
-cycle, and pending clears three cycles after the domain leaves reset. The
-extra crossing bench (tests/) measures each figure with APB edges 0.5 to 9.5
-ns after a pixel edge.
+The APB side leaves reset waiting to see the acknowledge low. A read whose
+setup edge is the first after the domain leaves reset gives STATUS 0x1, and a
+commit there is refused with ``apb_pslverr``. The loaded bit, which crosses
+through its own synchronizer, shows from the second setup edge, and pending
+clears from the third, three cycles after the domain leaves reset. The extra
+crossing bench (tests/) measures the 100 MHz figures, all but the waiting
+event's, with APB edges 0.5 to 9.5 ns after a pixel edge. The other figures
+are counted from the synchronizer stages (p the pixel period, a the APB
+period): a frame start that takes a commit a + p to a + 2p after its setup
+edge, loaded p + a to p + 2a, pending clear p + 6a to p + 7a, FLAGS 3p + 2a to
+3p + 3a, and an event that waits for the open transfer at most 8p + 9a.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
