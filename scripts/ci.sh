@@ -1,7 +1,8 @@
 #!/bin/bash
 # landing checks: each step runs even when an earlier one failed, so that
-# every miss shows in one run; a step that fails and stands in
-# signoff/pending as ci_NAME with its figure is reported as a listed miss
+# every miss shows in one run; a step that fails is a listed miss only where
+# its row ci_NAME in signoff/pending covers every item that failed, within
+# the row's figures (scripts/listed_miss.py)
 set -uo pipefail
 
 threads="${THREADS:-8}"
@@ -10,24 +11,28 @@ failed=0
 listed=0
 failures=""
 
+source scripts/run_logged.sh
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
   local start=$SECONDS
-  if "$@"; then
+  local log=build/steps/ci_$name.log
+  run_logged "$log" "$@"
+  local status=$?
+  if [ $status -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
-    if grep -q "^ci_$name " signoff/pending; then
+    if python3 scripts/listed_miss.py signoff/pending "ci_$name" "$log" > "$log.listed"; then
       listed=$((listed + 1))
       echo "=== $name FAILED in $((SECONDS - start)) s, a listed miss:"
-      grep "^ci_$name " signoff/pending
     else
       failures="$failures $name"
       echo "=== $name FAILED in $((SECONDS - start)) s"
     fi
+    cat "$log.listed"
   fi
 }
 

@@ -10,22 +10,29 @@ passed=0
 failed=0
 failures=""
 
-# A step that fails and stands in signoff/pending as signoff_NAME with its
-# figure is reported as a listed miss.
+# A step that fails is a listed miss only where its row signoff_NAME in
+# signoff/pending covers every item that failed, within the row's figures
+# (scripts/listed_miss.py).
 listed=0
+source scripts/run_logged.sh
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
-  if "$@"; then
+  local log=build/steps/signoff_$name.log
+  run_logged "$log" "$@"
+  local status=$?
+  if [ $status -eq 0 ]; then
     passed=$((passed + 1))
-  elif grep -q "^signoff_$name " signoff/pending; then
+  elif python3 scripts/listed_miss.py signoff/pending "signoff_$name" "$log" > "$log.listed"; then
     listed=$((listed + 1))
     echo "=== $name FAILED, a listed miss:"
-    grep "^signoff_$name " signoff/pending
+    cat "$log.listed"
   else
     failed=$((failed + 1))
     failures="$failures $name"
+    echo "=== $name FAILED"
+    cat "$log.listed"
   fi
 }
 
