@@ -72,6 +72,7 @@ r60    make signoff, 3.0 and 4.0   sign-off          +0.057   0        +0.106  0
 r61    4.0 power, attempts 4-6     sign-off slack    n/a      n/a      n/a     n/a       n/a    n/a
 r62    make signoff, 3.0 and 4.0   sign-off          +0.057   0        +0.106  0         0      475,352
 r63    listed misses by item       floorplan check   n/a      n/a      n/a     n/a       n/a    n/a
+r64    make signoff, 3.0 and 4.0   sign-off          +0.057   0        +0.106  0         0      475,352
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -170,4 +171,6 @@ r62        9c872e1    fresh clone without tags, empty build folder
                       and HOME; releases 3.0 and 4.0
 r63        91b757d    working checkout; release 4.0 rebuilt to DEF
                       1753dd91; runs/r63_listed_miss_cases.sh
+r64        678bd24    fresh clone without tags, empty build folder
+                      and HOME; releases 3.0 and 4.0
 =========  =========  ===============================================
