@@ -63,7 +63,11 @@ left no unlisted failure.
 
 The step ``low_floorplan_check_bad`` passed in both sequences on both
 layouts. The lines ``PASS`` of the other six items were printed in each real
-run and are left out above. Three more inputs were given to
-scripts/listed_miss.py alone, with a scratch pending file: a row without
-``covers``, a closing line that names die height with no FAIL line for it,
-and a key with no row. Each exited 1 with its reason.
+run and are left out above. More inputs were given to
+scripts/listed_miss.py alone, with scratch pending files. A row without
+``covers``, a closing line that names die height with no FAIL line for it, a
+key with no row, two rows of one key and a die height over a row's 1,100.00
+each exited 1 with its reason. A row giving die height as 1,144.24 at first
+failed as unread, because the items were split at every comma. The split now
+takes a comma followed by a space only; with that fix the row is read, and
+runs/r63_listed_miss_cases.sh gives the same outcomes as above.

@@ -39,7 +39,7 @@ def read_row(pending, key):
         return None, row, [f"row {key} names no covered item ('covers ITEM >= FIGURE ...:')"]
     covered = {}
     problems = []
-    for part in re.split(r",\s*|\s+and\s+", match.group(1)):
+    for part in re.split(r",\s+|\s+and\s+", match.group(1)):
         item = ITEM.match(part.strip())
         if not item:
             problems.append(f"row {key}: unread covered item '{part.strip()}'")
