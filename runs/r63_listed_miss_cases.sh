@@ -1,8 +1,9 @@
 #!/bin/bash
-# Run r63: the step() functions of scripts/ci.sh and scripts/signoff.sh on
-# hand-made failing commands and on the low floorplan check of release 4.0's
-# placed and routed layouts and of their damaged copies. Needs both layouts
-# built (make low_finish); writes nothing but build/steps and build/low_checks.
+# Runs r63 and r65: the step() functions of scripts/ci.sh and
+# scripts/signoff.sh on hand-made failing commands and on the low floorplan
+# check of release 4.0's placed and routed layouts and of their damaged
+# copies. Needs both layouts built (make low_finish); writes nothing but
+# build/steps and build/low_checks.
 # Usage, from the repository's root: bash runs/r63_listed_miss_cases.sh
 set -uo pipefail
 threads=8
@@ -29,6 +30,13 @@ fake_worse() {
   echo "floorplan check: FAIL (utilization, die height)"
   return 1
 }
+# the covered items at a utilization above the window's other end
+fake_high() {
+  echo "FAIL  utilization  48.10 % of the free core, window 43.50 to 47.00 %"
+  echo "FAIL  die height   1144.24 um high, bound 1110.00 um"
+  echo "floorplan check: FAIL (utilization, die height)"
+  return 1
+}
 # a crash after the covered items, before the closing line
 fake_crash() {
   echo "FAIL  utilization  42.22 % of the free core, window 43.50 to 47.00 %"
@@ -39,7 +47,7 @@ fake_crash() {
 for script in ci.sh signoff.sh; do
   use_step $script
   echo "##### $script step(), hand-made failures"
-  for command in fake_issue fake_scan fake_worse fake_crash; do
+  for command in fake_issue fake_scan fake_worse fake_high fake_crash; do
     run low_floorplan_check $command
   done
 done

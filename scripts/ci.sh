@@ -1,8 +1,9 @@
 #!/bin/bash
 # landing checks: each step runs even when an earlier one failed, so that
 # every miss shows in one run; a step that fails is a listed miss only where
-# its row ci_NAME in signoff/pending covers every item that failed, within
-# the row's figures (scripts/listed_miss.py)
+# its row ci_NAME in signoff/pending covers every item that failed, on the
+# side of the check's bounds that the row names and within the row's figures
+# (scripts/listed_miss.py)
 set -uo pipefail
 
 threads="${THREADS:-8}"

@@ -9,19 +9,24 @@ that it covers, each with the worst figure that it allows, before a colon:
 
     KEY  covers utilization >= 42.22 and die height <= 1144.24: reason
 
-The failed step is a listed miss only when its LOG has a closing line
-"...: FAIL (item, item)", every item of that line has a line
-"FAIL  item  detail" whose first number is within the row's figure, and no
-other item failed. Anything else, a missing row, a row that names no item, a
-log without a closing line or an item that the row does not cover, is an
-unlisted failure. Exit 0 for a listed miss, with the row printed, and 1
-otherwise, with the reasons printed.
+The comparison also names the side of the check's bounds on which the miss
+lies: ">=" a miss below them, "<=" a miss above them. The failed step is a
+listed miss only when its LOG has a closing line "...: FAIL (item, item)",
+every item of that line has one line "FAIL  item  detail", no other item
+failed, and for each item the detail's first number (its figure) is within the
+row's figure and on the row's side of every further number of the detail (the
+check's bounds, "window 43.50 to 47.00" or "bound 1110.00"). A utilization of
+48.10 against the window 43.50 to 47.00 is therefore unlisted under
+">= 42.22". Anything else, a missing row, a row that names no item, a log
+without a closing line, an item that the row does not cover or a detail that
+gives no bound, is an unlisted failure. Exit 0 for a listed miss, with the row
+printed, and 1 otherwise, with the reasons printed.
 """
 import re
 import sys
 
 ITEM = re.compile(r"^(.+?)\s+(>=|<=)\s+(-?[0-9][0-9,]*(?:\.[0-9]+)?)$")
-NUMBER = re.compile(r"-?[0-9]+(?:\.[0-9]+)?")
+NUMBER = re.compile(r"-?(?:[0-9]{1,3}(?:,[0-9]{3})+|[0-9]+)(?:\.[0-9]+)?")
 CLOSING = re.compile(r"^[^:]+: FAIL \((.+)\)$")
 
 
@@ -77,14 +82,22 @@ def judge(pending, key, log):
         if len(details) != 1:
             problems.append(f"failed item '{name}' has {len(details)} FAIL lines, not one")
             continue
-        figure = NUMBER.search(details[0])
-        if not figure:
+        numbers = [float(number.replace(",", "")) for number in NUMBER.findall(details[0])]
+        if not numbers:
             problems.append(f"failed item '{name}' gives no figure: {details[0].strip()}")
             continue
-        value = float(figure.group(0))
-        comparison, bound = covered[name]
-        if (comparison == ">=" and value < bound) or (comparison == "<=" and value > bound):
-            problems.append(f"failed item '{name}' at {value:g}, worse than the row's {comparison} {bound:g}")
+        value, bounds = numbers[0], numbers[1:]
+        comparison, limit = covered[name]
+        if not bounds:
+            problems.append(f"failed item '{name}' gives no bound of the check: {details[0].strip()}")
+            continue
+        if (comparison == ">=" and value < limit) or (comparison == "<=" and value > limit):
+            problems.append(f"failed item '{name}' at {value:g}, worse than the row's {comparison} {limit:g}")
+        side = "below" if comparison == ">=" else "above"
+        for bound in bounds:
+            if (side == "below" and value >= bound) or (side == "above" and value <= bound):
+                problems.append(f"failed item '{name}' at {value:g} is not {side} the check's bound "
+                                f"{bound:g}, the side that the row's {comparison} {limit:g} names")
     for line in fail_lines:
         if not any(line.startswith(name + " ") for name in names):
             problems.append(f"FAIL line not in the closing line: FAIL  {line.strip()}")

@@ -11,7 +11,8 @@ failed=0
 failures=""
 
 # A step that fails is a listed miss only where its row signoff_NAME in
-# signoff/pending covers every item that failed, within the row's figures
+# signoff/pending covers every item that failed, on the side of the check's
+# bounds that the row names and within the row's figures
 # (scripts/listed_miss.py).
 listed=0
 source scripts/run_logged.sh
