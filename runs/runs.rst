@@ -73,6 +73,7 @@ r61    4.0 power, attempts 4-6     sign-off slack    n/a      n/a      n/a     n
 r62    make signoff, 3.0 and 4.0   sign-off          +0.057   0        +0.106  0         0      475,352
 r63    listed misses by item       floorplan check   n/a      n/a      n/a     n/a       n/a    n/a
 r64    make signoff, 3.0 and 4.0   sign-off          +0.057   0        +0.106  0         0      475,352
+r65    listed misses by side       floorplan check   n/a      n/a      n/a     n/a       n/a    n/a
 =====  ==========================  ================  =======  =======  ======  ========  =====  =======
 
 Areas of r02 and r03 include scan flip-flops and the buffers of repair_design.
@@ -173,4 +174,6 @@ r63        91b757d    working checkout; release 4.0 rebuilt to DEF
                       1753dd91; runs/r63_listed_miss_cases.sh
 r64        678bd24    fresh clone without tags, empty build folder
                       and HOME; releases 3.0 and 4.0
+r65        00665de    working checkout; release 4.0's layouts of
+                      DEF 1753dd91; r63's script, record in r63's
 =========  =========  ===============================================
